@@ -1,0 +1,76 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : faults found in the plan and their fixes
+.. ----------------------------------------------------------------------------
+
+========================
+Furka-COMB Design Review
+========================
+
+1 Review
+========
+
+The plan was reviewed before design work by working concrete cases through it
+step by step and recomputing its budgets. Only faults shown by a failing case
+were kept. Rows R1 to R9 are the faults of that review. Rows S1 to S4 come from
+a second review of the plan after those fixes. Every fault has a fix, and the
+specification describes the fixed design. The runs named below are runs of the
+top-level testbench, and the message and pipeline models are the Murphi models
+in model/murphi.
+
+2 Findings
+==========
+
+The findings are listed below.
+
+====  ========  =========================================  ==========================================  ==================
+ID    Severity  Failing case                               Fix                                         Covered by
+====  ========  =========================================  ==========================================  ==================
+R1    high      Two partitions reach word n one slot       The op kind is decided and progress is      contention,
+                apart. Progress was updated a cycle after  updated in the same crossbar cycle. The     workload,
+                the op kind was chosen, so the second op   group turns an op that meets an in-flight   pipeline model
+                was also a write and overwrote the first   op on its word into a read-add-write.
+                contribution.
+R2    high      An LLR of −128 with sequence bit 1 was     The sequence bit travels with the value,    arith
+                negated in 8 bits and stayed −128, so      and the weighting negates the rounded
+                weight 255 gave −8160, not +8160.          14-bit product.
+R3    high      Headers for one new key from two           One lookup per cycle in a fixed round       contention,
+                partitions in one cycle both missed and    robin, each seeing the allocation of the    message model
+                allocated two entries, which never         cycle before.
+                completed and reached the decoder twice.
+R4    medium    Codeblocks of 1 to 4 columns, or one       The drain takes the youngest in-flight      latency
+                after an idle link, took 22 to 26 cycles,  sum. The jump-ahead starts on H0, which
+                because the drain waited for the last      carries c_init and offset, and leaves at
+                write and the jump-ahead was not hidden.   most 2 cycles exposed.
+R5    high      A lane reset alone cleared the write       Each elastic buffer is one reset unit.      reset_lane,
+                pointer while the core side kept its read  Either side's reset clears both pointers    reset_core,
+                pointer, giving an occupancy of 44 in 32   and both synchronizers, and the deskew      reset_cfg
+                words. A core reset alone re-read words    discards the group.
+                already consumed.
+R6    high      A start in mid-traffic with 16 words of    A 4-bit sequence count beside the sync.     deskew
+                skew and 14-column codeblocks aligned      Only equal counts align, and the counts
+                lane 0 on header 17 and lane 3 on header   are checked at every header.
+                16, since every header had the same sync.
+R7    medium    The decoder granted credits while the      dec_link_up rises once the counter          reset_core,
+                credit counter was still in reset, and     counts, and the decoder grants only after   backpressure
+                those credits were lost for good.          that.
+R8    medium    The throughput figure counted soft values  link_gvalues counts every accepted link     workload
+                only, so a full link gave 12.40 G          value, headers included, and
+                values/s and could never show 12.5.        backlog_gvalues gives W values per cycle.
+R9    medium    A duplicate header that came after 16      Each carrier keeps its last-closed key,     errors,
+                other keys had closed, but before its      and headers at or below it are dropped.     message model
+                deadline, allocated a new entry and sent
+                the decoder a second copy.
+S1    high      When the slot number wraps, the new keys   Keys are compared modulo 2^16, and the      errors
+                compare below the carrier's last-closed    last-closed key is invalidated once its
+                key, so the carrier's headers are dropped  deadline has passed.
+                as OLD for good.
+S2    high      A codeblock cut short by a lane reset      Each op carries its entry, and every        reset_lane,
+                left the table on the wrong entry.         accepted codeblock ends with op_last or     message model
+                                                           one abort marker.
+S3    high      After a long lane reset the deskew could   All four buffers are discarded while any    reset_lane
+                join lanes carrying codeblocks 16 apart,   lane of the group is in reset or after an
+                whose sequence counts are equal.           overflow.
+S4    medium    Granting full depth after a core reset,    While dec_link_up is low the decoder        reset_core
+                on top of words the decoder still held,    discards its stored words and cancels
+                could overflow the decoder.                their credits.
+====  ========  =========================================  ==========================================  ==================

@@ -1,0 +1,1084 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : function, formats and budgets of Furka-COMB
+.. ----------------------------------------------------------------------------
+
+========================
+Furka-COMB Specification
+========================
+
+1 Design
+========
+
+Furka-COMB is the uplink soft combiner of a 5G NR distributed unit. Up to four
+reception points demap the same codeblock, and the demapper of each sends its
+soft values (LLRs) over a link of four lanes. The block aligns every link to
+its core clock, parses the codeblock header, puts the layers into codeword
+order, descrambles the values and weights them by the reliability that the
+header gives. It then adds the contributions to one codeblock in a soft memory
+and sends the scaled sums to the LDPC decoder. The block is built in ASAP7, and
+every datapath and control register runs on core_clk at 1474.56 MHz.
+
+The ports and registers are listed in the Furka-COMB Interface document,
+which also gives the outcome wherever two requests meet on one resource.
+
+1.1 Levels
+----------
+
+The design has two levels, listed below. Their names are used unchanged for
+modules, constraints, sign-off configurations and build folders.
+
+=========  ===========================================  ==================================================
+Level      Placed                                       Contents
+=========  ===========================================  ==================================================
+comb_rp    four times, u_rp0 (south) to u_rp3 (north)   elastic buffers, deskew, header parse, layer
+           along the west edge                          reorder, descrambler, weighting, op packing
+comb_top   once                                         the four partitions, crossbar, match table, four
+                                                        bank groups of four SRAMs, drain, AXI4-Lite
+                                                        registers, clock, reset and scan structures
+=========  ===========================================  ==================================================
+
+Partition p receives lanes 4p to 4p+3 of the block as its local lanes 0 to 3.
+
+1.2 Size parameter W
+--------------------
+
+W is the number of soft values that a partition accepts per core cycle. It is
+a parameter of the package comb_pkg, and the architecture allows 4, 8 or 16.
+The design is built at W = 16, which is one link column per core cycle, and
+this document describes that size. The first synthesis sets W or corrects it.
+W is lowered only if a level at W = 16 does not fit the sign-off flow, and this
+document is then revised.
+
+.. note::
+
+   The cell count at first synthesis is given in the runs table.
+
+1.3 Clocks
+----------
+
+The block has the clocks below. Clock names in the constraints equal the port
+names.
+
+=======================  ===========  ================  ========================  ===================================
+Clock                    Period (ns)  Frequency         Relation                  Registers
+=======================  ===========  ================  ========================  ===================================
+core_clk                 0.678168     1474.56 MHz       reference (12 × 122.88)   every datapath and control
+                                                                                  register, the SRAMs
+cfg_clk                  1.356336     737.28 MHz        synchronous 2:1 to        AXI4-Lite slave and register file
+                                                        core_clk, same edge
+                                                        origin
+lane0_clk to lane15_clk  1.279872     781.25 MHz        asynchronous to all       write side of each elastic buffer
+                                      ± 100 ppm
+scan_clk                 5.0          200 MHz           scan shift only           every register in mode shift
+=======================  ===========  ================  ========================  ===================================
+
+The lane period is that of the fastest lane (781.25 MHz + 100 ppm), so timing
+met at this period holds for every lane within tolerance. cfg_clk has its own
+port on comb_top only. Paths between cfg_clk and core_clk are timed as
+synchronous paths.
+
+1.4 Modes
+---------
+
+The block has two modes, func and shift. In func, scan_mode and scan_en are 0.
+In shift, scan_mode is 1 and every clock root selects scan_clk through a
+clock_mux wrapper at its own level. comb_top has these muxes on core_clk and
+cfg_clk, and comb_rp has them on its core_clk pin and its four lane clocks.
+scan_en is a timed input in shift. The reset synchronizers pass their reset
+pins straight through in shift (section 7.1).
+
+2 Link format
+=============
+
+2.1 Lanes and columns
+---------------------
+
+Each lane carries a valid bit and a 32-bit word, sampled on the rising edge of
+its own lane clock. A word with valid low is idle and is dropped before the
+elastic buffer. A column is one valid word on each of the four lanes of a
+partition. It holds 16 soft values of 8 bits in two's complement. Value v of a
+column (v = 0 to 15) is byte v mod 4 of lane v/4, where byte b is bits
+[8b+7:8b] and v/4 is the integer quotient.
+
+A codeblock is two header columns (H0 and H1) followed by length data columns,
+with length from 1 to 256. The transmitter starts every header in the same
+column on all four lanes, and every lane carries the same number of valid
+words per codeblock. Idle words may appear at any point on any lane.
+
+2.2 Header column H0
+--------------------
+
+H0 carries the sync pattern, the sequence count and the start of the
+scrambling sequence. Its four lane words are laid out as follows.
+
+====  =======  =========  ================================
+Lane  [31:20]  [19:16]    [15:0]
+====  =======  =========  ================================
+0     SYNC     seq[3:0]   c_init[15:0]
+1     SYNC     seq[3:0]   {1'b0, c_init[30:16]}
+2     SYNC     seq[3:0]   offset[15:0]
+3     SYNC     seq[3:0]   {11'b0, offset[20:16]}
+====  =======  =========  ================================
+
+SYNC is 12'hB5E. c_init is the 31-bit initialization of the scrambling
+sequence, and offset is the sequence position of the codeblock's first value
+(section 4.5). Because H0 carries both, the jump-ahead can start before H1
+arrives.
+
+2.3 Header column H1
+--------------------
+
+H1 carries the key, the length, the layer order and the weight. Its fields are
+listed below.
+
+====  =======  ===============  ======================================================
+Lane  Bits     Field            Meaning
+====  =======  ===============  ======================================================
+0     [31:24]  slot[7:0]        slot number
+0     [23:16]  cb_index[7:0]    codeblock index within the slot
+0     [15:8]   length_m1[7:0]   number of data columns minus 1
+0     [7:5]    carrier[2:0]     carrier
+0     [4:0]    0                reserved
+1     [31:30]  layers_m1[1:0]   number of layers L minus 1 (L = 1 to 4)
+1     [29:28]  qm_code[1:0]     modulation order Qm = 2 (qm_code + 1), so 2, 4, 6 or 8
+1     [27:20]  perm[7:0]        link position j carries layer perm[2j+1:2j]
+1     [19:12]  weight[7:0]      reliability weight, unsigned
+1     [11:0]   0                reserved
+2     [31:0]   0                reserved
+3     [31:8]   0                reserved
+3     [7:0]    check[7:0]       header check (section 2.5)
+====  =======  ===============  ======================================================
+
+For link positions j < L the entries perm[2j+1:2j] must be a permutation of 0
+to L-1, and the entries for j ≥ L must be 0.
+
+2.4 Sync pattern and sequence count
+-----------------------------------
+
+Every lane word of H0 starts with SYNC and carries the 4-bit sequence count
+seq. The count is the same on all four lanes, and it increases by 1 modulo 16
+with every codeblock that the transmitter sends on the link, whether or not
+the block later accepts it. Every header carries the same sync, so the count
+is what lets the deskew tell the headers of different codeblocks apart
+(section 4.2).
+
+2.5 Header check
+----------------
+
+The check is a CRC-8 with the polynomial x^8 + x^2 + x + 1 (0x07) and the
+initial value 0xFF, without reflection and without a final XOR. It covers the
+256-bit vector below, shifted in one bit at a time from bit 255 down to bit 0.
+
+::
+
+   HV = {H1.lane3 with [7:0] = 0, H1.lane2, H1.lane1, H1.lane0,
+         H0.lane3, H0.lane2, H0.lane1, H0.lane0}
+
+The example header below is used again in sections 4.4 and 4.5. It has seq 5,
+c_init 0x12345678, offset 0x1ABCD, slot 0x2A, cb_index 3, 16 data columns,
+carrier 5, L = 2, Qm = 4, layer 1 on link position 0 and layer 0 on link
+position 1, and weight 200.
+
+======  ===========  ===========  ===========  ===========
+Column  Lane 0       Lane 1       Lane 2       Lane 3
+======  ===========  ===========  ===========  ===========
+H0      0xB5E55678   0xB5E51234   0xB5E5ABCD   0xB5E50001
+H1      0x2A030FA0   0x501C8000   0x00000000   0x00000075
+======  ===========  ===========  ===========  ===========
+
+A vector HV of 256 zeros gives the check value 0xF5.
+
+2.6 Bad headers
+---------------
+
+A header is bad when any of the following holds:
+
+* a lane word of H0 lacks SYNC in [31:20],
+* seq differs between the lanes,
+* the check fails,
+* a reserved bit is 1, or
+* the perm rule of section 2.3 is broken.
+
+A bad header is never sent to the match table (section 4.3).
+
+3 Link rate and codeblock length
+================================
+
+3.1 Rates
+---------
+
+A lane delivers at most one word per lane clock, so a full lane group delivers
+one column of 16 values per lane cycle. That is 16 × 781.25 MHz = 12.5 G
+values/s per partition (12.50125 at +100 ppm). At W = 16 a partition consumes
+one column per core cycle, 16 × 1474.56 MHz = 23.6 G values/s. At the fastest
+lane rate a column therefore arrives every R core cycles at the earliest, with
+
+::
+
+   R = 1474.56 MHz / (781.25 MHz × 1.0001) = 1.8872
+
+3.2 Core cycles per codeblock
+-----------------------------
+
+A codeblock of n data columns costs the partition the core cycles below. The
+header round-robin wait is counted as if nothing hid it, to keep a margin.
+
+==============================================================  ============  =======
+Item                                                            Core cycles   Section
+==============================================================  ============  =======
+data ops, one per column                                        n             4.7
+gap after the codeblock's last op                               4             4.7
+wait for a group-0 slot for op 0                                0 to 3        5.2
+wait for the partition's turn in the header round robin         0 to 3        6.2
+total, counted conservatively                                   n + 10
+==============================================================  ============  =======
+
+The two header columns, the check, the table's answer and the jump-ahead are
+worked off while op_pack still issues the previous codeblock's ops or its gap,
+because the deskew reads ahead of op_pack through the op FIFO. The exact cost
+on the op port is 4·⌈n/4⌉ + 4 cycles, since op 0 of every codeblock goes out in
+a group-0 slot at least five cycles after the last op. The count n + 10 lies
+3 to 6 cycles above it.
+
+3.3 Minimum length and idle rule
+--------------------------------
+
+The link needs (n + 2 + k)·R core cycles to deliver a codeblock of n data
+columns followed by k idle columns. The partition keeps up when
+
+::
+
+   n + 10 ≤ (n + 2 + k) · R
+
+With k = 0 this gives n ≥ (10 − 2R) / (R − 1) = 7.02. Full lane rate is
+therefore guaranteed for codeblocks of 8 or more data columns. At n = 8 the
+partition needs 18 cycles and the link takes 18.87.
+
+A codeblock of n < 8 data columns must be followed on every lane by at least
+k(n) idle words before the next header, with
+
+::
+
+   k(n) = ⌈(n + 10) / R⌉ − n − 2
+
+The values are listed below.
+
+====  ===========  ======================  =====  ==================
+n     Core cycles  Link cycles, no idle    k(n)   Link cycles with
+                                                  k(n) idle columns
+====  ===========  ======================  =====  ==================
+1     11           5.66                    3      11.32
+2     12           7.55                    3      13.21
+3     13           9.44                    2      13.21
+4     14           11.32                   2      15.10
+5     15           13.21                   1      15.10
+6     16           15.10                   1      16.99
+7     17           16.99                   1      18.87
+≥ 8   n + 10       ≥ 18.87                 0      ≥ 18.87
+====  ===========  ======================  =====  ==================
+
+At n = 7 the link without an idle column is only 0.015 cycles short, and the
+rule still asks for one. A transmitter that breaks the rule can fill the elastic
+buffers, and the overflow handling of section 4.2 then discards data.
+
+3.4 Elastic buffer depth
+------------------------
+
+The 32-word buffer must hold the words below at the same time.
+
+============================================================================  =====
+Item                                                                          Words
+============================================================================  =====
+lane-to-lane skew                                                             16
+words arriving during the longest pause of the read side (10 cycles / R)      6
+words written but not yet visible to the core side (3 core cycles / R)        2
+words already read but still counted by the write side (3 lane cycles)        3
+total                                                                         27
+============================================================================  =====
+
+This leaves 5 words of the 32 unused.
+
+4 Partition pipeline
+====================
+
+The partition runs the steps below in order, one column per core cycle.
+
+4.1 Elastic buffer
+------------------
+
+Each lane has a lane_rx buffer of 32 words of 32 bits in flip-flops. The lane
+clock writes valid words and core_clk reads them. The 6-bit write pointer
+crosses to core_clk in Gray code, and the 6-bit read pointer crosses back for
+the full check. Each pointer bit passes a two-flop sync_bit, so the design
+holds 32 Gray buses (four partitions, four lanes, two directions). Each word's
+write enable drives its own clock_gate (32 gates per lane) in place of an
+enable mux on every bit.
+
+A valid word that arrives while the buffer is full is dropped. The overflow is
+reported as an evt_overflow pulse in the core domain, and it makes the deskew
+discard the group (section 4.2). The reset behaviour is in section 7.3.
+
+4.2 Deskew
+----------
+
+In search, each lane drops words until its head word has SYNC in [31:20]. When
+all four head words show SYNC and their seq values are equal, the group is
+aligned. Otherwise the latest count is the value c for which
+(c − seq_i) mod 16 < 8 holds for every lane i. Each lane whose seq differs
+from c drops its head word and searches on. If no such c exists, all four
+lanes drop their head words.
+
+Aligned, the deskew reads one column per cycle when all four lanes have a word
+and op_pack has room for every column in flight. It counts H0, H1, length data
+columns and then the next H0. At every header position it checks SYNC on all
+lanes, equal seq on all lanes and seq equal to the previous count plus 1
+modulo 16. The first header after a search has no previous count and is not
+checked against one. A header that fails one of the first two checks is bad
+(section 2.6). Any failed check, and any bad header found by hdr_parse,
+returns the deskew to search and pulses evt_realign once.
+
+While any lane of the group is in reset on either side of its buffer, the
+deskew empties all four buffers. An overflow of any of the four buffers is
+pending until the deskew has emptied all four once. The search restarts only
+when all four lanes run and no overflow is pending. A long reset of one lane
+therefore cannot let the deskew join lanes that carry codeblocks 16 apart,
+whose sequence counts are equal. Leaving the aligned state for a lane reset,
+an overflow or cfg_enable does not pulse evt_realign. While cfg_enable is 0
+the deskew drops every word and stays in search.
+
+4.3 Header parse
+----------------
+
+hdr_parse assembles H0 and H1, checks the header (section 2.6) and decodes it.
+Every bad header pulses evt_hdr_bad once, whether the deskew or hdr_parse finds
+it, and returns the deskew to search. For a good
+header it requests an entry from the match table over the hdr port, and one
+request per partition is outstanding at a time. Until the answer comes, data
+columns go on through reorder, descramble and weight into the op FIFO. An
+accepted codeblock's ops carry the returned entry on op_entry. A dropped
+codeblock is read and discarded in the partition, without ops.
+
+4.4 Layer reorder
+-----------------
+
+A resource element (RE) holds L·Qm values, L groups of Qm values in link
+order. Link group j holds layer perm[2j+1:2j]. The reorder puts the groups into
+ascending layer order, which is codeword order. REs are counted from the first
+data value of the codeblock, where value v of data column c has index
+i = 16c + v, and RE r covers the indices r·L·Qm to (r+1)·L·Qm − 1. Within an
+RE, the value at position j·Qm + k (k = 0 to Qm−1) moves to position
+perm[2j+1:2j]·Qm + k. If 16·length is not a multiple of L·Qm, the trailing
+partial RE passes in link order unchanged. Reorder comes before descrambling,
+because the scrambling sequence is indexed in codeword order.
+
+With the example header of section 2.5, each RE of 8 values arrives as a0 to
+a3 (layer 1) followed by b0 to b3 (layer 0), and leaves as b0 to b3 followed
+by a0 to a3.
+
+Each output column c uses the input columns c−1 to c+1. This window is enough
+because every RE starts at a multiple of L·Qm ≤ 32, and for every product L·Qm
+that L and Qm allow, such an RE spans at most two columns. The last column of
+a codeblock needs no look-ahead.
+
+4.5 Descrambler
+---------------
+
+The scrambling sequence is the Gold sequence of 3GPP TS 38.211, section 5.2.1,
+with Nc = 1600, x1 started as 1 followed by 30 zeros and x2(i) equal to bit i
+of c_init. The codeword-order value with index i (i = 0 to 16·length − 1)
+uses the sequence bit c(offset + i), and bit 1 negates it (section 4.6).
+
+A matrix-power engine advances x1 and x2 by 1600 + offset steps, with offset
+up to 2^21 − 1. It starts when H0 is read and leaves at most two cycles
+exposed before the first data column. From then on, 16 sequence bits per cycle
+travel with the values.
+
+For the example header of section 2.5, the bits c(offset + v) for v = 0 to 15,
+with bit v of the number holding c(offset + v), are 0x3E62. With offset 0 the
+same c_init gives 0x874B.
+
+4.6 Weighting
+-------------
+
+Sixteen multipliers weight the values as follows. The shift is arithmetic, so
+the rounding is half up.
+
+===============================================  ======  =================
+Step                                             Type    Range
+===============================================  ======  =================
+llr                                              s8      −128 to 127
+weight                                           u8      0 to 255
+p = llr × weight                                 s16     −32640 to 32385
+r = (p + 2) >>> 2                                s14     −8160 to 8096
+r negated when the sequence bit is 1             s14     −8160 to 8160
+sign-extended to 16 bits for the op              s16     −8160 to 8160
+===============================================  ======  =================
+
+Negating after the rounding keeps the case of −128 with sequence bit 1 and
+weight 255 exact at +8160. The sum of four weighted values lies within −32640
+to 32640 and fits 16 bits.
+
+4.7 Op packing
+--------------
+
+op_pack turns each data column into one op. op_data[16v+15:16v] holds weighted
+value v in codeword order, op_index holds the data column number (0 to
+length−1), op_entry holds the table entry and op_last is 1 on the codeblock's
+last column. Ops issue in order. Op n may issue only in a cycle in which the
+partition is connected to group n[1:0] (section 5.2), and op_slot tells the
+partition its group one cycle ahead.
+
+After the last op of a codeblock, at least four cycles without op_valid pass
+before op 0 of the next codeblock. Together with the slot rule, op 0 of
+consecutive codeblocks are at least 4·⌈n/4⌉ + 4 cycles apart.
+
+An accepted codeblock that is cut short by a lane reset, an overflow, a
+realignment or cfg_enable falling ends with exactly one abort marker. The
+marker has op_valid 1, op_abort 1, op_last 0 and the codeblock's op_entry, and
+op_index and op_data carry no meaning. It follows the codeblock's last issued
+op and may go out in any cycle, since no group takes it. A codeblock cut
+before its first op still sends its marker. Every accepted codeblock thus ends
+with exactly one op with op_last or one abort marker. The marker counts as the
+last op for the gap, and each marker pulses evt_abort.
+
+Reorder, descramble and weight never stall. op_pack has an op FIFO of 8 ops,
+and the deskew reads a column only when the FIFO has room for every column in
+flight.
+
+4.8 Partition latency
+---------------------
+
+The partition takes 8 core cycles from the cycle in which the last column
+leaves its elastic buffer (the read pointer advances) to op_valid of its op at
+the comb_rp port. The cycles cover the elastic read, deskew, reorder,
+descramble, weighting, op_pack and the partition's output register. Every
+output of comb_rp is driven by a register, and every input from the top is
+registered on the top's side.
+
+5 Combining memory
+==================
+
+5.1 Soft memory and address map
+-------------------------------
+
+The soft memory is sixteen 256 × 256-bit SRAMs (fakeram7_256x256 through the
+sram_256x256 wrapper) in four groups of four banks. Each SRAM is single-port.
+A word holds 16 running sums of 16 bits. Entry e owns the 256 words {e, index},
+so a codeblock holds at most 256 words (4096 values). An op word is placed as
+follows.
+
+=============  ==================
+Field          Bits
+=============  ==================
+group          index[1:0]
+bank in group  index[3:2]
+SRAM row       {e[3:0], index[7:4]}
+=============  ==================
+
+5.2 Time-slotted crossbar
+-------------------------
+
+A 2-bit slot counter t is cleared by core reset and increases by 1 every
+cycle. In cycle t, partition p is connected to group (t + p) mod 4, as the
+table below shows. The top drives op_slot of partition p from a register with
+the value (t + 1 + p) mod 4, which is the group of the next cycle.
+
+=======  ===========  ===========  ===========  ===========
+t mod 4  Partition 0  Partition 1  Partition 2  Partition 3
+=======  ===========  ===========  ===========  ===========
+0        group 0      group 1      group 2      group 3
+1        group 1      group 2      group 3      group 0
+2        group 2      group 3      group 0      group 1
+3        group 3      group 0      group 1      group 2
+=======  ===========  ===========  ===========  ===========
+
+The crossbar sees the op register at a partition's output in the cycle in
+which the op is valid. In that cycle the match table decides the op kind and
+updates progress (section 5.5), and the op is stored in the group's ingress
+register. A partition that streams its words in order issues one op per cycle
+without conflict. Each group takes at most one op per cycle, because one
+partition is connected to it.
+
+5.3 Group pipeline
+------------------
+
+Each group runs the pipeline below. S0 is the cycle in which the op leaves the
+ingress register.
+
+=====  ======================================================================
+Stage  Action
+=====  ======================================================================
+S0     a READ_ADD_WRITE op issues the SRAM read of its bank and row
+S1     the SRAM data arrives, and the sum of op data and old data is formed
+       (16 lanes of 16-bit wrap-around addition)
+S2     in flight
+S3     in flight
+S4     the sum, or the op data of a WRITE op, is written to the SRAM
+=====  ======================================================================
+
+The write takes place exactly four cycles after entry.
+
+5.4 A bank never sees a read and a write together
+-------------------------------------------------
+
+The proof below shows that a single-port bank never receives an op read and an
+op write in the same cycle.
+
+1. Group g is connected in cycle c to exactly one partition,
+   p = (g − c) mod 4, and again to p in cycle c + 4. An op entering g in
+   cycle c + 4 therefore comes from p.
+2. Let p's op with index n enter g in cycle c, so n[1:0] = g. It writes bank
+   n[3:2] in cycle c + 4.
+3. p issues its ops in order, each only while connected to its group. In
+   cycles c + 1 to c + 3 it is connected to groups g + 1, g + 2 and g + 3
+   (mod 4). If it skips any of these cycles, its next op at c + 4 would be one
+   of n + 1 to n + 3, none of which maps to g. The only op that p can send to
+   g in cycle c + 4 is therefore op n + 4, after n + 1 to n + 3 went out in
+   the cycles between.
+4. Op n + 4 uses bank (n[3:2] + 1) mod 4, which differs from n[3:2].
+5. If the codeblock ends with one of the ops n to n + 3, the gap of section
+   4.7 leaves cycle c + 4 without an op from p. Op 0 of the next codeblock
+   comes at least five cycles after the last op. Abort markers and ops
+   dropped at the crossbar enter no group.
+6. A WRITE op reads nothing.
+
+Each group thus sees at most one op read and one op write per cycle, on
+different banks. The drain reads a bank only in a cycle in which neither of
+them uses it (section 5.7). Each bank therefore has at most one access per
+cycle. It also follows that no op on a word enters its group in the cycle in
+which an earlier op writes that word, so the bypass window of section 5.6
+covers every op still in flight.
+
+5.5 Op kind and progress
+------------------------
+
+For each partition's op in the crossbar cycle, the match table applies the
+rules below. Entry e is op_entry and n is op_index.
+
+* The op is dropped, with no SRAM access and no progress change, if e is not
+  OPEN, if p is not a contributor of e, or if p has already ended on e. Its
+  op_last or abort still counts (section 6.6).
+* Otherwise the op is a WRITE if progress[e][q] ≤ n for every other
+  contributor q, and a READ_ADD_WRITE if not.
+* progress[e][p] increases by 1 at the end of that cycle.
+
+Ops issue in order from index 0, so each op that passes carries the index
+progress[e][p], and progress[e][q] > n means that q's op on word n has already
+passed. Ops on one word pass one group, and two of them are at least one cycle
+apart, so the later op sees the earlier one's count. The four ops of one cycle
+go to four groups and so to four different words. If one of them is q's op
+with index m < n, progress[e][q] stays at most n after the update, so
+decisions made in the same cycle do not disturb each other.
+
+5.6 Bypass
+----------
+
+An op whose word (group, bank and row) matches an op that entered 1 to 3
+cycles earlier takes the youngest matching in-flight sum in place of the SRAM
+data, and the group turns it into a READ_ADD_WRITE. No op on the word can
+enter in the cycle of the write (section 5.4), and an op that enters later
+reads the SRAM, which then holds the written sum. The drain uses the same
+bypass.
+
+5.7 Drain and scaling
+---------------------
+
+Closed entries wait for the drain in closing order, in a queue of 16. The drain
+reads words 0 to length−1 of the entry at the head, at most one per cycle, in a
+cycle in which the word's bank has no op read and no op write. Otherwise it
+waits. If an op on the word is still in flight, the drain takes the youngest
+in-flight sum from the group's bypass. Words at or beyond the entry's furthest
+progress (the maximum over its contributors) read as zero.
+
+Each of the 16 sums of a word is scaled with the gain and shift of the entry's
+carrier as follows. The shift is arithmetic, so the rounding is half up.
+
+================================================  ======  ====================
+Step                                              Type    Range
+================================================  ======  ====================
+sum                                               s16     −32768 to 32767
+gain                                              u8      0 to 255
+prod = sum × gain                                 s24     −8355840 to 8355585
+prod + 2^(shift−1), only when shift > 0           s24     −8355840 to 8371969
+y = prod >>> shift, shift 0 to 15                 s24     as prod / 2^shift
+y saturated to −127 to +127                       s8      −127 to 127
+================================================  ======  ====================
+
+The decoder word carries y_v in dec_data[8v+7:8v] for v = 0 to 15. dec_sop
+marks word 0 and dec_eop the last word, so a one-word codeblock has both. Every
+word of a codeblock carries dec_tag = {carrier, slot, cb_index} and
+dec_mask = finished of its entry, the contributors that ended with op_last.
+At most one word goes out per cycle.
+
+5.8 Decoder credit protocol
+---------------------------
+
+The decoder grants space with credits. A dec_credit pulse of one cycle is one
+credit. The credit counter has 5 bits (at most 31) and core reset clears it.
+dec_valid is 1 only when the counter is above 0, and each cycle the
+counter adds the credit and subtracts the word sent. A credit and a word in one
+cycle both count. dec_link_up is a registered output. It rises in the first
+cycle after core reset in which the counter counts, a fixed number of cycles
+after core_rst_n rises, and it falls with core reset. Credits that arrive
+while dec_link_up is low are ignored.
+
+The decoder must keep to the following rules:
+
+* it never has more than 31 credits outstanding,
+* while dec_link_up is low it discards the words it holds and cancels their
+  pending credits, and
+* after dec_link_up rises it grants its full depth once (16 in the testbench),
+  and then one credit for each word it frees.
+
+A credit granted before dec_link_up rises would be lost, and a grant of full
+depth on top of words kept from before a core reset could overflow the
+decoder. The rules above avoid both.
+
+6 Match table
+=============
+
+6.1 Entries
+-----------
+
+The match table has 16 entries. Each holds the fields below.
+
+================  ======  =============================================================
+Field             Bits    Meaning
+================  ======  =============================================================
+state             2       FREE, OPEN, CLOSED (waiting for the drain) or DRAINING
+key               19      {carrier[2:0], slot[7:0], cb_index[7:0]}
+length_m1         8       length of the codeblock minus 1, from the allocating header
+deadline          14      frame-timer tick at which the entry closes at the latest
+expected          4       the carrier's expected mask when the entry was allocated
+contributors      4       partitions whose header was accepted
+finished          4       contributors that sent op_last
+ended             4       contributors that sent op_last or an abort marker
+progress[p]       4 × 9   ops of partition p that passed the crossbar on this entry
+================  ======  =============================================================
+
+Each carrier also has a last-closed key {valid, key[15:0], deadline[13:0]},
+where the key is {slot, cb_index}. Core reset clears every valid bit and
+returns every entry to FREE.
+
+6.2 Header lookup
+-----------------
+
+The table makes one lookup per cycle in a fixed round robin. Cycle t serves
+partition t mod 4 if its hdr_req is high. Each lookup sees the table as it
+stood at the end of the previous cycle, including the allocation made in that
+cycle. Four headers for one new key, raised in the same cycle, therefore share
+one entry. The answer (hdr_ack with hdr_accept and hdr_entry) follows the
+service cycle by a fixed 1 to 3 cycles, so hdr_req is low again before the
+partition's next turn.
+
+A hit is an OPEN entry with the same key. If the header is not dropped
+(section 6.3), a hit joins the entry by setting p's contributor bit. A miss
+allocates the lowest-numbered FREE entry and sets it OPEN, with the header's
+key and length_m1, the deadline of section 6.4, expected set to the carrier's
+current mask, contributors set to p alone, finished and ended cleared and all
+progress counters at 0. The length of a joining header is not compared with
+the entry's.
+
+6.3 Drop reasons
+----------------
+
+A header is dropped, answered with hdr_accept 0 and counted, for the reasons
+below. They are checked in the order of the table, and only the first reason
+that applies is counted.
+
+=====  ======  ========================================================  ============
+Order  Reason  Condition                                                 Counter
+=====  ======  ========================================================  ============
+1      MASK    the carrier is disabled, or p is not in its expected      DROP_MASK
+               mask (CARRIER_c)
+2      OLD     the carrier's last-closed key is valid and the key is     DROP_OLD
+               not newer, ((last − key) mod 2^16) < 2^15
+3      LATE    the key's deadline has passed at the lookup               DROP_LATE
+4      DUP     hit, and p is already a contributor                       DROP_DUP
+5      FULL    miss, and no entry is FREE                                DROP_FULL
+=====  ======  ========================================================  ============
+
+OLD is checked ahead of a hit, and this loses no contributor. A carrier's
+codeblocks arrive in key order on every link, so a key can close by completion
+only after every expected contributor has sent all earlier headers. A key that
+closes by deadline has a deadline no earlier than those of lower keys, which
+are then LATE anyway.
+
+6.4 Deadline and frame timer
+----------------------------
+
+The frame-timer count now[13:0] loads ft_time[13:0] in every cycle with
+ft_strobe 1, and core reset clears it. Slot s starts at tick 64s, so the 14-bit
+count covers 256 slots. The deadline of a key is
+
+::
+
+   deadline = (64 · slot + budget[carrier]) mod 2^14
+
+computed at allocation with the carrier's current budget (up to 4095 ticks).
+A deadline has passed when ((now − deadline) mod 2^14) < 2^13. The comparison
+thus reports a deadline as passed for the 2^13 ticks (128 slots) after it and
+as pending for the 2^13 ticks before it. The table evaluates it for every
+OPEN entry in every cycle, and for every valid last-closed key often enough
+that no key misses the window.
+
+6.5 Last-closed key
+-------------------
+
+When an entry of carrier c closes, by completion or by deadline, its key
+becomes the carrier's last-closed key, together with its deadline, if the
+last-closed key is not valid or the new key is newer, and valid is set.
+valid clears once the deadline of the last-closed key has passed.
+
+Every key of the carrier that is not newer than the last-closed key has a slot
+no later than its slot and so a deadline no later than its deadline. Once the
+last-closed deadline has passed, such a key is dropped as LATE, and the
+last-closed key is no longer needed. Clearing it keeps a pause of the carrier
+or the wrap of the slot number from leaving the carrier's headers dropped as
+OLD for good.
+
+6.6 Op handling and end tracking
+--------------------------------
+
+In the crossbar cycle (section 5.5), an op with op_last from contributor p sets
+finished[p] and ended[p]. An abort marker from p sets ended[p] only. It makes
+no SRAM access, leaves progress unchanged and is counted in the abort field of
+RP_EVENTS_p. Both bits are set even when the entry is no longer OPEN, so that
+reuse of the entry waits for them. Ops and markers from a partition that is not
+a contributor of the entry change nothing.
+
+6.7 Closing and reuse
+---------------------
+
+An OPEN entry closes at the end of the cycle in which ended holds every bit of
+expected, or in which its deadline has passed. Ops handled in that cycle still
+see the entry OPEN, and closing stops the entry's later ops at the crossbar.
+The closing is counted as below, by the first row that applies.
+
+===============  =====================================================================
+Counter          Closing
+===============  =====================================================================
+CLOSED_COMPLETE  every expected contributor has finished, even if the deadline passes
+                 in the same cycle
+CLOSED_DEADLINE  the deadline has passed
+neither          every expected contributor has ended, at least one by an abort marker
+===============  =====================================================================
+
+Closed entries join the drain queue in closing order, and entries that close
+in the same cycle join in ascending entry number. The entry at the head of the
+queue is DRAINING. An entry becomes FREE when the drain has read all its words
+and every contributor has ended, by op_last or by an abort marker. Because
+every accepted codeblock ends exactly once, an entry is never reused while one
+of its contributors can still send an op for it.
+
+7 Resets
+========
+
+7.1 Reset inputs
+----------------
+
+Every clock domain has its own active-low reset pin: core_rst_n, cfg_rst_n and
+lane0_rst_n to lane15_rst_n. Each pin may be asserted and released at any time.
+A reset_sync of two flops brings it into its domain, and the synchronized
+reset asserts within two clock cycles of the pin going low. Every functional
+register uses a synchronous reset, because ASAP7 has no scan flop with an
+asynchronous reset, so each clock must run while its reset is low. A lane clock
+runs for at least 8 cycles while its reset is low. In shift mode a reset_sync
+passes its pin straight through.
+
+comb_rp's core_rst_n is driven by a register in comb_top, which re-registers
+the top's synchronized core reset once for each partition. A partition thus
+enters and leaves core reset one cycle after the top.
+
+7.2 Reset of one domain alone
+-----------------------------
+
+Each domain can be reset while the others run. The table below gives the
+effect of each.
+
+=======  =================================================  ==============================================
+Reset    Returns to reset values                            Effect on traffic
+=======  =================================================  ==============================================
+core     all core-domain state of both levels: partition    open codeblocks are lost, dec_link_up falls,
+         core sides, slot counter, match table, groups,     and the decoder discards what it holds
+         drain, credit counter, counters and frame-timer    (section 5.8). Settings are kept.
+         count. Every elastic buffer is cleared
+         (section 7.3).
+cfg      AXI slave and register file: rp_enable 0, every    counters are kept, and the AXI port accepts
+         carrier disabled with mask, budget, gain and       nothing during the reset. Each partition sees
+         shift 0                                            cfg_enable 0 and discards its link, and an
+                                                            accepted codeblock in progress ends with an
+                                                            abort marker. A header waiting for its answer
+                                                            is dropped as MASK.
+lane N   both sides of that lane's elastic buffer           the partition's deskew empties all four buffers
+                                                            until all four lanes run, then searches again.
+                                                            An accepted codeblock in progress ends with an
+                                                            abort marker.
+=======  =================================================  ==============================================
+
+7.3 Elastic buffer as one reset unit
+------------------------------------
+
+Each elastic buffer is one reset unit. The lane reset is synchronized into
+core_clk and the core reset into the lane clock, and either one clears both
+pointers and both pointer synchronizers. The write side writes nothing until
+the core side has left reset, which it learns through a ready bit synchronized
+back to the lane clock. Neither side can therefore meet a pointer from before
+the other side's reset.
+
+7.4 Ports during reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset, as listed
+below. Each port accepts a transfer in the first cycle after that logic has
+left reset.
+
+==============================  ==============================================================
+Port                            Behaviour
+==============================  ==============================================================
+lane<N>_valid, lane<N>_data     words are dropped, not written, while the lane side or the
+                                core side of the buffer is in reset
+s_axi_*                         awready, wready and arready are low during cfg reset
+dec_credit                      ignored while dec_link_up is low
+hdr_* and op_* (internal)       the top ignores partition requests during core reset
+ft_strobe, ft_time              ignored during core reset
+==============================  ==============================================================
+
+8 Latency and rate budget
+=========================
+
+8.1 Latency
+-----------
+
+Latency runs from the last soft value of the last contributor leaving its
+elastic buffer to dec_valid of the codeblock's first word at the decoder port.
+The budget below holds without contention for every length from 1 to 256
+columns.
+
+==================================================================  ============
+Step                                                                Core cycles
+==================================================================  ============
+partition (section 4.8)                                             8
+jump-ahead exposed (a codeblock after an idle link)                 0 to 2
+wait for the crossbar slot                                          0 to 3
+crossbar, op kind, progress update and group ingress register       1
+op entry and entry close                                            1
+drain read of word 0, from the SRAM or the in-flight sum            2
+scaling and saturation                                              2
+decoder port register                                               1
+total                                                               15 to 20
+==================================================================  ============
+
+The limit is 21 cycles. The header lookup has no row of its own, because it
+overlaps the data path. To stay hidden for a one-column codeblock, hdr_ack
+must reach the partition within 8 cycles of H1 leaving its elastic buffer.
+
+8.2 Rates
+---------
+
+The rates of the block are listed below.
+
+============================================  ==================================
+Path                                          Rate
+============================================  ==================================
+one full lane group                           12.5 G values/s
+one partition at W = 16                       23.6 G values/s
+crossbar, four groups                         4 ops per cycle, 94.4 G values/s
+drain to the decoder                          1 word per cycle, 23.6 G values/s
+============================================  ==================================
+
+With all four links at full rate, the ops of a codeblock of n columns arrive
+at up to 4 × 12.5 · n/(n+2) G values/s. The drain sends one word for the k
+ops that the k contributors of a codeblock send on it. The drain keeps up
+only while the average k is at least 2.12 · n/(n+2), which is 2.10 for 256
+columns. With one contributor per codeblock on every link, the drain limits
+the total, the table fills and headers are dropped as FULL. The drain's rate
+falls further while its banks are busy with ops.
+
+The testbench reports the rates as below. Their measured values are given in
+the runs table.
+
+===========================================  ======================================  ============
+Figure                                       Meaning                                 Goal
+===========================================  ======================================  ============
+``FIGURE link_gvalues X``                    link values accepted by the lowest      ≥ 12.45
+                                             partition in the sustained workload,
+                                             header columns included (G values/s)
+``FIGURE backlog_gvalues X``                 rate at which a partition empties a     23.6 at
+                                             backlog, W values per core cycle        W = 16
+``FIGURE latency_cycles N``                  worst latency in the latency run        ≤ 21
+===========================================  ======================================  ============
+
+9 Area and pin budget
+=====================
+
+9.1 Pins
+--------
+
+The pins of comb_top, counted from its port list, are placed by edge as below.
+The partition column takes the west 88 um of the north and south edges, so the
+pins of those edges use the remaining 202 um.
+
+=====  ====  =====================================================  ==========  ==============
+Edge   Pins  Ports                                                  Span (um)   Pitch (um)
+=====  ====  =====================================================  ==========  ==============
+west   560   16 lanes × (clk, rst_n, valid, data[31:0])             4 × 132     0.94
+east   156   decoder port (128 data, 19 tag, 4 mask, 5 control)     580         3.7
+north  108   cfg_clk, cfg_rst_n and the AXI4-Lite slave (106)       202         1.9
+south  94    core_clk, core_rst_n, ft_strobe, ft_time[13:0],        202         2.1
+             scan_clk, scan_mode, scan_en, scan_in[36:0],
+             scan_out[36:0]
+total  918
+=====  ====  =====================================================  ==========  ==============
+
+The lane pins of partition p lie along that partition's 132 um, directly west
+of its own lane pins. The pins of comb_rp are placed as below, with none on
+its north and south edges.
+
+=====  ====  =====================================================  ==========  ==============
+Edge   Pins  Ports                                                  Span (um)   Pitch (um)
+=====  ====  =====================================================  ==========  ==============
+west   140   4 lanes × (clk, rst_n, valid, data[31:0])              132         0.94
+east   333   core_clk, core_rst_n, hdr_* (34), op_* (273),          132         0.40
+             evt_* (4), cfg_enable, scan_clk, scan_mode, scan_en,
+             scan_in[7:0], scan_out[7:0]
+total  473
+=====  ====  =====================================================  ==========  ==============
+
+West and east pins use the horizontal layers M4 (48 nm pitch) and M6 (64 nm
+pitch). The densest edge, the partition's east edge, leaves about 8 M4 tracks
+per pin. North and south pins use M5 and M7.
+
+9.2 Area
+--------
+
+The area budget below rests on cell estimates made before synthesis. Figures
+marked as estimates hold until synthesis gives the cell counts.
+
+=============================================  ==========================  =========
+Item                                           Figure                      Source
+=============================================  ==========================  =========
+comb_rp cells                                  63,000                      estimate
+comb_top own cells                             38,000                      estimate
+placed instances, both levels                  290,000                     estimate
+comb_rp outline                                88 × 132 um = 11,616 um²    floorplan
+comb_rp cell area at 68 % utilization          7,899 um²                   derived
+average cell area                              0.125 um²                   estimate
+SRAM, fakeram7_256x256                         33.25 × 84 um = 2,793 um²   macro
+sixteen SRAMs                                  44,688 um²                  derived
+four partitions                                46,464 um²                  derived
+die                                            290 × 580 um = 168,200 um²  floorplan
+die left for the top's logic and wiring        77,048 um²                  derived
+top cell area at 0.125 um² per cell            4,750 um²                   estimate
+=============================================  ==========================  =========
+
+The outline is set by the column of four partitions behind the 560 west pins
+(4 × 132 um plus three channels of at most 12 um, 564 um of the 580) and by the
+2:1 shape, not by the top's cell area. The top has room for the 256-bit buses
+between the partitions, the crossbar and the SRAM groups.
+
+10 Clocking
+===========
+
+core_clk enters on the south edge, and one tree covers both levels. The
+insertion delay is at most 650 ps and the skew at most 120 ps across both
+levels, checked flat. The insertion budget is split as below.
+
+=============================================  ===========
+Segment                                        Insertion
+=============================================  ===========
+core_clk pin to each partition's core_clk pin  300 ps
+inside comb_rp, pin to every leaf              250 ps
+total at a partition leaf                      550 ps
+limit                                          650 ps
+=============================================  ===========
+
+The top's own leaves are balanced to the partitions' leaves. The SRAM clock
+pins are clocked about 60 ps early on leaf nets of their own. That covers the
+SRAM's input hold of 50 ps (55 ps with the 10 % derate of its typical-only
+view) without buffer chains, and it gives the read path (218 ps from clock to
+data) the time that the write path does not need.
+
+Each lane tree has at most 380 ps insertion from the partition pin and at most
+60 ps skew. Lane data changes 450 ps after its clock edge at the pin, so the
+lane tree's insertion leaves at least 70 ps of hold margin before the flop's
+own hold time and the 8 ps uncertainty.
+
+Each of the 32 Gray buses keeps every bit within 600 ps from its launch flop to
+its first synchronizer flop, and its bits within 150 ps of each other, at both
+corners. The 600 ps bound is a max-delay constraint that ignores clock latency,
+and hold is not checked on these paths. Each synchronizer is placed beside its
+launch register to hold the skew.
+
+Setup uncertainty is 20 ps on core_clk, 40 ps on cfg_clk and the lane clocks
+and 150 ps on scan_clk. Hold uncertainty is 8 ps. Cell and net delays are
+derated by 5 % early and late, and the typical-only SRAM view by 10 %. Timing
+is checked at the SS corner (0.63 V, 100 °C) with OCV, and hold also at the FF
+corner. SLVT cells are at most 25 % of all cells, and LVT is unrestricted.
+
+11 Power
+========
+
+Static IR drop is limited to 3 % per rail in total. The limit is split as
+2.0 % for comb_top and 1.0 % for comb_rp, because the drops of the two levels
+add. The analysis counts 3 mW for each SRAM, 48 mW for all sixteen. The power
+of the logic comes from the activity of the sustained workload, and its value
+is given in the runs table.
+
+The top's grid uses M8 and M9, and each rail is fed at bump sites on a 50 um
+pitch. Partitions route up to M6 and the top up to M7.
+
+12 Floorplan
+============
+
+The first floorplan is below. The outline is fixed at RTL freeze from the
+synthesized areas, and RTL freeze has not happened yet, so the sizes are
+first estimates.
+
+======================================  ==========================================================
+Region                                  Place and size
+======================================  ==========================================================
+die                                     about 290 × 580 um, twice as tall as wide
+partitions                              west edge, 88 × 132 um each at 68 % start utilization,
+                                        u_rp0 at the south, channels of at most 12 um
+crossbar and match table                a 20 um spine east of the partitions, the match table at
+                                        mid height
+SRAMs                                   four columns of four, unrotated (R0 or MY) so that their
+                                        M4 supply pins stay horizontal, pins facing two logic
+                                        channels. Groups 0 and 1 face the western channel and
+                                        groups 2 and 3 the eastern one, each group a 2 × 2 block.
+drain and decoder port                  east strip
+AXI registers                           north end of the spine, beside the AXI pins
+frame timer, clock root, resets, scan   south end
+======================================  ==========================================================
+
+13 Verification
+===============
+
+The reference model in model/ and the self-checking testbench are written
+from this specification. The testbench runs are listed below.
+
+=============  ========================================================================
+Run            Checks
+=============  ========================================================================
+workload       all 16 lanes at full rate, every output against the model
+latency        lengths 1 to 4 and an isolated codeblock at the worst slot phase
+deskew         start in mid-traffic, 16 words of skew, lane clocks offset by 100 ppm
+contention     four partitions in lockstep, pairs one slot apart, four headers for
+               one new key in one cycle
+arith          weighting, descrambling and scaling corners, including −128 with
+               sequence bit 1 and weight 255
+errors         bad headers, every drop reason, duplicates and late contributors after
+               many closed keys, slot-number wrap
+reset_lane     each lane reset alone in mid-traffic, with an access in the first cycle
+               after it
+reset_core     core reset alone in mid-traffic, credits around dec_link_up
+reset_cfg      cfg reset alone in mid-traffic
+axi            register map, access rules and collisions
+backpressure   decoder credits withheld and granted
+=============  ========================================================================
+
+The combining protocol is model-checked by two Murphi models in model/murphi.
+One covers the messages between partitions, match table and drain, and the
+other the group pipeline cycle by cycle. Their findings, the decisions they
+required and what each model leaves out are recorded there.
