@@ -1,0 +1,227 @@
+// ----------------------------------------------------------------------------
+// lane_rx.sv : elastic buffer for one lane
+// ----------------------------------------------------------------------------
+module lane_rx
+  import comb_pkg::*;
+(
+  // lane side
+  input  logic        lane_clk,
+  input  logic        lane_rst,
+  input  logic        lane_valid,
+  input  logic [31:0] lane_data,
+  input  logic        scan_en,
+
+  // core side
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [31:0] head_data,
+  output logic        head_sync,
+  output logic        running,
+  output logic        overflow
+);
+
+  localparam int ADDRESS_BITS = POINTER_BITS - 1;
+
+  function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Reset unit
+  // --------------------------------------------------------------------------
+  // The core side drops core_ready on its own or the lane's reset and raises
+  // it again only after the lane side has been seen without ready, so both
+  // pointers always restart together.
+  logic core_ready;
+  logic lane_ready;
+  logic lane_clear;
+  logic lane_cleared;
+  logic lane_rst_core;
+  logic lane_cleared_core;
+  logic core_clear;
+  logic read_clear;
+
+  sync_bit #(.RESET_VALUE(1'b0)) u_ready_sync (
+    .clk (lane_clk),
+    .rst (lane_rst),
+    .d   (core_ready),
+    .q   (lane_ready)
+  );
+
+  assign lane_clear = lane_rst | ~lane_ready;
+
+  always_ff @(posedge lane_clk) begin
+    if (lane_rst) begin
+      lane_cleared <= 1'b1;
+    end else begin
+      lane_cleared <= ~lane_ready;
+    end
+  end
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_lane_reset_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (lane_rst),
+    .q   (lane_rst_core)
+  );
+
+  assign core_clear = rst | lane_rst_core;
+
+  sync_bit #(.RESET_VALUE(1'b0)) u_cleared_sync (
+    .clk (clk),
+    .rst (core_clear),
+    .d   (lane_cleared),
+    .q   (lane_cleared_core)
+  );
+
+  always_ff @(posedge clk) begin
+    if (core_clear) begin
+      core_ready <= 1'b0;
+    end else if (lane_cleared_core) begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  assign read_clear = core_clear | ~core_ready;
+  assign running    = core_ready;
+
+  // --------------------------------------------------------------------------
+  // Write side
+  // --------------------------------------------------------------------------
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] write_gray;
+  logic [POINTER_BITS-1:0] read_gray;
+  logic [POINTER_BITS-1:0] read_gray_lane;
+  logic                    full;
+  logic                    write_enable;
+
+  for (genvar b = 0; b < POINTER_BITS; b++) begin : g_read_sync
+    sync_bit #(.RESET_VALUE(1'b0)) u_sync (
+      .clk (lane_clk),
+      .rst (lane_clear),
+      .d   (read_gray[b]),
+      .q   (read_gray_lane[b])
+    );
+  end
+
+  assign full = (write_gray == {~read_gray_lane[POINTER_BITS-1:POINTER_BITS-2],
+                                read_gray_lane[POINTER_BITS-3:0]});
+  assign write_enable = lane_valid & ~full & ~lane_clear;
+
+  always_ff @(posedge lane_clk) begin
+    if (lane_clear) begin
+      write_pointer <= '0;
+      write_gray    <= '0;
+    end else if (write_enable) begin
+      write_pointer <= write_pointer + 1'b1;
+      write_gray    <= to_gray(write_pointer + 1'b1);
+    end
+  end
+
+  // overflow toggle
+  // Cleared one lane cycle after the lane reset so that the core side has
+  // already stopped watching it (core_ready low) when the toggle falls.
+  logic lane_rst_delayed;
+  logic overflow_toggle;
+
+  always_ff @(posedge lane_clk) begin
+    lane_rst_delayed <= lane_rst;
+    if (lane_rst_delayed) begin
+      overflow_toggle <= 1'b0;
+    end else if (lane_valid & full & ~lane_clear) begin
+      overflow_toggle <= ~overflow_toggle;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Storage, one clock gate per word
+  // --------------------------------------------------------------------------
+  logic [31:0] memory [BUFFER_WORDS];
+
+  for (genvar w = 0; w < BUFFER_WORDS; w++) begin : g_word
+    logic        word_clk;
+    logic [31:0] word;
+
+    clock_gate u_gate (
+      .clk         (lane_clk),
+      .enable      (write_enable && (write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(w))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= lane_data;
+    end
+
+    assign memory[w] = word;
+  end
+
+  // --------------------------------------------------------------------------
+  // Read side
+  // --------------------------------------------------------------------------
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_gray_core;
+  logic                    available;
+  logic                    load;
+  logic [31:0]             read_word;
+
+  for (genvar b = 0; b < POINTER_BITS; b++) begin : g_write_sync
+    sync_bit #(.RESET_VALUE(1'b0)) u_sync (
+      .clk (clk),
+      .rst (read_clear),
+      .d   (write_gray[b]),
+      .q   (write_gray_core[b])
+    );
+  end
+
+  assign available = (write_gray_core != read_gray);
+  assign load      = available & (~head_valid | pop);
+  assign read_word = memory[read_pointer[ADDRESS_BITS-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (read_clear) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+      head_valid   <= 1'b0;
+    end else if (load) begin
+      read_pointer <= read_pointer + 1'b1;
+      read_gray    <= to_gray(read_pointer + 1'b1);
+      head_valid   <= 1'b1;
+    end else if (pop) begin
+      head_valid   <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      head_data <= read_word;
+      head_sync <= (read_word[31:20] == SYNC_PATTERN);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Overflow event
+  // --------------------------------------------------------------------------
+  logic overflow_sync;
+  logic overflow_seen;
+
+  sync_bit #(.RESET_VALUE(1'b0)) u_overflow_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (overflow_toggle),
+    .q   (overflow_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overflow_seen <= 1'b0;
+      overflow      <= 1'b0;
+    end else begin
+      overflow_seen <= overflow_sync;
+      overflow      <= core_ready & (overflow_sync != overflow_seen);
+    end
+  end
+
+endmodule
