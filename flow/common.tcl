@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------------
+# common.tcl : technology, libraries and procedures for every stage
+# ----------------------------------------------------------------------------
+# Runs are repeatable only with a fixed thread count.
+set_thread_count 6
+set stage_start [clock milliseconds]
+
+set root     $::env(FLOW_ROOT)
+set build    $::env(FLOW_BUILD)
+set level    $::env(FLOW_LEVEL)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+file mkdir $build/reports
+
+# Macros of the top: the SRAM and the partition's abstract and timing view
+proc read_macro_lefs {} {
+    if {$::level ne "comb_top"} return
+    read_lef $::platform/lef/fakeram7_256x256.lef
+    read_lef $::root/build/comb_rp/views/comb_rp.lef
+}
+
+proc read_macro_libraries {corner} {
+    if {$::level ne "comb_top"} return
+    read_liberty $::platform/lib/NLDM/fakeram7_256x256.lib
+    read_liberty $::root/build/comb_rp/views/comb_rp_$corner.lib
+}
+
+# ============================================================================
+# Technology and cells
+# ============================================================================
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_macro_lefs
+
+# Standard cells of one corner (SS, TT or FF), in all three threshold flavours.
+proc read_cell_libraries {corner} {
+    set lib_dir $::platform/lib/NLDM
+    foreach vt {L SL R} {
+        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    }
+    read_macro_libraries $corner
+}
+
+# Cells that repair may not use: tiny drives, flops without a scan twin and
+# cells that only scan insertion or the RTL place.
+proc bar_cells {} {
+    set_dont_use {
+        *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+        DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
+    }
+}
+
+# Wire parasitics for estimates before extraction
+proc set_wire_parasitics {} {
+    source $::platform/setRC.tcl
+    # the platform's clock wire value is far above M5's
+    set_wire_rc -clock -layer M5
+}
+
+# ============================================================================
+# Stage procedures
+# ============================================================================
+proc read_constraints {mode} {
+    read_sdc $::root/constraints/$::level.$mode.sdc
+}
+
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] { get_name $port }
+}
+
+# build/LEVEL/STAGE/LEVEL.odb and .def
+proc stage_file {stage suffix} {
+    return $::build/$stage/$::level.$suffix
+}
+
+proc save_stage {stage} {
+    file mkdir $::build/$stage
+    write_db  [stage_file $stage odb]
+    write_def [stage_file $stage def]
+    set stream [open $::build/reports/$stage.runtime w]
+    puts $stream [format "%s %.1f s" $stage [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
+    close $stream
+}
+
+# Cells by threshold flavour; SLVT may hold a quarter of them at most.
+proc report_flavours {stage} {
+    set counts [dict create L 0 R 0 SL 0]
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+            dict incr counts $flavour
+            incr total
+        }
+    }
+    set stream [open $::build/reports/$stage.flavours.rpt w]
+    dict for {flavour count} $counts {
+        puts $stream [format "%-3s %7d %6.1f%%" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
+    }
+    close $stream
+}
+
+proc value_of {values key} {
+    expr {[dict exists $values $key] ? [dict get $values $key] : 0}
+}
+
+# One line per capture clock: worst setup slack, total negative slack and
+# failing endpoints
+proc report_clock_slacks {stage} {
+    set worst {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+        set clock [get_name [get_property $path endpoint_clock]]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+            dict set worst $clock $slack
+        }
+    }
+    set total {}
+    set failing {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set clock [get_name [get_property $path endpoint_clock]]
+        dict incr failing $clock
+        dict set total $clock [expr {[value_of $total $clock] + [get_property $path slack]}]
+    }
+    set stream [open $::build/reports/$stage.clocks.rpt w]
+    puts $stream [format "%-12s %10s %12s %9s" clock worst_ps tns_ps failing]
+    foreach clock [lsort -dictionary [dict keys $worst]] {
+        puts $stream [format "%-12s %10.1f %12.1f %9d" $clock [dict get $worst $clock] \
+                          [value_of $total $clock] [value_of $failing $clock]]
+    }
+    close $stream
+}
