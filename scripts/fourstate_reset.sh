@@ -9,6 +9,17 @@
 # A bench given by --bench is compiled after tb/fourstate_tb.sv and its file
 # name without suffix is the top module.
 set -uo pipefail
+
+# arguments are taken from the caller's folder
+arguments=()
+for argument in "$@"; do
+  if [[ -e $argument ]]; then
+    arguments+=("$(realpath "$argument")")
+  else
+    arguments+=("$argument")
+  fi
+done
+set -- "${arguments[@]}"
 cd "$(dirname "$0")/.."
 
 root=$PWD
@@ -65,8 +76,8 @@ if (( ${#netlists[@]} == 2 )); then
   [[ -d $cells ]] || fail "cell models not found under FLOW_HOME ($cells)"
   mkdir -p "$out/cells"
   models=()
-  for group in AO INVBUF OA SEQ SIMPLE; do
-    source_file=$(ls "$cells"/asap7sc7p5t_${group}_RVT_TT_*.v 2>/dev/null | head -1)
+  for group in AO INVBUF OA SEQ SIMPLE empty; do
+    source_file=$(ls "$cells"/asap7sc7p5t_${group}_RVT_TT_*.v "$cells/$group.v" 2>/dev/null | head -1)
     [[ -f $source_file ]] || fail "no $group cell models in $cells"
     for flavour in R L SL; do
       copy=$out/cells/${group}_${flavour}.v

@@ -84,9 +84,16 @@ proc read_def {path} {
     if {![regexp {\nDESIGN\s+(\S+)\s*;} $text -> design]} {
         fail "$path: no DESIGN statement"
     }
-    if {![regexp {\nCOMPONENTS\s+(\d+)\s*;(.*?)\nEND COMPONENTS} $text -> declared body]} {
+    set start [string first "\nCOMPONENTS " $text]
+    set end   [string first "\nEND COMPONENTS" $text]
+    if {$start < 0 || $end < $start} {
         fail "$path: no COMPONENTS section"
     }
+    set section [string range $text $start+1 $end-1]
+    if {![regexp {^COMPONENTS\s+(\d+)\s*;} $section header declared]} {
+        fail "$path: COMPONENTS header not understood"
+    }
+    set body [string range $section [string length $header] end]
     set count [new_count]
     set seen 0
     foreach statement [split $body ";"] {

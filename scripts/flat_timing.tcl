@@ -1,0 +1,176 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl : setup and hold across both levels from SPEF
+# ----------------------------------------------------------------------------
+# Run in the router's timer. Inputs by environment:
+#   FLAT_TOP_NETLIST, FLAT_TOP_SPEF  routed top netlist and its parasitics
+#   FLAT_RP_NETLIST,  FLAT_RP_SPEF   routed partition netlist and its
+#                                    parasitics, read for every copy
+#   FLAT_MODES    modes (default func shift), constraints/comb_top.MODE.sdc
+#   FLAT_CORNERS  corners (default SS TT FF)
+# ASAP7 has one set of extraction rules, so each SPEF serves every corner.
+# Each mode and corner is timed in a session of its own, which this script
+# starts again with FLAT_SESSION set.
+set_thread_count 3
+
+set root     [file normalize [file join [file dirname [info script]] ..]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+proc fail {message} {
+    puts $message
+    puts FAIL
+    exit 1
+}
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set modes   [setting FLAT_MODES {func shift}]
+set corners [setting FLAT_CORNERS {SS TT FF}]
+
+# ============================================================================
+# Inputs
+# ============================================================================
+set missing {}
+foreach variable {FLAT_TOP_NETLIST FLAT_RP_NETLIST FLAT_TOP_SPEF FLAT_RP_SPEF} {
+    set file [setting $variable ""]
+    if {$file eq ""} {
+        lappend missing "$variable not given"
+    } elseif {![file readable $file]} {
+        lappend missing "$file not found ($variable)"
+    }
+}
+if {[llength $missing] != 0} {
+    foreach line $missing { puts $line }
+    fail "flat timing needs both routed netlists and their SPEF; none is timed before routing"
+}
+foreach mode $modes {
+    if {![file readable $root/constraints/comb_top.$mode.sdc]} {
+        fail "constraints/comb_top.$mode.sdc not found"
+    }
+}
+
+# ============================================================================
+# One mode at one corner
+# ============================================================================
+proc run_session {mode corner} {
+    global platform root
+
+    set lib_dir $platform/lib/NLDM
+    foreach vt {L SL R} {
+        foreach name [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+                          OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+                          SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+            read_liberty $lib_dir/asap7sc7p5t_$name
+        }
+    }
+    read_liberty $lib_dir/fakeram7_256x256.lib
+
+    # the partition first, so that the top links its copies to the netlist
+    read_verilog $::env(FLAT_RP_NETLIST)
+    read_verilog $::env(FLAT_TOP_NETLIST)
+    link_design comb_top
+
+    set partitions [get_cells -filter "ref_name == comb_rp" *]
+    if {[llength $partitions] != 4} {
+        fail "[llength $partitions] copies of comb_rp linked, 4 expected"
+    }
+    foreach partition $partitions {
+        if {[get_property $partition is_hierarchical] != 1} {
+            fail "[get_full_name $partition] is not linked to the partition netlist"
+        }
+    }
+
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach partition $partitions {
+        read_spef -path [get_full_name $partition] $::env(FLAT_RP_SPEF)
+    }
+
+    read_sdc $root/constraints/comb_top.$mode.sdc
+
+    # The partition's own bounds on its lane and core_clk crossings, under the
+    # top's clock names: lanes 4p to 4p+3 enter copy u_rp<p>.
+    if {[llength [get_clocks -quiet core_clk]] != 0} {
+        foreach lane_clock [get_clocks -quiet lane*_clk] {
+            set core_clock [get_clocks core_clk]
+            set_max_delay 600 -ignore_clock_latency -from $lane_clock -to $core_clock
+            set_max_delay 600 -ignore_clock_latency -from $core_clock -to $lane_clock
+            set_false_path -hold -from $lane_clock -to $core_clock
+            set_false_path -hold -from $core_clock -to $lane_clock
+        }
+    }
+    set_propagated_clock [all_clocks]
+
+    # every driver must carry extracted parasitics, wholly
+    report_parasitic_annotation > $::report_file
+    set stream [open $::report_file]
+    set annotation [read $stream]
+    close $stream
+    file delete $::report_file
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        fail "parasitic annotation report not understood:\n$annotation"
+    }
+    incr unannotated $partial
+
+    foreach side {max min} {
+        set slack($side) [worst_slack -$side]
+        if {![string is double -strict $slack($side)]} {
+            fail "no $side slack in $mode $corner"
+        }
+        set failing($side) [llength [find_timing_paths -path_delay $side -group_path_count 100000 \
+                                         -endpoint_path_count 1 -slack_max 0]]
+    }
+    puts "FLATDATA row $mode $corner $slack(max) $failing(max) $slack(min) $failing(min) $unannotated"
+}
+
+set report_file [file join [setting TMPDIR /tmp] flat_timing.[pid].rpt]
+
+if {[info exists ::env(FLAT_SESSION)]} {
+    run_session {*}$::env(FLAT_SESSION)
+    exit 0
+}
+
+# ============================================================================
+# Sessions and table
+# ============================================================================
+set rows {}
+set verdict PASS
+foreach mode $modes {
+    foreach corner $corners {
+        set ::env(FLAT_SESSION) [list $mode $corner]
+        set failed [catch {exec [info nameofexecutable] -exit -no_splash -threads 3 [info script] 2>@1} output]
+        unset ::env(FLAT_SESSION)
+        set lines [split $output "\n"]
+        set data [lsearch -all -inline -glob $lines "FLATDATA row $mode $corner *"]
+        if {$failed || [llength $data] != 1} {
+            puts "session $mode $corner ended early:"
+            foreach line [lrange $lines end-5 end] { puts "  $line" }
+            puts FAIL
+            exit 1
+        }
+        lassign [lrange [lindex $data 0] 2 end] mode corner setup setup_failing hold hold_failing unannotated
+        set result PASS
+        if {$setup < 0 || $hold < 0 || $unannotated != 0} {
+            set result FAIL
+            set verdict FAIL
+        }
+        lappend rows [format "%-6s %-6s %10.1f %8d %10.1f %8d %11d  %s" $mode $corner $setup \
+                          $setup_failing $hold $hold_failing $unannotated $result]
+    }
+}
+
+puts "top       $env(FLAT_TOP_NETLIST), $env(FLAT_TOP_SPEF)"
+puts "partition $env(FLAT_RP_NETLIST), $env(FLAT_RP_SPEF) (each copy)"
+puts ""
+puts [format "%-6s %-6s %10s %8s %10s %8s %11s  %s" mode corner setup_wns failing hold_wns failing unannotated result]
+foreach row $rows { puts $row }
+puts ""
+puts "slack in ps, clocks propagated; lane to core_clk crossings bounded at 600 ps as in the partition"
+puts $verdict
+if {$verdict ne "PASS"} {
+    exit 1
+}

@@ -1,0 +1,21 @@
+// ----------------------------------------------------------------------------
+// fourstate_icg.sv : clock gate cell model for the RTL reset check
+// ----------------------------------------------------------------------------
+`timescale 1ps / 1fs
+
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
