@@ -75,7 +75,8 @@ if {[llength $gates]} {
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -effort medium
+# inner stages guide equivalence checking and leave the netlist as it is
+synthesize -effort medium -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 report_cell_usage -flat
