@@ -85,6 +85,7 @@ type
     n1     : boolean;
     n2     : boolean;
     n3     : boolean;
+    read   : boolean;
     data   : sum_t;
   end;
 
@@ -230,13 +231,13 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
     old       : sum_t;
     raw_now   : boolean;
     adder     : sum_t;
-    adder_ok  : boolean;
     e         : entry_t;
     h         : entry_t;
     w         : count_t;
     b         : bank_t;
     issue     : boolean;
     bank_free : boolean;
+    hit       : boolean;
     next_d1   : drain_stage_t;
     value     : sum_t;
     bump      : boolean;
@@ -263,37 +264,37 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
     end;
 
     -- ------------------------------------------------------------------
-    -- S2 add (also feeds the drain bypass)
+    -- S1 add: youngest in-flight sum, else the SRAM word read in S0
     -- ------------------------------------------------------------------
-    adder_ok := false;
-    if s2.valid then
-      raw_now := s2.raw | s2.m1 | s2.m2 | s2.m3;
-      if s2.m1 then
+    if s1.valid then
+      raw_now := s1.raw | s1.m1 | s1.m2 | s1.m3;
+      if s1.m1 then
+        old := s2.data;
+      elsif s1.m2 then
         old := s3.data;
-      elsif s2.m2 then
+      elsif s1.m3 then
         old := s4.data;
       else
-        old := s2.data;
+        old := s1.data;
       end;
       if raw_now then
         if isundefined(old.owner) then
           error "read-add-write adds a stale word";
         end;
-        if old.owner != s2.owner then
+        if old.owner != s1.owner then
           error "read-add-write adds another codeblock's sum";
         end;
-        if old.set[s2.part] then
+        if old.set[s1.part] then
           error "contribution counted twice";
         end;
         adder := old;
-        adder.set[s2.part] := true;
+        adder.set[s1.part] := true;
       else
-        adder.owner := s2.owner;
+        adder.owner := s1.owner;
         for q : part_t do
-          adder.set[q] := q = s2.part;
+          adder.set[q] := q = s1.part;
         end;
       end;
-      adder_ok := true;
     end;
 
     -- ------------------------------------------------------------------
@@ -306,10 +307,7 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
         end;
       else
         if d1.n1 then
-          if !adder_ok then
-            error "drain bypass from an empty stage";
-          end;
-          value := adder;
+          value := s2.data;
         elsif d1.n2 then
           value := s3.data;
         elsif d1.n3 then
@@ -343,14 +341,17 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
     undefine next_d1.n1;
     undefine next_d1.n2;
     undefine next_d1.n3;
+    undefine next_d1.read;
     undefine next_d1.data;
     if queued > 0 & grant then
       h := queue[0];
       w := drain_word;
       if in_group0(w) then
         b := bank_of(w);
+        hit := same_word(s1, h, b) | same_word(s2, h, b) | same_word(s3, h, b) |
+               (same_word(s4, h, b) & !s3.valid);
         bank_free := !(s0.valid & s0.raw & s0.bank = b) & !(s4.valid & s4.bank = b);
-        if bank_free then
+        if bank_free | hit then
           issue := true;
           if same_word(s0, h, b) then
             error "drain reads a word whose op has just entered the group";
@@ -362,8 +363,9 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
           next_d1.zero := w >= entry[h].furthest;
           next_d1.n1 := same_word(s1, h, b);
           next_d1.n2 := same_word(s2, h, b);
-          next_d1.n3 := same_word(s3, h, b);
-          if next_d1.zero | isundefined(memory[h][b].owner) then
+          next_d1.n3 := same_word(s3, h, b) | (same_word(s4, h, b) & !s3.valid);
+          next_d1.read := !hit;
+          if next_d1.zero | hit | isundefined(memory[h][b].owner) then
             undefine next_d1.data;
           else
             next_d1.data := memory[h][b];
@@ -382,7 +384,7 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
       if s0.valid & s0.raw & s0.bank = bb then
         uses := uses + 1;
       end;
-      if next_d1.valid & bank_of(next_d1.word) = bb then
+      if next_d1.valid & next_d1.read & bank_of(next_d1.word) = bb then
         uses := uses + 1;
       end;
       if uses > 1 then
@@ -440,20 +442,21 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
     -- ------------------------------------------------------------------
     -- group pipeline shift and memory write
     -- ------------------------------------------------------------------
+    -- the S4 sum register is clocked only when an op moves into S4
     n4 := s3;
+    if !s3.valid then
+      n4.data := s4.data;
+    end;
     n3 := s2;
-    if s2.valid then
-      n3.data := adder;
-    end;
-    undefine n3.part;
-    undefine n3.raw;
-    undefine n3.m1;
-    undefine n3.m2;
-    undefine n3.m3;
     n2 := s1;
-    if s1.valid & s1.m3 then
-      n2.data := s4.data;
+    if s1.valid then
+      n2.data := adder;
     end;
+    undefine n2.part;
+    undefine n2.raw;
+    undefine n2.m1;
+    undefine n2.m2;
+    undefine n2.m3;
     n1 := s0;
     if s0.valid then
       n1.m1 := same_word(s1, s0.entry, s0.bank);
@@ -658,6 +661,7 @@ begin
   undefine d1.n1;
   undefine d1.n2;
   undefine d1.n3;
+  undefine d1.read;
   undefine d1.data;
 end;
 
