@@ -83,6 +83,7 @@ proc save_stage {stage} {
     file mkdir $::build/$stage
     write_db  [stage_file $stage odb]
     write_def [stage_file $stage def]
+    write_verilog [stage_file $stage v]
     set stream [open $::build/reports/$stage.runtime w]
     puts $stream [format "%s %.1f s" $stage [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
     close $stream

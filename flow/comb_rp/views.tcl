@@ -10,12 +10,12 @@ set views  $build/views
 file mkdir $views
 
 read_cell_libraries $corner
-read_db [stage_file place odb]
+read_db [stage_file final odb]
 
 # The top's own drivers stand at the partition's inputs, so the view is made
 # without the port drivers of the constraints, which would count twice.
 set source [open $root/constraints/comb_rp.func.sdc]
-set sdc [open $views/comb_rp.views.sdc w]
+set sdc [open $views/comb_rp_$corner.views.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match "set_driving_cell *" [string trim $line]]} {
         puts $sdc $line
@@ -23,22 +23,16 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sdc
-read_sdc $views/comb_rp.views.sdc
 
-set_wire_parasitics
-estimate_parasitics -placement
+# Port delays count from the built tree, and the clocks are propagated.
+set ::clock_tree_built 1
+read_sdc $views/comb_rp_$corner.views.sdc
+read_spef [stage_file final spef]
 
 write_timing_model -library_name comb_rp_$corner $views/comb_rp_$corner.lib
 
-# The partition owns M1 to M6 over its whole area: before routing, M5 and M6
-# hold only its straps, which the abstract would otherwise leave open to
-# the top's wires.
+# The routed partition fills M1 to M6 over its whole area, so every used
+# layer is closed to the top, pins aside.
 if {$corner eq "SS"} {
-    set block [ord::get_db_block]
-    set die [$block getDieArea]
-    foreach layer {M5 M6} {
-        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-            [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-    }
     write_abstract_lef -bloat_occupied_layers $views/comb_rp.lef
 }

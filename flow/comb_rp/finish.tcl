@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------------
+# finish.tcl : partition fill, final database and extracted timing
+# ----------------------------------------------------------------------------
+source $::env(FLOW_ROOT)/flow/common.tcl
+source $root/flow/corners.tcl
+
+read_db [stage_file route odb]
+set ::clock_tree_built 1
+define_shift_scenes
+read_mode_constraints
+set_wire_parasitics
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Fill
+# ============================================================================
+# Every row is filled end to end, as the rule deck wants. Decap cells are
+# left out, since they can break spacing to the routed wires. Each
+# threshold flavour gets the fill of its own implant.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+set unpowered {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $unpowered]} {
+    error "finish: [llength $unpowered] supply pins on no net, such as [lindex $unpowered 0]"
+}
+
+# ============================================================================
+# Scan chain trace
+# ============================================================================
+# Each chain is walked back from its scan_out pin through buffers and
+# inverters to its scan_in pin. It must hold the stitched flops in their
+# order, after all repairs, and be true from end to end.
+set expected [dict create]
+set stream [open $build/reports/scan_chains.order]
+foreach line [split [read $stream] \n] {
+    if {[scan $line "%d %d %s %s" chain position polarity name] == 4} {
+        dict lappend expected $chain $name
+    }
+}
+close $stream
+
+proc trace_chain {chain} {
+    set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+    set flops {}
+    set inversions 0
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_in\[$chain\]"} {
+                return [list [lreverse $flops] $inversions]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "scan trace: chain $chain stops at net [$net getName]"
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            lappend flops [$inst getName]
+            incr inversions
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master kind]} {
+            if {$kind eq "INV"} { incr inversions }
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "scan trace: chain $chain passes [$inst getName] ($master)"
+        }
+        if {$net eq "NULL" || [llength $flops] > 100000} {
+            error "scan trace: chain $chain is open behind [$inst getName]"
+        }
+    }
+}
+
+set stream [open $build/reports/final.scan_trace.rpt w]
+puts $stream [format "%-6s %7s %11s %s" chain flops inversions verdict]
+set faults 0
+foreach chain [lsort -integer [dict keys $expected]] {
+    lassign [trace_chain $chain] flops inversions
+    set verdict pass
+    if {$flops ne [dict get $expected $chain]} {
+        set verdict "fail: not the stitched order"
+    } elseif {$inversions % 2} {
+        set verdict "fail: inverting"
+    }
+    if {$verdict ne "pass"} { incr faults }
+    puts $stream [format "%-6d %7d %11d %s" $chain [llength $flops] $inversions $verdict]
+}
+close $stream
+if {$faults} {
+    error "scan trace: $faults chains fail, see final.scan_trace.rpt"
+}
+
+save_stage final
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final/$level.spef
+read_spef $build/final/$level.spef
+
+report_scene_slacks final
+report_clock_slacks final
+report_flavours final
+report_insertion final {core_clk lane0_clk lane1_clk lane2_clk lane3_clk}
+report_clock_skew -digits 1 > $build/reports/final.skew.rpt
+foreach scene [scene_names] {
+    report_checks -scenes $scene -path_delay max -group_path_count 3 \
+        -format full_clock_expanded > $build/reports/final.$scene.setup.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 3 \
+        -format full_clock_expanded > $build/reports/final.$scene.hold.rpt
+    report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -violators \
+        > $build/reports/final.$scene.electrical.rpt
+}
+report_design_area > $build/reports/final.area.rpt

@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# corners.tcl : slow and fast corners, both modes, scene reports
+# ----------------------------------------------------------------------------
+# Sourced after common.tcl by the stages behind the clock tree. Scenes SS and
+# FF time the functional mode, shift_SS and shift_FF the scan shift mode.
+
+set scene_corners {SS FF}
+
+define_corners {*}$scene_corners
+
+# Each corner's libraries go to their own timing corner.
+proc read_corner_libraries {corner} {
+    rename ::read_liberty ::read_liberty_of_all
+    proc ::read_liberty {file} "::read_liberty_of_all -corner $corner \$file"
+    try {
+        read_cell_libraries $corner
+    } finally {
+        rename ::read_liberty {}
+        rename ::read_liberty_of_all ::read_liberty
+    }
+}
+
+foreach corner $scene_corners {
+    read_corner_libraries $corner
+}
+
+# The shift scenes are made before their constraints are read, so that the
+# port delays there find the scan clock's registers. The functional mode
+# stays the mode of commands.
+proc define_shift_scenes {} {
+    set_mode func
+    set_mode shift
+    foreach corner $::scene_corners {
+        define_scene shift_$corner -mode shift \
+            -liberty [lmap library [get_libs *_${corner}_*] { get_name $library }]
+    }
+    set_mode func
+}
+
+proc read_mode_constraints {} {
+    foreach mode {func shift} {
+        read_sdc -mode $mode $::root/constraints/$::level.$mode.sdc
+    }
+}
+
+proc scene_names {} {
+    return [concat $::scene_corners [lmap corner $::scene_corners { string cat shift_ $corner }]]
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+# Worst and total slack of each scene, setup and hold
+proc report_scene_slacks {stage} {
+    set stream [open $::build/reports/$stage.scenes.rpt w]
+    puts $stream [format "%-10s %10s %12s %10s %12s" scene setup_ps setup_tns_ps hold_ps hold_tns_ps]
+    foreach scene [scene_names] {
+        puts $stream [format "%-10s %10.1f %12.1f %10.1f %12.1f" $scene \
+                          [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+                          [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+    close $stream
+}
+
+# Late arrival at the register clock pins of each functional clock, gates
+# left out, in each functional scene
+proc report_insertion {stage clocks} {
+    set stream [open $::build/reports/$stage.insertion.rpt w]
+    puts $stream [format "%-6s %-10s %6s %8s %8s %8s %8s" scene clock sinks min_ps mean_ps max_ps spread_ps]
+    foreach scene $::scene_corners {
+        foreach clock $clocks {
+            set arrivals {}
+            foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+                if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+                with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+                set head "([get_name [get_clocks $clock]] ^) r "
+                set at [string first $head $text]
+                if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+                    error "report_insertion: no arrival of $clock at [get_full_name $pin] in $scene"
+                }
+                lappend arrivals $late
+            }
+            set low  [tcl::mathfunc::min {*}$arrivals]
+            set high [tcl::mathfunc::max {*}$arrivals]
+            puts $stream [format "%-6s %-10s %6d %8.1f %8.1f %8.1f %8.1f" $scene $clock [llength $arrivals] \
+                              $low [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $high \
+                              [expr {$high - $low}]]
+        }
+    }
+    close $stream
+}

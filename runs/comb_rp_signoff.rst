@@ -1,0 +1,93 @@
+.. ----------------------------------------------------------------------------
+.. comb_rp_signoff.rst : sign-off of the routed partition
+.. ----------------------------------------------------------------------------
+
+==============================
+comb_rp Sign-off of the Layout
+==============================
+
+1 Runs
+======
+
+The runs below read a copy of ``signoff/comb_rp.toml`` whose ``files.def``
+names the routed and filled DEF (``build/comb_rp/final/comb_rp.def``), since
+the configuration still named the placement DEF. A partial run with the
+configuration as it stands (``--only slack,electrical,clocks,placement,
+routing,macros,grid``) fails routing on that placement DEF (32,500 of 32,682
+signal nets open) and cannot extract it.
+
+2 Port buffers of the clock pins
+================================
+
+The first partial run on the routed DEF passed slack, clocks, routing, grid
+and placement, and failed electrical::
+
+    fail port_buffers: 5 ports meet logic with no buffer or pad between:
+         core_clk, lane0_clk, lane1_clk, lane2_clk, lane3_clk
+
+The clock muxes sat right on their clock pins, because the two buffer levels
+that the tree builder put between each pin and its mux had been taken out to
+save 35 ps of insertion. One BUFx4 (SLVT) now drives each mux. The cost and
+the gain are shown below.
+
+=============================  =============  ==============  ============
+Clock pin to mux               core_clk mean  SS setup slack  port_buffers
+=============================  =============  ==============  ============
+direct                         151.6 ps       +24.5 ps        fail (5)
+one BUFx4                      171.6 ps       +29.9 ps        pass
+=============================  =============  ==============  ============
+
+The mean arrival is sign-off's at SS, midway between early and late. Both
+rows were repaired to the earlier hold margins, and the setup slack of the
+second row is that of the first whole run.
+
+3 Whole run
+===========
+
+The kept layout, with hold repaired to 15 ps at the tree and 12 ps on the
+global routes, had a whole run of 21 minutes on 6 cores. Every check of the
+layout passes, as the following table gives them.
+
+===========  ======  ==========================================================
+Check        Result  Figure
+===========  ======  ==========================================================
+slack        pass    setup +28.8 ps (func, SS), hold +12.9 ps (func and shift, FF)
+clocks       pass    skew 36 ps, port skew 26 ps, clock slew 33 ps (limit 60)
+electrical   pass    13 of 13, port buffers included
+placement    pass    74.2% utilisation, every cell within 30 um of a tap
+routing      pass    0 router violations, 165,989 um of wire, no opens or shorts
+grid         pass    7 of 7
+drc          pass    0 violations; 16,381 markers in rules that stock blocks break
+lvs          pass    0 of 36,412 nets open, 0 shorts, 475 of 475 port labels
+ir           pass    VSS 0.86%, VDD 0.68% (limit 1.0%)
+power        pass    17.5 mW at TT on the workload
+equiv, rtl   pass    scan_en = 0 and scan_mode = 0; 2 points rest on random runs
+bench        pass    latency 19 cycles, link 12.5 Gvalues/s
+gatesim      pass    22 of 22
+===========  ======  ==========================================================
+
+The run fails on the following checks, none of which the layout decides.
+
+============  ================================================================
+Check         Failure
+============  ================================================================
+crossings     reset entry needs modes = ["func"] and a shift entry of its own;
+              the Gray synchronizers' clears need gated_by; the lane reset to
+              core crossing (g_lane_clock[*].u_reset.stage2) is unlisted; the
+              pattern ``*lane_rst*`` matches nothing left
+sdc           no [[timing.port]] entry gives input_ns, output_ns, driver and
+              load_ff, in either mode
+constrained   scan_out[0] to scan_out[7] have no output delay in func mode
+mutants       83.3% caught (at least 85)
+record        no row in runs/signoff.csv
+============  ================================================================
+
+An earlier whole run, on the layout repaired to the smaller hold margins
+(8 ps and 5 ps), gave +29.9 ps setup and +6.6 ps hold at sign-off.
+
+4 Not checked
+=============
+
+Flat timing with the top and the top's own clock latency to the partition
+pins were not run. The IR drop of VSS leaves 0.14% of the 1% limit, on this
+workload only.
