@@ -65,14 +65,58 @@ $(RP)/place.stamp: $(RP)/floorplan/comb_rp.odb FORCE
 $(RP)/place/comb_rp.odb: $(RP)/place.stamp
 	$(call flow_env,comb_rp) $(call layout,flow/comb_rp/place.tcl,$(RP)/place.log)
 
+# ----------------------------------------------------------------------------
+# comb_rp back end: scan chains and clock trees, routing, fill and GDS
+# ----------------------------------------------------------------------------
+.PHONY: cts-comb_rp route-comb_rp finish-comb_rp gds-comb_rp
+
+RP_MODES := flow/corners.tcl constraints/comb_rp.func.sdc constraints/comb_rp.shift.sdc
+
+cts-comb_rp: $(RP)/cts/comb_rp.odb
+
+$(RP)/cts.stamp: $(RP)/place/comb_rp.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(RP_MODES) flow/scan_stitch.tcl flow/comb_rp/cts.tcl "=$(TOOL_VERSIONS)"
+
+$(RP)/cts/comb_rp.odb: $(RP)/cts.stamp
+	$(call flow_env,comb_rp) $(call layout,flow/comb_rp/cts.tcl,$(RP)/cts.log)
+
+route-comb_rp: $(RP)/route/comb_rp.odb
+
+$(RP)/route.stamp: $(RP)/cts/comb_rp.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(RP_MODES) flow/comb_rp/route.tcl "=$(TOOL_VERSIONS)"
+
+$(RP)/route/comb_rp.odb: $(RP)/route.stamp
+	$(call flow_env,comb_rp) $(call layout,flow/comb_rp/route.tcl,$(RP)/route.log)
+
+finish-comb_rp: $(RP)/final/comb_rp.odb
+
+$(RP)/final.stamp: $(RP)/route/comb_rp.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(RP_MODES) flow/comb_rp/finish.tcl "=$(TOOL_VERSIONS)"
+
+$(RP)/final/comb_rp.odb: $(RP)/final.stamp
+	$(call flow_env,comb_rp) $(call layout,flow/comb_rp/finish.tcl,$(RP)/final.log)
+
+$(RP)/final/comb_rp.def $(RP)/final/comb_rp.spef: $(RP)/final/comb_rp.odb
+
+# The kit's layer map and cell layouts are read from the platform at run time.
+gds-comb_rp: $(RP)/final/comb_rp.gds
+
+$(RP)/gds.stamp: $(RP)/final/comb_rp.def FORCE
+	@$(STAMP) $@ $< scripts/merge_gds.py "=$(shell klayout -v 2>/dev/null)"
+
+$(RP)/final/comb_rp.gds: $(RP)/gds.stamp
+	klayout -zz -r scripts/merge_gds.py -rd layout=$(RP)/final/comb_rp.def -rd output=$@ \
+	    -rd top=comb_rp -rd platform=$(FLOW_HOME)/platforms/asap7 > $(RP)/gds.log 2>&1
+
 RP_VIEWS := $(RP)/views/comb_rp.lef $(foreach corner,$(CORNERS),$(RP)/views/comb_rp_$(corner).lib)
 
 views-comb_rp: $(RP_VIEWS)
 
-$(RP)/views.stamp: $(RP)/place/comb_rp.odb FORCE
+$(RP)/views.stamp: $(RP)/final/comb_rp.odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/comb_rp/views.tcl constraints/comb_rp.func.sdc "=$(TOOL_VERSIONS)"
 
-# each corner in a session of its own; the slow one also writes the abstract
+# each corner in a session of its own, from the routed partition; the slow
+# one also writes the abstract
 $(RP)/views/comb_rp_%.lib: $(RP)/views.stamp
 	@mkdir -p $(RP)/views
 	FLOW_CORNER=$* $(call flow_env,comb_rp) $(call layout,flow/comb_rp/views.tcl,$(RP)/views/$*.log)
@@ -151,3 +195,87 @@ ci-flow:
 
 clean:
 	rm -rf $(RP) $(TOP)
+
+# ============================================================================
+# Project checks of targets that the sign-off command does not measure
+# ============================================================================
+CHECK_STAGE ?= place
+export SIM4 SIM4_NETLIST_OPTIONS
+
+.PHONY: check-fourstate check-vt check-gray check-clocks check-flat
+
+check-fourstate:
+	scripts/fourstate_reset.sh $(TOP)/synth/comb_top.v $(RP)/synth/comb_rp.v
+
+check-vt:
+	tclsh scripts/vt_mix.tcl $(TOP)/$(CHECK_STAGE)/comb_top.def $(RP)/$(CHECK_STAGE)/comb_rp.def
+
+check-gray:
+	GRAY_DESIGN=$(RP)/$(CHECK_STAGE)/comb_rp.odb GRAY_SPEF=$(RP)/$(CHECK_STAGE)/comb_rp.spef \
+	    $(call timer,scripts/gray_bus_report.tcl)
+
+check-clocks:
+	CLOCK_RP_DESIGN=$(RP)/$(CHECK_STAGE)/comb_rp.odb CLOCK_TOP_DESIGN=$(TOP)/$(CHECK_STAGE)/comb_top.odb \
+	    CLOCK_RP_SPEF=$(RP)/$(CHECK_STAGE)/comb_rp.spef CLOCK_TOP_SPEF=$(TOP)/$(CHECK_STAGE)/comb_top.spef \
+	    $(call timer,scripts/clock_report.tcl)
+
+check-flat:
+	FLAT_TOP_NETLIST=$(TOP)/final/comb_top.v FLAT_TOP_SPEF=$(TOP)/final/comb_top.spef \
+	    FLAT_RP_NETLIST=$(RP)/final/comb_rp.v FLAT_RP_SPEF=$(RP)/final/comb_rp.spef \
+	    $(call timer,scripts/flat_timing.tcl)
+
+# ============================================================================
+# Verification and continuous integration
+# ============================================================================
+DOCUMENTS := README.rst $(wildcard doc/*.rst runs/*.rst tools/README.rst model/murphi/README.rst)
+
+.PHONY: ci documents model model-test function-comb_top function-comb_rp flow-comb_rp flow-comb_top
+
+# the README's test command
+ci:
+	scripts/ci.sh
+
+documents:
+	@for file in $(DOCUMENTS); do \
+	    python3 -m docutils --halt=warning --report=warning $$file > /dev/null || exit 1; \
+	done
+	@echo "documents: $(words $(DOCUMENTS)) files read without warnings"
+
+model-test:
+	python3 model/test_comb_model.py
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+# bench and mutants on the RTL, with the level's locked limits
+function-comb_top:
+	signoff run signoff/comb_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_comb_top
+
+function-comb_rp:
+	signoff run signoff/comb_rp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_comb_rp
+
+flow-comb_rp: gds-comb_rp views-comb_rp pictures-comb_rp $(RP)/final/comb_rp.png
+
+flow-comb_top: place-comb_top pictures-comb_top
+
+# ============================================================================
+# Equivalence of each level's last netlist with its RTL
+# ============================================================================
+# The synthesis stages of the same run guide the proof. The top's flow ends
+# at placement so far.
+.PHONY: equiv-comb_rp equiv-comb_top
+
+EQUIV      := $(BUILD)/equiv
+RP_LAST    := $(RP)/final/comb_rp
+TOP_LAST   := $(TOP)/place/comb_top
+RP_CLOCKS  := core_clk scan_clk lane0_clk lane1_clk lane2_clk lane3_clk
+TOP_CLOCKS := core_clk cfg_clk scan_clk $(foreach lane,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,lane$(lane)_clk)
+
+equiv-comb_rp: $(RP_LAST).odb
+	tools/equiv.sh comb_rp $(RP_LAST).v $(RP)/synth/stages $(EQUIV)/comb_rp \
+	    $(addprefix clock=,$(RP_CLOCKS)) -- $(RP_RTL)
+
+equiv-comb_top: $(TOP_LAST).odb
+	tools/equiv.sh comb_top $(TOP_LAST).v $(TOP)/synth/stages $(EQUIV)/comb_top \
+	    $(addprefix clock=,$(TOP_CLOCKS)) blackbox=comb_rp macro_lib=$(SRAM_LIB) -- $(TOP_RTL)

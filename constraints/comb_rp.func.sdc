@@ -58,6 +58,10 @@ set_input_delay  {*}$core -min 0   $from_top
 set_output_delay {*}$core -max 478 $to_top
 set_output_delay {*}$core -min 0   $to_top
 
+# The scan outputs show the last flop of each chain, which the tester reads
+# only in shift mode, so they carry no functional budget.
+set_false_path -to [get_ports scan_out*]
+
 # ============================================================================
 # Lane interface (west edge)
 # ============================================================================

@@ -84,6 +84,13 @@ set_output_delay {*}$cfg -max 740 $axi_outputs
 set_output_delay {*}$cfg -min 0   $axi_outputs
 
 # ============================================================================
+# Scan outputs
+# ============================================================================
+# The scan outputs show the last flop of each chain, which the tester reads
+# only in shift mode, so they carry no functional budget.
+set_false_path -to [get_ports scan_out*]
+
+# ============================================================================
 # Lane interface (west edge)
 # ============================================================================
 for {set lane 0} {$lane < 16} {incr lane} {

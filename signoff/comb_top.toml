@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# comb_top.toml : sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+include = "signoff/comb_top.limits.toml"
+design  = "designs/comb_top.json"
+
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/comb_top/synth/comb_top.v"
+def   = "build/comb_top/place/comb_top.def"
+gds   = "build/comb_top/final/comb_top.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "comb_rp"
+lef  = "build/comb_rp/views/comb_rp.lef"
+gds  = "build/comb_rp/final/comb_rp.gds"
+lib  = { slow = "build/comb_rp/views/comb_rp_SS.lib", typical = "build/comb_rp/views/comb_rp_TT.lib", fast = "build/comb_rp/views/comb_rp_FF.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out to 0"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "cfg_rst_n"]
+reason = "reset pins asserted asynchronously, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "cfg_rst_n"]
+reason = "in shift mode the reset synchronizers are bypassed and the pin drives the reset directly; the pin is held during shift"
+
+# ============================================================================
+# Port budgets in shift mode
+# ============================================================================
+# Scan shift runs at 5 ns; a fifth of the period is left outside the block.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/comb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/comb_top.shift.sdc"]
