@@ -185,8 +185,16 @@ pictures-comb_rp: $(RP)/place/comb_rp.png
 pictures-comb_top: $(TOP)/place/comb_top.png
 
 $(BUILD)/%.png: $(BUILD)/%.odb scripts/picture.tcl
-	$(call flow_env,$(notdir $*)) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(TOOL_THREADS) \
+	$(call flow_env,$(notdir $*)) FLOW_STAGE=$(notdir $(patsubst %/,%,$(dir $*))) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(TOOL_THREADS) \
 	    scripts/picture.tcl > $(BUILD)/$*.picture.log 2>&1
+
+# README picture: the routed partition's wires, committed with this rule
+readme-picture: runs/comb_rp_final.png
+
+runs/comb_rp_final.png: $(RP)/final/comb_rp.def scripts/picture.tcl
+	$(call flow_env,comb_rp) FLOW_STAGE=final FLOW_PICTURE=$(ROOT)/$@ FLOW_PICTURE_RESOLUTION=0.25 \
+	    FLOW_PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(TOOL_THREADS) \
+	    scripts/picture.tcl > $(RP)/final/readme_picture.log 2>&1
 
 # Both levels as far as they go
 ci-flow:

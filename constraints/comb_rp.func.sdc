@@ -58,9 +58,16 @@ set_input_delay  {*}$core -min 0   $from_top
 set_output_delay {*}$core -max 478 $to_top
 set_output_delay {*}$core -min 0   $to_top
 
-# The scan outputs show the last flop of each chain, which the tester reads
-# only in shift mode, so they carry no functional budget.
-set_false_path -to [get_ports scan_out*]
+# The scan outputs show the last flop of each chain (chains 0 to 3 on
+# core_clk, chain 4 + N on laneN_clk). The tester reads them only in shift
+# mode; in this mode they keep the budget of the other outputs.
+set_output_delay {*}$core -max 478 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -min 0   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+foreach lane $lanes {
+    set chain_end [get_ports "scan_out\[[expr {4 + $lane}]\]"]
+    set_output_delay {*}[at_mean_arrival lane${lane}_clk] -max 478 $chain_end
+    set_output_delay {*}[at_mean_arrival lane${lane}_clk] -min 0   $chain_end
+}
 
 # ============================================================================
 # Lane interface (west edge)

@@ -87,8 +87,32 @@ set_output_delay {*}$cfg -min 0   $axi_outputs
 # Scan outputs
 # ============================================================================
 # The scan outputs show the last flop of each chain, which the tester reads
-# only in shift mode, so they carry no functional budget.
-set_false_path -to [get_ports scan_out*]
+# only in shift mode; in this mode they keep the decoder port's budget on the
+# clock of that flop. Partition p ends chains 8p to 8p+3 on core_clk and
+# chain 8p+4+N on lane(4p+N)_clk; the top's own chains 32 to 35 end on
+# core_clk and chain 36 on cfg_clk.
+proc scan_outputs {first last} {
+    set ports {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend ports "scan_out\[$chain\]"
+    }
+    return [get_ports $ports]
+}
+for {set partition 0} {$partition < 4} {incr partition} {
+    set base [expr {8 * $partition}]
+    set_output_delay {*}$core -max 270 [scan_outputs $base [expr {$base + 3}]]
+    set_output_delay {*}$core -min 0   [scan_outputs $base [expr {$base + 3}]]
+    for {set lane 0} {$lane < 4} {incr lane} {
+        set chain [expr {$base + 4 + $lane}]
+        set clock lane[expr {4 * $partition + $lane}]_clk
+        set_output_delay {*}[at_mean_arrival $clock] -max 270 [scan_outputs $chain $chain]
+        set_output_delay {*}[at_mean_arrival $clock] -min 0   [scan_outputs $chain $chain]
+    }
+}
+set_output_delay {*}$core -max 270 [scan_outputs 32 35]
+set_output_delay {*}$core -min 0   [scan_outputs 32 35]
+set_output_delay {*}$cfg  -max 740 [scan_outputs 36 36]
+set_output_delay {*}$cfg  -min 0   [scan_outputs 36 36]
 
 # ============================================================================
 # Lane interface (west edge)

@@ -17,10 +17,25 @@ if {$level eq "comb_top"} {
 }
 read_def $build/$stage/$level.def
 
-# cells, macros and pins only: wires and straps would hide the placement
-save_image -resolution 0.1 \
-    -display_option {Layers/* false} \
-    -display_option {Layers/M4 true} \
-    -display_option {Nets/* false} \
-    -display_option {Instances/* true} \
-    $build/$stage/$level.png
+# a coarser picture of the routing for the README can be asked for by the caller
+set resolution [expr {[info exists ::env(FLOW_PICTURE_RESOLUTION)] ? $::env(FLOW_PICTURE_RESOLUTION) : 0.1}]
+set picture    [expr {[info exists ::env(FLOW_PICTURE)] ? $::env(FLOW_PICTURE) : "$build/$stage/$level.png"}]
+
+if {[info exists ::env(FLOW_PICTURE_WIRES)]} {
+    # routing on M3, M5 and M6, which shows the partition's channels and straps
+    save_image -resolution $resolution \
+        -display_option {Layers/* false} \
+        -display_option {Layers/M3 true} \
+        -display_option {Layers/M5 true} \
+        -display_option {Layers/M6 true} \
+        -display_option {Instances/* false} \
+        $picture
+} else {
+    # cells, macros and pins only: wires and straps would hide the placement
+    save_image -resolution $resolution \
+        -display_option {Layers/* false} \
+        -display_option {Layers/M4 true} \
+        -display_option {Nets/* false} \
+        -display_option {Instances/* true} \
+        $picture
+}

@@ -49,7 +49,7 @@ reason = "a lane's synchronized reset enters the core clock through the buffer's
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["*write_gray*", "*read_gray*"]
-gated_by = ["*u_ready_sync.stage2", "*u_cleared_sync.stage2", "*u_lane_reset_sync.stage2", "*u_core_reset_sync.stage2"]
+gated_by = ["*u_lane_rx.core_ready", "*u_ready_sync.stage2", "*u_lane_reset_sync.stage2", "u_core_reset.stage2", "g_lane_clock[*].u_reset.stage2"]
 reason   = "Gray-coded elastic buffer pointers, one two-flop synchronizer per bit, cleared with the buffer's reset"
 
 [[crossing]]
@@ -79,7 +79,7 @@ modes    = ["func"]
 input_ns = [0.0, 0.2]
 
 [[timing.port]]
-name      = ["hdr_req", "hdr_carrier", "hdr_slot", "hdr_cb_index", "hdr_length_m1", "op_*", "evt_*"]
+name      = ["hdr_req", "hdr_carrier", "hdr_slot", "hdr_cb_index", "hdr_length_m1", "op_*", "evt_*", "scan_out"]
 modes     = ["func"]
 output_ns = [0.0, 0.478]
 

@@ -49,6 +49,16 @@ from   = ["core_rst_n", "cfg_rst_n"]
 reason = "in shift mode the reset synchronizers are bypassed and the pin drives the reset directly; the pin is held during shift"
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+# The scan outputs are read only in shift mode; in func they keep the decoder
+# port's budget on the clock of each chain's last flop.
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.27]
+
+# ============================================================================
 # Port budgets in shift mode
 # ============================================================================
 # Scan shift runs at 5 ns; a fifth of the period is left outside the block.
