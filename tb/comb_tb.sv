@@ -1,0 +1,2229 @@
+// ----------------------------------------------------------------------------
+// comb_tb.sv : self-checking testbench of comb_top
+// ----------------------------------------------------------------------------
+`timescale 1ns/1fs
+
+module comb_tb;
+
+  import comb_tb_pkg::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+  localparam real LANE_PERIOD  = 1.28;
+  localparam real PRE_NS       = 80.0;
+  localparam real POST_NS      = 150.0;
+  localparam int  DECODER_DEPTH = 16;
+
+  localparam int KIND_H0   = 1;
+  localparam int KIND_H1   = 2;
+  localparam int KIND_DATA = 3;
+  localparam int KIND_LAST = 4;
+
+  string  test_name;
+  real    core_period;
+  real    core_half;
+  int     seed;
+  real    watchdog_ns;
+  int     errors = 0;
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         cfg_clk;
+  logic         cfg_rst_n;
+  logic         scan_clk;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [36:0]  scan_in;
+  logic [36:0]  scan_out;
+
+  logic         lane_clk   [16];
+  logic         lane_rst_n [16];
+  logic         lane_valid [16];
+  logic [31:0]  lane_data  [16];
+
+  logic         dec_valid;
+  logic [127:0] dec_data;
+  logic         dec_sop;
+  logic         dec_eop;
+  logic [18:0]  dec_tag;
+  logic [3:0]   dec_mask;
+  logic         dec_link_up;
+  logic         dec_credit;
+
+  logic         ft_strobe;
+  logic [13:0]  ft_time;
+
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+
+  comb_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .lane0_clk   (lane_clk[0]),
+    .lane0_rst_n (lane_rst_n[0]),
+    .lane0_valid (lane_valid[0]),
+    .lane0_data  (lane_data[0]),
+    .lane1_clk   (lane_clk[1]),
+    .lane1_rst_n (lane_rst_n[1]),
+    .lane1_valid (lane_valid[1]),
+    .lane1_data  (lane_data[1]),
+    .lane2_clk   (lane_clk[2]),
+    .lane2_rst_n (lane_rst_n[2]),
+    .lane2_valid (lane_valid[2]),
+    .lane2_data  (lane_data[2]),
+    .lane3_clk   (lane_clk[3]),
+    .lane3_rst_n (lane_rst_n[3]),
+    .lane3_valid (lane_valid[3]),
+    .lane3_data  (lane_data[3]),
+    .lane4_clk   (lane_clk[4]),
+    .lane4_rst_n (lane_rst_n[4]),
+    .lane4_valid (lane_valid[4]),
+    .lane4_data  (lane_data[4]),
+    .lane5_clk   (lane_clk[5]),
+    .lane5_rst_n (lane_rst_n[5]),
+    .lane5_valid (lane_valid[5]),
+    .lane5_data  (lane_data[5]),
+    .lane6_clk   (lane_clk[6]),
+    .lane6_rst_n (lane_rst_n[6]),
+    .lane6_valid (lane_valid[6]),
+    .lane6_data  (lane_data[6]),
+    .lane7_clk   (lane_clk[7]),
+    .lane7_rst_n (lane_rst_n[7]),
+    .lane7_valid (lane_valid[7]),
+    .lane7_data  (lane_data[7]),
+    .lane8_clk   (lane_clk[8]),
+    .lane8_rst_n (lane_rst_n[8]),
+    .lane8_valid (lane_valid[8]),
+    .lane8_data  (lane_data[8]),
+    .lane9_clk   (lane_clk[9]),
+    .lane9_rst_n (lane_rst_n[9]),
+    .lane9_valid (lane_valid[9]),
+    .lane9_data  (lane_data[9]),
+    .lane10_clk   (lane_clk[10]),
+    .lane10_rst_n (lane_rst_n[10]),
+    .lane10_valid (lane_valid[10]),
+    .lane10_data  (lane_data[10]),
+    .lane11_clk   (lane_clk[11]),
+    .lane11_rst_n (lane_rst_n[11]),
+    .lane11_valid (lane_valid[11]),
+    .lane11_data  (lane_data[11]),
+    .lane12_clk   (lane_clk[12]),
+    .lane12_rst_n (lane_rst_n[12]),
+    .lane12_valid (lane_valid[12]),
+    .lane12_data  (lane_data[12]),
+    .lane13_clk   (lane_clk[13]),
+    .lane13_rst_n (lane_rst_n[13]),
+    .lane13_valid (lane_valid[13]),
+    .lane13_data  (lane_data[13]),
+    .lane14_clk   (lane_clk[14]),
+    .lane14_rst_n (lane_rst_n[14]),
+    .lane14_valid (lane_valid[14]),
+    .lane14_data  (lane_data[14]),
+    .lane15_clk   (lane_clk[15]),
+    .lane15_rst_n (lane_rst_n[15]),
+    .lane15_valid (lane_valid[15]),
+    .lane15_data  (lane_data[15]),
+    .dec_valid     (dec_valid),
+    .dec_data      (dec_data),
+    .dec_sop       (dec_sop),
+    .dec_eop       (dec_eop),
+    .dec_tag       (dec_tag),
+    .dec_mask      (dec_mask),
+    .dec_link_up   (dec_link_up),
+    .dec_credit    (dec_credit),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .ft_strobe     (ft_strobe),
+    .ft_time       (ft_time),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Failures
+  // ==========================================================================
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (errors == 40) $display("ERROR further errors are counted but not printed");
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  bit     clocks_go = 0;
+  bit     core_pause = 0;
+  longint core_edges;
+  real    core_edge_t;
+  real    lane_half  [16];
+  real    lane_phase [16];
+  real    lane_nudge [16];
+
+  initial begin
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    core_edges = 0;
+    core_edge_t = 0.0;
+    wait (clocks_go);
+    forever begin
+      #(core_half);
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      core_edges++;
+      core_edge_t = $realtime;
+      #(core_half);
+      core_clk = 1'b0;
+      if (core_pause) wait (!core_pause);
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    wait (clocks_go);
+    forever #2.5 scan_clk = ~scan_clk;
+  end
+
+  function automatic void set_lane_ppm(int lane, real ppm);
+    lane_half[lane] = LANE_PERIOD / (1.0 + ppm * 1.0e-6) / 2.0;
+  endfunction
+
+  // first core edge that can capture a lane write made now
+  function automatic longint next_core_edge();
+    real now;
+    now = $realtime;
+    if (now - core_edge_t < 1.0e-7) return core_edges + 1;
+    if (core_edge_t + core_period - now < 1.0e-7) return core_edges + 2;
+    return core_edges + 1;
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Lane transmitters
+  // ==========================================================================
+  typedef struct packed {
+    logic        valid;
+    logic [31:0] data;
+    logic [23:0] uid;
+    logic [3:0]  kind;
+  } lane_word_t;
+
+  lane_word_t  lane_queue [16][$];
+  lane_word_t  lane_now   [16];
+  int          lane_skew  [16];
+  logic [3:0]  link_seq   [4];
+
+  codeblock    cb_table [int];
+  int          next_uid;
+
+  for (genvar n = 0; n < 16; n++) begin : g_lane
+    initial begin
+      lane_clk[n] = 1'b0;
+      wait (clocks_go);
+      #(lane_phase[n]);
+      forever begin
+        #(lane_half[n] + lane_nudge[n]);
+        lane_nudge[n] = 0.0;
+        lane_clk[n] = ~lane_clk[n];
+      end
+    end
+
+    always @(posedge lane_clk[n]) begin
+      lane_word_t next;
+      if (lane_now[n].uid != 0) note_sample(n, lane_now[n]);
+      if (lane_queue[n].size() != 0) next = lane_queue[n].pop_front();
+      else next = '0;
+      lane_now[n] = next;
+      lane_valid[n] <= next.valid;
+      lane_data[n] <= next.data;
+    end
+  end
+
+  function automatic void note_sample(int lane, lane_word_t word);
+    codeblock cb;
+    longint   edge_index;
+    if (!cb_table.exists(int'(word.uid))) return;
+    cb = cb_table[int'(word.uid)];
+    cb.words_sampled++;
+    case (int'(word.kind))
+      KIND_H0: begin
+        if ($realtime < cb.t_h0) cb.t_h0 = $realtime;
+        if (lane % 4 == 0) cb.t_lane0_first = $realtime;
+      end
+      KIND_H1: begin
+        cb.hdr_lanes++;
+        if (cb.hdr_lanes == 4) cb.t_hdr = $realtime;
+      end
+      KIND_LAST: begin
+        cb.end_lanes++;
+        edge_index = next_core_edge();
+        if (edge_index > cb.end_edge) cb.end_edge = edge_index;
+        if (cb.end_lanes == 4) cb.t_end = $realtime;
+        if (lane % 4 == 0) cb.t_lane0_last = $realtime;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic int queue_words(int part);
+    int most;
+    most = 0;
+    for (int lane = 4 * part; lane < 4 * part + 4; lane++)
+      if (lane_queue[lane].size() > most) most = lane_queue[lane].size();
+    return most;
+  endfunction
+
+  function automatic bit links_idle();
+    for (int lane = 0; lane < 16; lane++)
+      if (lane_queue[lane].size() != 0 || lane_now[lane].valid) return 0;
+    return 1;
+  endfunction
+
+  // Pads each lane so that the next column starts its skew after the others.
+  function automatic void align_lanes(int part);
+    int base;
+    int lane;
+    base = 0;
+    for (int k = 0; k < 4; k++) begin
+      lane = 4 * part + k;
+      if (lane_queue[lane].size() - lane_skew[lane] > base) base = lane_queue[lane].size() - lane_skew[lane];
+    end
+    for (int k = 0; k < 4; k++) begin
+      lane = 4 * part + k;
+      while (lane_queue[lane].size() < base + lane_skew[lane]) lane_queue[lane].push_back('0);
+    end
+  endfunction
+
+  function automatic void push_idle(int part, int columns);
+    for (int count = 0; count < columns; count++)
+      for (int k = 0; k < 4; k++) lane_queue[4 * part + k].push_back('0);
+  endfunction
+
+  function automatic void send(codeblock cb, int idle_before = 0, int idle_after = 0, bit rebuild = 1);
+    int         part;
+    lane_word_t word;
+    part = cb.part;
+    if (rebuild) begin
+      cb.seq = link_seq[part];
+      cb.build();
+    end
+    link_seq[part] = cb.seq + 4'd1;
+    cb_table[cb.uid] = cb;
+    align_lanes(part);
+    push_idle(part, idle_before);
+    for (int index = 0; index < cb.column.size(); index++) begin
+      for (int k = 0; k < 4; k++) begin
+        word.valid = 1'b1;
+        word.data = cb.column[index][32*k +: 32];
+        word.uid = 24'(cb.uid);
+        word.kind = index == 0 ? 4'(KIND_H0) : index == 1 ? 4'(KIND_H1) :
+                    index == cb.column.size() - 1 ? 4'(KIND_LAST) : 4'(KIND_DATA);
+        lane_queue[4 * part + k].push_back(word);
+      end
+    end
+    push_idle(part, idle_after);
+  endfunction
+
+  // ==========================================================================
+  // Settings model and keys
+  // ==========================================================================
+  logic [31:0] ctrl_reg;
+  logic [31:0] carrier_reg [8];
+  logic [13:0] ft_now;
+  bit          ft_load_pending = 0;
+  bit          ft_running = 0;
+  logic [13:0] ft_load_value;
+  bit          key_used  [8];
+  logic [7:0]  key_slot  [8];
+  logic [7:0]  key_index [8];
+
+  function automatic logic [3:0] mask_of(int carrier);
+    return carrier_reg[carrier][31] ? carrier_reg[carrier][3:0] : 4'b0000;
+  endfunction
+
+  function automatic logic [13:0] deadline_of(int carrier, logic [7:0] slot);
+    return 14'({slot, 6'd0}) + 14'(carrier_reg[carrier][15:4]);
+  endfunction
+
+  function automatic void ft_load(logic [13:0] value);
+    ft_now = value;
+    ft_load_value = value;
+    ft_load_pending = 1;
+  endfunction
+
+  function automatic void next_key(int carrier, output logic [7:0] slot, output logic [7:0] index);
+    logic [7:0] want;
+    logic [7:0] ahead;
+    want = ft_now[13:6];
+    ahead = want - key_slot[carrier];
+    if (!key_used[carrier] || (ahead != 0 && ahead < 8'h80)) begin
+      slot = want;
+      index = 8'd0;
+    end else begin
+      slot = key_slot[carrier];
+      index = key_index[carrier] + 8'd1;
+      if (index == 8'd0) slot = slot + 8'd1;
+    end
+    // H1 lane 0 would read as a sync word
+    if (slot == 8'hB5 && index[7:4] == 4'hE) index = 8'hF0;
+    key_used[carrier] = 1;
+    key_slot[carrier] = slot;
+    key_index[carrier] = index;
+  endfunction
+
+  // ==========================================================================
+  // Expectations
+  // ==========================================================================
+  expectation expect_list [$];
+  expectation active;
+  int         next_expectation;
+  bit         cfg_window_open;
+  real        window_t0    [4][$];
+  real        window_t1    [4][$];
+  bit         window_whole [4][$];
+
+  // outputs since the counters were last cleared
+  longint     words_received;
+  longint     words_counted;
+  int         outputs_counted;
+  int         outputs_complete;
+
+  function automatic int random_offset();
+    case ($urandom_range(3, 0))
+      0: return $urandom_range(63, 0);
+      1: return (1 << 21) - 1 - $urandom_range(4095, 0);
+      default: return $urandom_range((1 << 21) - 1, 0);
+    endcase
+  endfunction
+
+  function automatic codeblock new_codeblock(int part, int carrier, logic [7:0] slot, logic [7:0] index, int length,
+                                             logic [30:0] c_init, logic [20:0] offset, int layers, int qm_code);
+    codeblock cb;
+    cb = new(next_uid);
+    next_uid++;
+    cb.part = part;
+    cb.carrier = 3'(carrier);
+    cb.slot = slot;
+    cb.cb_index = index;
+    cb.length = length;
+    cb.c_init = c_init;
+    cb.offset = offset;
+    cb.layers = layers;
+    cb.qm_code = qm_code;
+    cb.perm = random_perm(layers);
+    cb.weight = 8'($urandom());
+    cb.random_data();
+    cb_table[cb.uid] = cb;
+    return cb;
+  endfunction
+
+  function automatic expectation new_expectation(int carrier, logic [7:0] slot, logic [7:0] index, int length);
+    expectation e;
+    e = new(next_expectation);
+    next_expectation++;
+    e.tag = {3'(carrier), slot, index};
+    e.length = length;
+    e.gain = int'(carrier_reg[carrier][23:16]);
+    e.shift = int'(carrier_reg[carrier][27:24]);
+    e.carrier_mask = mask_of(carrier);
+    e.deadline = deadline_of(carrier, slot);
+    if (cfg_window_open) begin
+      e.loose = 1;
+      e.late_ok = 1;
+      e.carrier_mask = 4'b1111;
+      for (int part = 0; part < 4; part++) e.base_mode[part] = OPTIONAL;
+    end
+    expect_list.push_back(e);
+    return e;
+  endfunction
+
+  // One key with a codeblock from each partition in parts; those outside the carrier's mask are made but not expected.
+  function automatic expectation make_key(int carrier, int length, logic [3:0] parts);
+    expectation  e;
+    logic [7:0]  slot;
+    logic [7:0]  index;
+    logic [30:0] c_init;
+    logic [20:0] offset;
+    int          layers;
+    int          qm_code;
+    next_key(carrier, slot, index);
+    c_init = 31'($urandom());
+    offset = 21'(random_offset());
+    layers = $urandom_range(4, 1);
+    qm_code = $urandom_range(3, 0);
+    e = new_expectation(carrier, slot, index, length);
+    for (int part = 0; part < 4; part++) begin
+      if (parts[part]) begin
+        e.contrib[part] = new_codeblock(part, carrier, slot, index, length, c_init, offset, layers, qm_code);
+        e.contrib[part].compute();
+      end
+    end
+    return e;
+  endfunction
+
+  function automatic void open_window(logic [3:0] parts, bit whole);
+    for (int part = 0; part < 4; part++) begin
+      if (parts[part]) begin
+        window_t0[part].push_back($realtime);
+        window_t1[part].push_back(NEVER);
+        window_whole[part].push_back(whole);
+      end
+    end
+  endfunction
+
+  function automatic void close_window(logic [3:0] parts);
+    for (int part = 0; part < 4; part++)
+      if (parts[part] && window_t1[part].size() != 0) window_t1[part][window_t1[part].size() - 1] = $realtime;
+  endfunction
+
+  function automatic int mode_of(expectation e, int part);
+    codeblock cb;
+    int       mode;
+    bit       hit;
+    cb = e.contrib[part];
+    if (cb == null || !e.carrier_mask[part]) return ABSENT;
+    mode = e.base_mode[part];
+    for (int w = 0; w < window_t0[part].size(); w++) begin
+      hit = cb.t_h0 <= window_t1[part][w] + POST_NS &&
+            (window_whole[part][w] || cb.t_end >= window_t0[part][w] - PRE_NS);
+      if (hit) begin
+        if (!window_whole[part][w] && cb.t_hdr < window_t0[part][w] - PRE_NS) begin
+          if (mode < ENDS) mode = ENDS;
+        end else begin
+          mode = OPTIONAL;
+        end
+      end
+    end
+    return mode;
+  endfunction
+
+  function automatic bit required(expectation e);
+    int mode;
+    for (int part = 0; part < 4; part++) begin
+      mode = mode_of(e, part);
+      if (mode == CERTAIN || mode == ENDS) return 1;
+    end
+    return 0;
+  endfunction
+
+  // closes without its deadline: every expected contributor sends a header that is accepted
+  function automatic bit timely(expectation e);
+    if (e.late_ok) return 0;
+    for (int part = 0; part < 4; part++)
+      if (e.carrier_mask[part] && mode_of(e, part) > ENDS) return 0;
+    return 1;
+  endfunction
+
+  function automatic int outstanding(bit timely_only);
+    int count;
+    count = 0;
+    foreach (expect_list[index])
+      if (!expect_list[index].done && required(expect_list[index]) && (!timely_only || timely(expect_list[index])))
+        count++;
+    return count;
+  endfunction
+
+  function automatic int open_keys();
+    int count;
+    count = 0;
+    foreach (expect_list[index])
+      if (!expect_list[index].done && required(expect_list[index])) count++;
+    return count;
+  endfunction
+
+  function automatic void prune();
+    expectation kept [$];
+    foreach (expect_list[index]) if (!expect_list[index].done) kept.push_back(expect_list[index]);
+    expect_list = kept;
+  endfunction
+
+  function automatic expectation find_expectation(logic [18:0] tag);
+    foreach (expect_list[index])
+      if (!expect_list[index].done && expect_list[index].received == 0 && expect_list[index].tag == tag)
+        return expect_list[index];
+    return null;
+  endfunction
+
+  function automatic string tag_text(logic [18:0] tag);
+    return $sformatf("carrier %0d slot %0d index %0d", tag[18:16], tag[15:8], tag[7:0]);
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+  function automatic void check_data(expectation e, int index, logic [127:0] data, logic [3:0] mask);
+    logic [255:0] base;
+    logic [255:0] sum;
+    logic [127:0] first;
+    int           partial [$];
+    bit           matched;
+    base = '0;
+    for (int part = 0; part < 4; part++)
+      if (mask[part] && e.contrib[part] != null) base = add_words(base, e.contrib[part].weighted[index]);
+    for (int part = 0; part < 4; part++)
+      if (e.in_prefix[part]) partial.push_back(part);
+    matched = 0;
+    for (int subset = (1 << partial.size()) - 1; subset >= 0 && !matched; subset--) begin
+      sum = base;
+      for (int k = 0; k < partial.size(); k++)
+        if (subset[k]) sum = add_words(sum, e.contrib[partial[k]].weighted[index]);
+      if (subset == (1 << partial.size()) - 1) first = scale_word(sum, e.gain, e.shift);
+      if (scale_word(sum, e.gain, e.shift) == data) begin
+        matched = 1;
+        for (int k = 0; k < partial.size(); k++)
+          if (!subset[k]) e.in_prefix[partial[k]] = 0;
+      end
+    end
+    if (!matched)
+      fail($sformatf("decoder word %0d of %s (mask %b): expected %h, seen %h", index, tag_text(e.tag), mask, first, data));
+  endfunction
+
+  function automatic void take_word();
+    expectation e;
+    int         mode;
+    int         index;
+    logic [191:0] golden;
+    // a reset may end an output early
+    if (active != null && active.cut && dec_sop === 1'b1) begin
+      active.done = 1;
+      active = null;
+    end
+    if (active == null) begin
+      e = find_expectation(dec_tag);
+      if (e == null) begin
+        fail($sformatf("decoder word with tag %s that no codeblock expects (sop %b mask %b)", tag_text(dec_tag), dec_sop, dec_mask));
+        return;
+      end
+      active = e;
+      e.t_sop = $realtime;
+      e.sop_edge = core_edges;
+      e.mask_seen = dec_mask;
+      if (dec_sop !== 1'b1) fail($sformatf("first decoder word of %s without dec_sop", tag_text(dec_tag)));
+      if (!ft_running && timely(e) && passed(ft_now, e.deadline))
+        fail($sformatf("%s reached the decoder only after its deadline: it did not close on completion", tag_text(dec_tag)));
+      for (int part = 0; part < 4; part++) begin
+        mode = mode_of(e, part);
+        e.in_prefix[part] = 0;
+        if (dec_mask[part] && mode == ABSENT)
+          fail($sformatf("%s: dec_mask %b names partition %0d, which sent no accepted codeblock", tag_text(dec_tag), dec_mask, part));
+        if (!dec_mask[part] && mode == CERTAIN)
+          fail($sformatf("%s: dec_mask %b lacks partition %0d, which finished its codeblock", tag_text(dec_tag), dec_mask, part));
+        if (!dec_mask[part] && (mode == ENDS || mode == OPTIONAL)) e.in_prefix[part] = 1;
+      end
+      outputs_counted++;
+      if (dec_mask == e.carrier_mask) outputs_complete++;
+    end else begin
+      e = active;
+      if (dec_tag !== e.tag) begin
+        fail($sformatf("decoder word of %s inside %s (word %0d of %0d)", tag_text(dec_tag), tag_text(e.tag), e.received, e.length));
+        active = null;
+        e.done = 1;
+        return;
+      end
+      if (dec_sop !== 1'b0) fail($sformatf("dec_sop on word %0d of %s", e.received, tag_text(e.tag)));
+      if (dec_mask !== e.mask_seen) fail($sformatf("dec_mask changed from %b to %b inside %s", e.mask_seen, dec_mask, tag_text(e.tag)));
+    end
+    index = e.received;
+    if (index >= e.length) begin
+      fail($sformatf("%s: word %0d beyond its length %0d", tag_text(e.tag), index, e.length));
+      active = null;
+      e.done = 1;
+      return;
+    end
+    if (!e.loose) check_data(e, index, dec_data, dec_mask);
+    if (e.golden) begin
+      golden = e.golden_word[index];
+      if ({golden[183:180], golden[177:176], golden[127:0]} !== {dec_mask, dec_sop, dec_eop, dec_data})
+        fail($sformatf("golden word %0d of %s: expected mask %b sop/eop %b data %h, seen mask %b sop/eop %b%b data %h", index,
+                       tag_text(e.tag), golden[183:180], golden[177:176], golden[127:0], dec_mask, dec_sop, dec_eop, dec_data));
+    end
+    if (dec_eop !== (index == e.length - 1))
+      fail($sformatf("dec_eop %b on word %0d of %0d of %s", dec_eop, index, e.length, tag_text(e.tag)));
+    e.received++;
+    if (dec_eop === 1'b1 || e.received == e.length) begin
+      e.done = 1;
+      active = null;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Decoder model
+  // ==========================================================================
+  int     dec_stored;
+  int     dec_pending;
+  int     dec_outstanding;
+  int     dec_timer;
+  int     dec_slowness;
+  bit     dec_hold;
+  bit     dec_granted;
+  longint dec_extra_edge;
+  longint link_up_edge;
+  bit     monitor_on = 0;
+  bit     axi_busy = 0;
+  bit     core_in_reset = 0;
+
+  function automatic void decoder_receive();
+    words_received++;
+    words_counted++;
+    if (dec_outstanding <= 0) fail("decoder word without a credit");
+    dec_outstanding--;
+    dec_stored++;
+    if (dec_stored > DECODER_DEPTH) fail("decoder store overflow");
+  endfunction
+
+  function automatic void decoder_step();
+    if (dec_link_up !== 1'b1) begin
+      if (active != null) begin
+        if (!core_in_reset) fail($sformatf("dec_link_up fell inside the output of %s without a core reset", tag_text(active.tag)));
+        active.cut = 1;
+        active.done = 1;
+        active = null;
+      end
+      dec_stored = 0;
+      dec_pending = 0;
+      dec_outstanding = 0;
+      dec_granted = 0;
+      dec_credit = 1'b0;
+      return;
+    end
+    if (!dec_granted) begin
+      dec_pending = DECODER_DEPTH;
+      dec_granted = 1;
+      link_up_edge = core_edges;
+    end
+    if (dec_stored > 0) begin
+      if (dec_timer == 0) begin
+        dec_stored--;
+        dec_pending++;
+        dec_timer = dec_slowness == 0 ? 0 : $urandom_range(dec_slowness, 0);
+      end else begin
+        dec_timer--;
+      end
+    end
+    dec_credit = 1'b0;
+    if (dec_extra_edge == core_edges + 1 && dec_pending > 0) begin
+      dec_credit = 1'b1;
+      dec_pending--;
+      dec_outstanding++;
+    end else if (dec_pending > 0 && !dec_hold) begin
+      dec_credit = 1'b1;
+      dec_pending--;
+      dec_outstanding++;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (monitor_on) begin
+      if ($isunknown({dec_valid, dec_link_up})) fail($sformatf("dec_valid %b dec_link_up %b unknown", dec_valid, dec_link_up));
+      if (dec_valid === 1'b1) begin
+        if (dec_link_up !== 1'b1) fail("dec_valid while dec_link_up is low");
+        if ($isunknown({dec_data, dec_sop, dec_eop, dec_tag, dec_mask})) fail("decoder word with unknown bits");
+        decoder_receive();
+        take_word();
+      end
+      if (!axi_busy && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)) fail("AXI response without a request");
+      decoder_step();
+    end
+    if (ft_load_pending) begin
+      ft_strobe = 1'b1;
+      ft_time = ft_load_value;
+      ft_load_pending = 0;
+    end else begin
+      ft_strobe = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+  longint axi_w_edge;
+  longint axi_r_edge;
+
+  // inputs change mid-way through the high phase of cfg_clk, outputs are read just before its rising edge
+  task automatic cfg_drive_point();
+    do @(negedge core_clk); while (cfg_clk !== 1'b1);
+  endtask
+
+  task automatic cfg_sample_point();
+    do @(negedge core_clk); while (cfg_clk !== 1'b0);
+  endtask
+
+  // One process serves every access, so that each caller stays small.
+  typedef struct packed {
+    logic        do_read;
+    logic [11:0] read_address;
+    logic        do_write;
+    logic [11:0] write_address;
+    logic [31:0] write_data;
+    logic [3:0]  strobe;
+    logic        drive_now;
+  } axi_request_t;
+
+  axi_request_t axi_requests [$];
+  logic [31:0]  axi_result;
+  int           axi_issued;
+  int           axi_served;
+
+  task automatic axi_access(input bit do_read, input logic [11:0] read_address, input bit do_write,
+                            input logic [11:0] write_address, input logic [31:0] write_data, input logic [3:0] strobe,
+                            output logic [31:0] read_data, input bit drive_now = 0);
+    int ticket;
+    axi_requests.push_back({do_read, read_address, do_write, write_address, write_data, strobe, drive_now});
+    axi_issued++;
+    ticket = axi_issued;
+    while (axi_served < ticket) @(negedge core_clk);
+    read_data = axi_result;
+  endtask
+
+  initial begin : axi_engine
+    axi_request_t request;
+    bit          do_read;
+    logic [11:0] read_address;
+    bit          do_write;
+    logic [11:0] write_address;
+    logic [31:0] write_data;
+    logic [3:0]  strobe;
+    logic [31:0] read_data;
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit ar_done;
+    bit r_done;
+    bit aw_shake;
+    bit w_shake;
+    bit ar_shake;
+    int cycles;
+    axi_issued = 0;
+    axi_served = 0;
+    forever begin
+    while (axi_requests.size() == 0) @(negedge core_clk);
+    request = axi_requests.pop_front();
+    do_read = request.do_read;
+    read_address = request.read_address;
+    do_write = request.do_write;
+    write_address = request.write_address;
+    write_data = request.write_data;
+    strobe = request.strobe;
+    axi_busy = 1;
+    read_data = '0;
+    // a held request is already on the pins
+    if (!request.drive_now && cfg_clk !== 1'b1) cfg_drive_point();
+    if (do_write) begin
+      s_axi_awaddr = write_address;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = write_data;
+      s_axi_wstrb = strobe;
+      s_axi_wvalid = 1'b1;
+    end
+    if (do_read) begin
+      s_axi_araddr = read_address;
+      s_axi_arvalid = 1'b1;
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    aw_done = !do_write;
+    w_done = !do_write;
+    b_done = !do_write;
+    ar_done = !do_read;
+    r_done = !do_read;
+    cycles = 0;
+    while (!(aw_done && w_done && b_done && ar_done && r_done)) begin
+      if (cfg_clk !== 1'b0) cfg_sample_point();
+      aw_shake = s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1;
+      w_shake = s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1;
+      ar_shake = s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
+      if (w_shake) axi_w_edge = core_edges + 1;
+      if (ar_shake) axi_r_edge = core_edges + 1;
+      if (s_axi_bvalid === 1'b1) begin
+        if (b_done || !aw_done || !w_done) fail("write response before the write address and data were taken");
+        if (s_axi_bresp !== 2'b00) fail($sformatf("bresp %b for address %h", s_axi_bresp, write_address));
+        b_done = 1;
+      end
+      if (s_axi_rvalid === 1'b1) begin
+        if (r_done || !ar_done) fail("read data before the read address was taken");
+        if (s_axi_rresp !== 2'b00) fail($sformatf("rresp %b for address %h", s_axi_rresp, read_address));
+        if ($isunknown(s_axi_rdata)) fail($sformatf("read data %h of address %h unknown", s_axi_rdata, read_address));
+        read_data = s_axi_rdata;
+        r_done = 1;
+      end
+      cfg_drive_point();
+      if (aw_shake) begin
+        s_axi_awvalid = 1'b0;
+        aw_done = 1;
+      end
+      if (w_shake) begin
+        s_axi_wvalid = 1'b0;
+        w_done = 1;
+      end
+      if (ar_shake) begin
+        s_axi_arvalid = 1'b0;
+        ar_done = 1;
+      end
+      cycles++;
+      if (cycles > 64) begin
+        fail($sformatf("AXI access to %h / %h timed out (aw %b w %b b %b ar %b r %b)", read_address, write_address,
+                       aw_done, w_done, b_done, ar_done, r_done));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        break;
+      end
+    end
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_busy = 0;
+    axi_result = read_data;
+    axi_served++;
+    end
+  end
+
+  function automatic void model_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] bits;
+    for (int byte_index = 0; byte_index < 4; byte_index++) bits[8*byte_index +: 8] = {8{strobe[byte_index]}};
+    if (address == 12'h004) ctrl_reg = ((ctrl_reg & ~bits) | (data & bits)) & 32'hF;
+    if (address >= 12'h040 && address < 12'h060)
+      carrier_reg[(address - 12'h040) / 4] = ((carrier_reg[(address - 12'h040) / 4] & ~bits) | (data & bits)) & 32'h8FFF_FFFF;
+    if (address >= 12'h0A0 && address <= 12'h0BC) begin
+      words_counted = address == 12'h0BC ? 0 : words_counted;
+      if (address == 12'h0B4 || address == 12'h0B8) begin
+        outputs_counted = 0;
+        outputs_complete = 0;
+      end
+    end
+  endfunction
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [31:0] unused;
+    axi_access(0, 12'h000, 1, address, data, strobe, unused);
+    model_write(address, data, strobe);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    axi_access(1, address, 0, 12'h000, 32'h0, 4'h0, data);
+  endtask
+
+  task automatic reg_check(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] seen;
+    reg_read(address, seen);
+    if (seen !== expected) fail($sformatf("%s (address %h): expected %h, read %h", what, address, expected, seen));
+  endtask
+
+  task automatic set_carrier(int carrier, logic [3:0] mask, int budget, int gain, int shift, bit enable = 1);
+    reg_write(12'h040 + 12'(4 * carrier), {enable, 3'b000, 4'(shift), 8'(gain), 12'(budget), mask});
+  endtask
+
+  task automatic clear_counters();
+    for (logic [11:0] address = 12'h080; address <= 12'h08C; address += 4) reg_write(address, 32'h0);
+    for (logic [11:0] address = 12'h0A0; address <= 12'h0BC; address += 4) reg_write(address, 32'h0);
+    words_counted = 0;
+    outputs_counted = 0;
+    outputs_complete = 0;
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic lane_reset(int lane, int cycles);
+    @(negedge lane_clk[lane]);
+    open_window(4'b0001 << (lane / 4), 0);
+    lane_rst_n[lane] = 1'b0;
+    repeat (cycles) @(negedge lane_clk[lane]);
+    lane_rst_n[lane] = 1'b1;
+    close_window(4'b0001 << (lane / 4));
+  endtask
+
+  // A whole window: every open entry is lost, so every key not yet at the decoder becomes optional.
+  function automatic void global_loss(bit loosen);
+    if (active != null) active.cut = 1;
+    foreach (expect_list[index])
+      if (!expect_list[index].done && loosen) expect_list[index].loose = 1;
+  endfunction
+
+  task automatic core_reset(int cycles, output int fall_cycles, output int rise_cycles);
+    @(negedge core_clk);
+    open_window(4'b1111, 1);
+    global_loss(0);
+    core_in_reset = 1;
+    core_rst_n = 1'b0;
+    note("core reset");
+    fall_cycles = 0;
+    while (dec_link_up === 1'b1 && fall_cycles < 32) begin
+      @(negedge core_clk);
+      fall_cycles++;
+    end
+    if (dec_link_up !== 1'b0) fail("dec_link_up stays high during core reset");
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    ft_now = 14'd0;
+    close_window(4'b1111);
+    rise_cycles = 0;
+    while (dec_link_up !== 1'b1 && rise_cycles < 200) begin
+      @(negedge core_clk);
+      rise_cycles++;
+    end
+    if (dec_link_up !== 1'b1) fail("dec_link_up does not rise after core reset");
+    core_in_reset = 0;
+    words_counted = 0;
+    outputs_counted = 0;
+    outputs_complete = 0;
+  endtask
+
+  // ==========================================================================
+  // Waiting and flushing
+  // ==========================================================================
+  task automatic wait_links_idle(int limit_cycles = 20000);
+    int cycles;
+    cycles = 0;
+    while (!links_idle() && cycles < limit_cycles) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (!links_idle()) fail("lane queues did not empty");
+  endtask
+
+  task automatic wait_outputs(bit timely_only, int limit_cycles = 20000);
+    int cycles;
+    cycles = 0;
+    while (outstanding(timely_only) != 0 && cycles < limit_cycles) begin
+      repeat (8) @(negedge core_clk);
+      cycles += 8;
+    end
+    prune();
+    if (outstanding(timely_only) != 0) begin
+      foreach (expect_list[index]) begin
+        if (!expect_list[index].done && required(expect_list[index]) && (!timely_only || timely(expect_list[index]))) begin
+          fail($sformatf("no decoder output for %s (%0d of %0d words seen)", tag_text(expect_list[index].tag),
+                         expect_list[index].received, expect_list[index].length));
+          expect_list[index].done = 1;
+        end
+      end
+    end
+  endtask
+
+  // Moves the frame timer past every open deadline, so that stranded entries close.
+  task automatic flush_deadlines();
+    logic [13:0] later;
+    ft_running = 0;
+    wait_links_idle();
+    core_cycles(200);
+    wait_outputs(1);
+    later = ft_now + 14'd4400;
+    foreach (expect_list[index])
+      if (!expect_list[index].done && !passed(later, expect_list[index].deadline))
+        fail($sformatf("bench: deadline of %s not reached by the flush", tag_text(expect_list[index].tag)));
+    @(negedge core_clk);
+    ft_load(later);
+    core_cycles(20);
+    wait_outputs(0);
+  endtask
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  task automatic read_events(int part, output int overflow, output int realign, output int hdr_bad, output int aborts);
+    logic [31:0] value;
+    reg_read(12'h080 + 12'(4 * part), value);
+    overflow = int'(value[7:0]);
+    realign = int'(value[15:8]);
+    hdr_bad = int'(value[23:16]);
+    aborts = int'(value[31:24]);
+  endtask
+
+  // drops as given, closes and words as the decoder saw them
+  task automatic check_counters(int drop_mask, int drop_old, int drop_late, int drop_dup, int drop_full, bit aborts_seen);
+    logic [31:0] value;
+    reg_check(12'h0A0, 32'(drop_mask), "DROP_MASK");
+    reg_check(12'h0A4, 32'(drop_old), "DROP_OLD");
+    reg_check(12'h0A8, 32'(drop_late), "DROP_LATE");
+    reg_check(12'h0AC, 32'(drop_dup), "DROP_DUP");
+    reg_check(12'h0B0, 32'(drop_full), "DROP_FULL");
+    reg_check(12'h0B4, 32'(outputs_complete), "CLOSED_COMPLETE");
+    reg_read(12'h0B8, value);
+    if (aborts_seen ? value > 32'(outputs_counted - outputs_complete) : value != 32'(outputs_counted - outputs_complete))
+      fail($sformatf("CLOSED_DEADLINE reads %0d; %0d of %0d outputs lacked an expected contributor", value,
+                     outputs_counted - outputs_complete, outputs_counted));
+    reg_check(12'h0BC, 32'(words_counted), "WORDS_SENT");
+  endtask
+
+  task automatic check_quiet_status();
+    logic [31:0] value;
+    reg_read(12'h008, value);
+    if (value[0] !== 1'b1) fail("STATUS: dec_link_up reads 0");
+    if (value[8:4] !== 5'd0) fail($sformatf("STATUS: %0d entries not free at rest", value[8:4]));
+    if (!dec_hold && value[20:16] !== 5'(dec_outstanding))
+      fail($sformatf("STATUS: credit counter %0d, decoder granted %0d unused credits", value[20:16], dec_outstanding));
+  endtask
+
+  task automatic check_events(int part, int most_overflow, int most_realign, int most_hdr_bad, int least_aborts, int most_aborts);
+    int overflow;
+    int realign;
+    int hdr_bad;
+    int aborts;
+    read_events(part, overflow, realign, hdr_bad, aborts);
+    if (overflow > most_overflow || realign > most_realign || hdr_bad > most_hdr_bad || aborts < least_aborts || aborts > most_aborts)
+      fail($sformatf("RP_EVENTS_%0d: overflow %0d realign %0d hdr_bad %0d abort %0d; limits %0d %0d %0d, abort %0d to %0d",
+                     part, overflow, realign, hdr_bad, aborts, most_overflow, most_realign, most_hdr_bad, least_aborts, most_aborts));
+  endtask
+
+  // ==========================================================================
+  // Start-up
+  // ==========================================================================
+  task automatic start_up();
+    int cycles;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    for (int lane = 0; lane < 16; lane++) lane_rst_n[lane] = 1'b0;
+    clocks_go = 1;
+    core_cycles(12);
+    monitor_on = 1;
+    core_cycles(36);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    for (int lane = 0; lane < 16; lane++) lane_rst_n[lane] = 1'b1;
+    cycles = 0;
+    while (dec_link_up !== 1'b1 && cycles < 200) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (dec_link_up !== 1'b1) fail("dec_link_up does not rise after reset");
+  endtask
+
+  task automatic enable_partitions(logic [3:0] parts);
+    reg_write(12'h004, {28'h0, parts});
+  endtask
+
+  // ==========================================================================
+  // Slot clock
+  // ==========================================================================
+  // The frame timer moves on one slot at a time, so that entries that lost a contributor close by deadline.
+
+  task automatic slot_clock(int cycles);
+    ft_running = 1;
+    while (ft_running) begin
+      core_cycles(cycles);
+      if (ft_running) ft_load({ft_now[13:6] + 8'd1, 6'd0});
+    end
+  endtask
+
+  task automatic start_slot_clock(int cycles);
+    fork
+      slot_clock(cycles);
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Background traffic
+  // ==========================================================================
+  bit traffic_on = 0;
+  int traffic_carrier;
+  int traffic_shortest;
+  int traffic_longest;
+  int traffic_keys;
+
+  task automatic traffic();
+    expectation e;
+    while (traffic_on) begin
+      if (queue_words(0) > 48 || queue_words(1) > 48 || queue_words(2) > 48 || queue_words(3) > 48 || open_keys() > 8) begin
+        core_cycles(16);
+        prune();
+      end else begin
+        e = make_key(traffic_carrier, $urandom_range(traffic_longest, traffic_shortest), 4'b1111);
+        for (int part = 0; part < 4; part++) send(e.contrib[part]);
+        traffic_keys++;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+  task automatic run_workload();
+    expectation keys [$];
+    expectation e;
+    real        values;
+    real        span;
+    real        link_rate;
+    longint     resume_edge;
+    longint     cycles_to_sop [2];
+    int         lengths [2];
+    real        backlog;
+    for (int part = 0; part < 4; part++) begin
+      set_carrier(part, 4'b1111, 2000, 6, 6);
+    end
+    set_carrier(4, 4'b0001, 2000, 6, 6);
+    enable_partitions(4'b1111);
+
+    // all lanes at full rate, partitions apart by part of a codeblock
+    for (int part = 0; part < 4; part++) push_idle(part, 37 * part);
+    for (int number = 0; number < 10; number++) begin
+      e = make_key(0, $urandom_range(256, 96), 4'b1111);
+      keys.push_back(e);
+      for (int part = 0; part < 4; part++) send(e.contrib[part]);
+    end
+    wait_links_idle(40000);
+    wait_outputs(1, 40000);
+
+    // link values that partition 0 delivered, header columns included
+    values = 0.0;
+    foreach (keys[index]) begin
+      if (keys[index].done && keys[index].mask_seen[0] && keys[index].received == keys[index].length)
+        values += 16.0 * (keys[index].length + 2);
+      else
+        fail($sformatf("workload: %s not combined with partition 0", tag_text(keys[index].tag)));
+    end
+    span = keys[keys.size() - 1].contrib[0].t_lane0_last - keys[0].contrib[0].t_lane0_first + 2.0 * lane_half[0];
+    link_rate = values / span;
+    $display("FIGURE link_gvalues %0.4f", link_rate);
+    if (link_rate < 12.45) note($sformatf("link_gvalues %0.4f is below the goal of 12.45", link_rate));
+
+    // A backlog forms while core_clk stands; the difference of two sizes gives the read rate.
+    lengths[0] = 2;
+    lengths[1] = 28;
+    for (int size = 0; size < 2; size++) begin
+      cycles_to_sop[size] = 0;
+      for (int trial = 0; trial < 4; trial++) begin
+        core_cycles(64);
+        while (core_edges % 4 != trial) @(negedge core_clk);
+        e = make_key(4, lengths[size], 4'b0001);
+        core_pause = 1;
+        send(e.contrib[0]);
+        while (!links_idle()) @(posedge lane_clk[0]);
+        repeat (4) @(posedge lane_clk[0]);
+        resume_edge = core_edges + 1;
+        core_pause = 0;
+        while (!e.done) @(negedge core_clk);
+        cycles_to_sop[size] += e.sop_edge - resume_edge;
+      end
+    end
+    backlog = 16.0 * 4.0 * (lengths[1] - lengths[0]) / real'(cycles_to_sop[1] - cycles_to_sop[0]) / core_period;
+    $display("FIGURE backlog_gvalues %0.3f", backlog);
+    note($sformatf("backlog of %0d and %0d columns: first decoder word %0.2f and %0.2f cycles after core_clk resumed",
+                   lengths[0] + 2, lengths[1] + 2, real'(cycles_to_sop[0]) / 4.0, real'(cycles_to_sop[1]) / 4.0));
+
+    wait_outputs(0);
+    check_counters(0, 0, 0, 0, 0, 0);
+    for (int part = 0; part < 4; part++) check_events(part, 0, 0, 0, 0, 0);
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+  // The bench sees a column leave the elastic buffer only through the ports. It takes the core_clk edge that
+  // first captures the lane edge writing the last word of the last column (of the last contributor), and adds
+  // the two stages of the write-pointer synchronizer: the earliest read pointer advance is that edge + 2.
+  // Latency is the count of core_clk edges from that advance to the edge that launches dec_valid of word 0.
+  task automatic run_latency();
+    expectation e;
+    longint     start_edge;
+    int         latency;
+    int         worst;
+    int         worst_length;
+    logic [3:0] sets [3];
+    int         carriers [3];
+    int         phase;
+    sets[0] = 4'b0001;
+    sets[1] = 4'b0011;
+    sets[2] = 4'b1111;
+    set_carrier(1, 4'b0001, 2000, 8, 6);
+    set_carrier(2, 4'b0011, 2000, 8, 6);
+    set_carrier(3, 4'b1111, 2000, 8, 6);
+    carriers[0] = 1;
+    carriers[1] = 2;
+    carriers[2] = 3;
+    enable_partitions(4'b1111);
+    worst = 0;
+    worst_length = 0;
+    phase = 0;
+    for (int round = 0; round < 8; round++) begin
+      for (int length = 1; length <= 4; length++) begin
+        for (int set = 0; set < 3; set++) begin
+          // isolated codeblock, lanes moved by a fraction of a core cycle each time
+          wait_links_idle();
+          core_cycles(24);
+          for (int lane = 0; lane < 16; lane++) lane_nudge[lane] = core_period * 0.27;
+          core_cycles(4);
+          e = make_key(carriers[set], length, sets[set]);
+          for (int part = 0; part < 4; part++) if (sets[set][part]) send(e.contrib[part], phase % 3);
+          phase++;
+          while (!e.done) @(negedge core_clk);
+          start_edge = 0;
+          for (int part = 0; part < 4; part++)
+            if (sets[set][part] && e.contrib[part].end_edge + 2 > start_edge) start_edge = e.contrib[part].end_edge + 2;
+          latency = int'(e.sop_edge - start_edge);
+          if (latency > worst) begin
+            worst = latency;
+            worst_length = length;
+          end
+        end
+      end
+    end
+    // back to back, jump-ahead hidden
+    for (int length = 1; length <= 4; length++) begin
+      wait_links_idle();
+      core_cycles(24);
+      e = make_key(3, 8, 4'b1111);
+      for (int part = 0; part < 4; part++) send(e.contrib[part]);
+      e = make_key(3, length, 4'b1111);
+      for (int part = 0; part < 4; part++) send(e.contrib[part], 5);
+      while (!e.done) @(negedge core_clk);
+      start_edge = 0;
+      for (int part = 0; part < 4; part++)
+        if (e.contrib[part].end_edge + 2 > start_edge) start_edge = e.contrib[part].end_edge + 2;
+      latency = int'(e.sop_edge - start_edge);
+      if (latency > worst) begin
+        worst = latency;
+        worst_length = length;
+      end
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    note($sformatf("worst latency %0d core cycles, on a codeblock of %0d columns", worst, worst_length));
+    if (worst > 21) note("latency is above the limit of 21 cycles");
+    if (worst < 8) fail($sformatf("latency of %0d cycles is below the partition's own 8: the bench's start is wrong", worst));
+    wait_outputs(0);
+    check_counters(0, 0, 0, 0, 0, 0);
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
+  // Run: deskew
+  // ==========================================================================
+  task automatic run_deskew();
+    expectation e;
+    int         skews [4][4];
+    int         length;
+    int         count;
+    skews[0] = '{0, 16, 5, 11};
+    skews[1] = '{16, 0, 9, 3};
+    skews[2] = '{7, 12, 16, 0};
+    skews[3] = '{2, 16, 0, 8};
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_skew[lane] = skews[lane / 4][lane % 4];
+      set_lane_ppm(lane, -100.0 + real'((lane * 37) % 201));
+    end
+    set_carrier(0, 4'b1111, 150, 10, 7);
+    start_slot_clock(300);
+
+    // traffic starts with every partition disabled
+    open_window(4'b1111, 0);
+    count = 0;
+    for (int number = 0; number < 8; number++) begin
+      e = make_key(0, 14, 4'b1111);
+      for (int part = 0; part < 4; part++) send(e.contrib[part]);
+    end
+    while (lane_queue[0].size() > 60) @(negedge core_clk);
+    enable_partitions(4'b1111);
+    close_window(4'b1111);
+
+    // short codeblocks: 14 columns make the skew exactly one codeblock
+    for (int number = 0; number < 36; number++) begin
+      while (queue_words(0) > 64) @(negedge core_clk);
+      length = number % 3 == 0 ? $urandom_range(13, 1) : 14;
+      e = make_key(0, length, 4'b1111);
+      for (int part = 0; part < 4; part++) send(e.contrib[part], 0, length < 8 ? 10 - length : 0);
+    end
+
+    // partition 2 drops out in the middle of a long codeblock
+    e = make_key(0, 80, 4'b1111);
+    for (int part = 0; part < 4; part++) send(e.contrib[part]);
+    while (e.contrib[2].hdr_lanes < 4) @(negedge core_clk);
+    repeat (8) @(posedge lane_clk[8]);
+    open_window(4'b0100, 0);
+    enable_partitions(4'b1011);
+    core_cycles(80);
+    enable_partitions(4'b1111);
+    close_window(4'b0100);
+    for (int number = 0; number < 12; number++) begin
+      while (queue_words(0) > 64) @(negedge core_clk);
+      e = make_key(0, 14, 4'b1111);
+      for (int part = 0; part < 4; part++) send(e.contrib[part]);
+    end
+    flush_deadlines();
+    for (int part = 0; part < 4; part++) check_events(part, 0, 2, 0, part == 2 ? 1 : 0, part == 2 ? 1 : 0);
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
+  // Run: contention
+  // ==========================================================================
+  task automatic run_contention();
+    expectation e;
+    expectation f;
+    int         keys;
+    int         idle [4];
+    set_carrier(0, 4'b1111, 3000, 4, 5);
+    set_carrier(1, 4'b0011, 3000, 9, 6);
+    set_carrier(2, 4'b1100, 3000, 9, 6);
+    set_carrier(3, 4'b0101, 3000, 200, 12);
+    enable_partitions(4'b1111);
+    keys = 0;
+
+    // lockstep: four headers for one new key in one cycle, then words one slot apart
+    for (int number = 0; number < 12; number++) begin
+      e = make_key(0, number < 4 ? number + 1 : $urandom_range(40, 1), 4'b1111);
+      for (int part = 0; part < 4; part++) send(e.contrib[part], 0, 6);
+      keys++;
+    end
+    wait_links_idle();
+    wait_outputs(1);
+
+    // pairs one core cycle apart
+    for (int lane = 4; lane < 8; lane++) lane_nudge[lane] = core_period;
+    for (int lane = 12; lane < 16; lane++) lane_nudge[lane] = core_period;
+    core_cycles(8);
+    for (int number = 0; number < 10; number++) begin
+      e = make_key(1, $urandom_range(40, 1), 4'b0011);
+      f = make_key(2, $urandom_range(40, 1), 4'b1100);
+      for (int part = 0; part < 2; part++) send(e.contrib[part], 0, 30);
+      for (int part = 2; part < 4; part++) send(f.contrib[part], 0, 30);
+      keys += 2;
+    end
+    wait_links_idle();
+    wait_outputs(1);
+
+    // every offset of whole and part lane words
+    for (int number = 0; number < 24; number++) begin
+      if (number % 6 == 0) begin
+        wait_links_idle();
+        for (int part = 0; part < 4; part++) begin
+          real nudge;
+          nudge = core_period * real'($urandom_range(7, 0)) / 4.0;
+          for (int lane = 4 * part; lane < 4 * part + 4; lane++) lane_nudge[lane] = nudge;
+        end
+        core_cycles(8);
+      end
+      for (int part = 0; part < 4; part++) idle[part] = $urandom_range(3, 0);
+      e = make_key(number % 2 == 0 ? 0 : 3, $urandom_range(24, 1), number % 2 == 0 ? 4'b1111 : 4'b0101);
+      for (int part = 0; part < 4; part++) if (e.contrib[part] != null) send(e.contrib[part], idle[part], 8);
+      keys++;
+    end
+    wait_links_idle();
+    wait_outputs(0);
+    check_counters(0, 0, 0, 0, 0, 0);
+    for (int part = 0; part < 4; part++) check_events(part, 0, 0, 0, 0, 0);
+    check_quiet_status();
+    note($sformatf("%0d keys combined under contention", keys));
+  endtask
+
+  // ==========================================================================
+  // Run: arith
+  // ==========================================================================
+  logic [127:0] golden_link [0:1023];
+  logic [191:0] golden_dec  [0:255];
+  logic [31:0]  golden_config [0:7];
+
+  task automatic run_golden();
+    int           line;
+    int           part;
+    int           columns;
+    int           idle;
+    codeblock     cb;
+    codeblock     sent [$];
+    expectation   e;
+    logic [127:0] column_list [];
+    int           matched;
+    logic [18:0]  tag_value;
+    int           position;
+    for (int index = 0; index < 1024; index++) golden_link[index] = '0;
+    for (int index = 0; index < 256; index++) golden_dec[index] = '0;
+    $readmemh("tests/cases/golden_link.hex", golden_link);
+    $readmemh("tests/cases/golden_dec.hex", golden_dec);
+    $readmemh("tests/cases/golden_config.hex", golden_config);
+    if (golden_link[0][127:96] !== 32'h4C4E4B31) begin
+      fail("tests/cases/golden_link.hex is missing or unreadable");
+      return;
+    end
+    for (int carrier = 0; carrier < 8; carrier++) reg_write(12'h040 + 12'(4 * carrier), golden_config[carrier]);
+
+    // expectations from the link words, golden words by tag
+    column_list = new[1024];
+    for (int index = 0; index < 1024; index++) column_list[index] = golden_link[index];
+    line = 0;
+    while (golden_link[line][127:96] == 32'h4C4E4B31) begin
+      part = int'(golden_link[line][95:64]);
+      columns = int'(golden_link[line][63:32]);
+      idle = int'(golden_link[line][31:0]);
+      cb = new(next_uid);
+      next_uid++;
+      cb.part = part;
+      cb.from_columns(column_list, line + 1, columns);
+      cb.compute();
+      tag_value = cb.tag();
+      e = null;
+      foreach (expect_list[index]) if (!expect_list[index].done && expect_list[index].tag == tag_value) e = expect_list[index];
+      if (e == null) begin
+        e = new_expectation(int'(cb.carrier), cb.slot, cb.cb_index, cb.length);
+        e.golden = 1;
+        e.golden_word = new[cb.length];
+        matched = 0;
+        for (int word = 0; word < 256; word++) begin
+          if (golden_dec[word][191:184] == 8'hDE && golden_dec[word][146:128] == tag_value) begin
+            position = int'(golden_dec[word][175:160]);
+            if (position < cb.length) e.golden_word[position] = golden_dec[word];
+            matched++;
+          end
+        end
+        if (matched != cb.length) fail($sformatf("golden_dec.hex holds %0d words of %s, not %0d", matched, tag_text(tag_value), cb.length));
+      end
+      e.contrib[part] = cb;
+      key_used[cb.carrier] = 1;
+      key_slot[cb.carrier] = cb.slot;
+      key_index[cb.carrier] = cb.cb_index;
+      send(cb, idle, 0, 0);
+      line += columns + 1;
+    end
+    wait_links_idle();
+    wait_outputs(0);
+  endtask
+
+  task automatic run_arith();
+    expectation e;
+    codeblock   cb;
+    bit         bits [];
+    int         target;
+    enable_partitions(4'b1111);
+    run_golden();
+
+    // -128 with sequence bit 1 and weight 255 gives +8160, four of them +32640
+    set_carrier(0, 4'b0001, 3000, 1, 7);
+    set_carrier(1, 4'b1111, 3000, 1, 9);
+    for (int round = 0; round < 2; round++) begin
+      e = make_key(round, 6, round == 0 ? 4'b0001 : 4'b1111);
+      for (int part = 0; part < 4; part++) begin
+        cb = e.contrib[part];
+        if (cb == null) continue;
+        cb.weight = 8'd255;
+        cb.sequence_bits(bits);
+        for (int index = 0; index < 16 * cb.length; index++) begin
+          target = codeword_index(index, cb.layers, qm_of(cb.qm_code), cb.perm, 16 * cb.length);
+          cb.llr[index] = bits[target] ? 8'h80 : 8'h7F;
+        end
+        cb.computed = 0;
+        cb.compute();
+        send(cb);
+      end
+    end
+    wait_links_idle();
+    wait_outputs(0);
+
+    // gains, shifts, layers and offsets at random
+    for (int batch = 0; batch < 6; batch++) begin
+      for (int carrier = 0; carrier < 8; carrier++)
+        set_carrier(carrier, carrier == 0 ? 4'b1111 : 4'($urandom_range(15, 1)), 3000, batch == 0 ? 255 : $urandom_range(255, 0),
+                    batch == 1 ? 0 : $urandom_range(15, 0));
+      for (int number = 0; number < 8; number++) begin
+        e = make_key($urandom_range(7, 0), $urandom_range(number == 0 ? 1 : 24, 1), 4'b1111);
+        for (int part = 0; part < 4; part++) begin
+          if (e.carrier_mask[part]) send(e.contrib[part], $urandom_range(2, 0), 4);
+          else e.contrib[part] = null;
+        end
+      end
+      wait_links_idle();
+      wait_outputs(0);
+    end
+    check_counters(0, 0, 0, 0, 0, 0);
+    for (int part = 0; part < 4; part++) check_events(part, 0, 0, 0, 0, 0);
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
+  // Run: errors
+  // ==========================================================================
+  task automatic run_errors();
+    expectation e;
+    expectation keep [$];
+    codeblock   cb;
+    codeblock   copy;
+    int         drops_old;
+    enable_partitions(4'b1111);
+    set_carrier(0, 4'b0011, 3000, 7, 6);
+    set_carrier(1, 4'b0011, 3000, 7, 6);
+    set_carrier(2, 4'b0011, 3000, 7, 6);
+    set_carrier(3, 4'b0011, 3000, 7, 6);
+    set_carrier(4, 4'b0001, 3000, 7, 6, 0);
+    set_carrier(5, 4'b0011, 100, 7, 6);
+    set_carrier(6, 4'b0011, 3000, 7, 6);
+    set_carrier(7, 4'b0011, 40, 7, 6);
+
+    // unexpected contributor and disabled carrier
+    e = make_key(0, 5, 4'b0111);
+    for (int part = 0; part < 3; part++) send(e.contrib[part], 0, 6);
+    e.contrib[2] = null;
+    e = make_key(4, 3, 4'b0001);
+    send(e.contrib[0], 0, 8);
+    e.contrib[0] = null;
+    wait_links_idle();
+    wait_outputs(0);
+    check_counters(2, 0, 0, 0, 0, 0);
+    clear_counters();
+
+    // duplicate while the entry is open
+    e = make_key(1, 4, 4'b0011);
+    send(e.contrib[0], 0, 6);
+    copy = new_codeblock(0, 1, e.contrib[0].slot, e.contrib[0].cb_index, 4, 31'($urandom()), 21'd5, 2, 1);
+    send(copy, 0, 6);
+    wait_links_idle();
+    core_cycles(100);
+    send(e.contrib[1], 0, 6);
+    wait_links_idle();
+    wait_outputs(0);
+    check_counters(0, 0, 0, 1, 0, 0);
+    clear_counters();
+
+    // late: deadline passed at lookup
+    @(negedge core_clk);
+    ft_load(14'd6000);
+    core_cycles(4);
+    cb = new_codeblock(0, 5, 8'd10, 8'd0, 3, 31'($urandom()), 21'd9, 1, 0);
+    cb.compute();
+    send(cb, 0, 8);
+    cb = new_codeblock(1, 5, 8'd10, 8'd0, 3, 31'($urandom()), 21'd9, 1, 0);
+    send(cb, 0, 8);
+    wait_links_idle();
+    core_cycles(100);
+    check_counters(0, 0, 2, 0, 0, 0);
+    clear_counters();
+
+    // table full: sixteen open entries wait for partition 1
+    for (int number = 0; number < 17; number++) begin
+      e = make_key(6, 2, 4'b0001);
+      send(e.contrib[0], 0, 10);
+      if (number == 16) begin
+        e.contrib[0] = null;
+        e.done = 1;
+      end
+    end
+    wait_links_idle();
+    core_cycles(100);
+    reg_check(12'h008, {11'h0, 5'(dec_outstanding), 7'h0, 5'd16, 4'h1}, "STATUS with a full table");
+    check_counters(0, 0, 0, 0, 1, 0);
+    flush_deadlines();
+    check_counters(0, 0, 0, 0, 1, 0);
+    clear_counters();
+
+    // deadline while both contributors stream
+    e = make_key(7, 256, 4'b0011);
+    e.late_ok = 1;
+    for (int part = 0; part < 2; part++) e.base_mode[part] = ENDS;
+    for (int part = 0; part < 2; part++) send(e.contrib[part]);
+    while (e.contrib[0].words_sampled < 4 * 50) @(negedge core_clk);
+    @(negedge core_clk);
+    ft_load(e.deadline);
+    wait_links_idle();
+    wait_outputs(0);
+    check_counters(0, 0, 0, 0, 0, 0);
+    // the entry is used again once both have ended
+    @(negedge core_clk);
+    ft_load({ft_now[13:6] + 8'd1, 6'd0});
+    e = make_key(7, 3, 4'b0011);
+    for (int part = 0; part < 2; part++) send(e.contrib[part], 0, 8);
+    wait_links_idle();
+    wait_outputs(0);
+    clear_counters();
+
+    // bad headers between good codeblocks
+    for (int fault = FAULT_CHECK; fault <= FAULT_PERM; fault++) begin
+      e = make_key(2, 3, 4'b0011);
+      for (int part = 0; part < 2; part++) send(e.contrib[part], 0, 8);
+      cb = new_codeblock(0, 2, 8'd200, 8'd0, 3, 31'($urandom()), 21'd3, 2, 1);
+      cb.fault = fault;
+      cb.fault_lane = fault % 4;
+      if (fault == FAULT_PERM) cb.perm = 8'b0000_0101;
+      send(cb, 0, 8);
+      core_cycles(4);
+    end
+    e = make_key(2, 3, 4'b0011);
+    for (int part = 0; part < 2; part++) send(e.contrib[part], 0, 8);
+    wait_links_idle();
+    wait_outputs(0);
+    check_events(0, 0, 5, 5, 0, 0);
+    begin
+      int overflow;
+      int realign;
+      int hdr_bad;
+      int aborts;
+      read_events(0, overflow, realign, hdr_bad, aborts);
+      if (hdr_bad < 3 || hdr_bad + realign < 5)
+        fail($sformatf("five bad headers on partition 0 counted as hdr_bad %0d and realign %0d", hdr_bad, realign));
+    end
+    check_counters(0, 0, 0, 0, 0, 0);
+    clear_counters();
+
+    // R9: duplicate and late contributor after many closed keys
+    keep.delete();
+    for (int number = 0; number < 20; number++) begin
+      e = make_key(3, 2, 4'b0011);
+      keep.push_back(e);
+      for (int part = 0; part < 2; part++) send(e.contrib[part], 0, 8);
+    end
+    wait_links_idle();
+    wait_outputs(0);
+    copy = new_codeblock(0, 3, keep[0].contrib[0].slot, keep[0].contrib[0].cb_index, 2, 31'($urandom()), 21'd0, 1, 0);
+    send(copy, 0, 8);
+    copy = new_codeblock(1, 3, keep[10].contrib[1].slot, keep[10].contrib[1].cb_index, 2, 31'($urandom()), 21'd0, 1, 0);
+    send(copy, 0, 8);
+    e = make_key(3, 2, 4'b0011);
+    for (int part = 0; part < 2; part++) send(e.contrib[part], 0, 8);
+    wait_links_idle();
+    wait_outputs(0);
+    check_counters(0, 2, 0, 0, 0, 0);
+    clear_counters();
+
+    // slot numbers wrap and the carrier lives on
+    set_carrier(3, 4'b0001, 200, 7, 6);
+    for (int slot = 252; slot < 260; slot++) begin
+      @(negedge core_clk);
+      ft_load(14'((slot % 256) * 64));
+      core_cycles(4);
+      e = make_key(3, 2, 4'b0001);
+      if (e.contrib[0].slot != 8'(slot)) fail("bench: key does not follow the frame timer");
+      send(e.contrib[0], 0, 8);
+      wait_links_idle();
+      wait_outputs(1);
+    end
+    check_counters(0, 0, 0, 0, 0, 0);
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
+  // Run: reset_lane
+  // ==========================================================================
+  task automatic run_reset_lane();
+    expectation e;
+    int         hold;
+    for (int lane = 0; lane < 16; lane++) begin
+      set_lane_ppm(lane, real'($urandom_range(160, 0)) - 80.0);
+      lane_skew[lane] = $urandom_range(4, 0);
+    end
+    set_carrier(0, 4'b1111, 150, 6, 6);
+    enable_partitions(4'b1111);
+    start_slot_clock(300);
+    traffic_carrier = 0;
+    traffic_shortest = 8;
+    traffic_longest = 40;
+    traffic_on = 1;
+    fork
+      traffic();
+    join_none
+
+    // each lane alone, in the middle of traffic
+    core_cycles(300);
+    for (int lane = 0; lane < 16; lane++) begin
+      core_cycles($urandom_range(300, 150));
+      while (lane_now[lane].valid !== 1'b1) @(posedge lane_clk[lane]);
+      lane_reset(lane, $urandom_range(20, 9));
+      note($sformatf("lane %0d reset alone", lane));
+    end
+    core_cycles(300);
+    traffic_on = 0;
+    wait_links_idle();
+    core_cycles(100);
+    // The reset lane may restart behind a header that the others hold, and they then overflow; the bench
+    // bounds the time to recover instead of the overflow count.
+    for (int part = 0; part < 4; part++) check_events(part, 255, 255, 0, 1, 4);
+    for (int part = 0; part < 4; part++) reg_write(12'h080 + 12'(4 * part), 32'h0);
+
+    // A reset of exactly sixteen codeblocks brings the same sequence count back on the reset lane.
+    // Partition 1 alone, so that the lost codeblocks leave no entry behind.
+    set_carrier(1, 4'b0010, 3000, 6, 6);
+    for (int number = 0; number < 40; number++) begin
+      e = make_key(1, 2, 4'b0010);
+      send(e.contrib[1], 0, 6);
+    end
+    while (lane_queue[5].size() > 10 * 40 - 40) @(negedge core_clk);
+    while (!(lane_now[5].valid === 1'b1 && lane_now[5].kind == 4'(KIND_DATA))) @(posedge lane_clk[5]);
+    @(negedge lane_clk[5]);
+    open_window(4'b0010, 0);
+    lane_rst_n[5] = 1'b0;
+    repeat (16 * 10) @(negedge lane_clk[5]);
+    lane_rst_n[5] = 1'b1;
+    close_window(4'b0010);
+    note("lane 5 held in reset for sixteen codeblocks");
+    if (lane_now[5].valid !== 1'b1) fail("bench: lane 5 left reset on an idle word");
+    hold = 0;
+    wait_links_idle();
+    for (int number = 0; number < 6; number++) begin
+      e = make_key(0, $urandom_range(20, 1), 4'b1111);
+      for (int part = 0; part < 4; part++) send(e.contrib[part], 0, 6);
+    end
+    flush_deadlines();
+    for (int part = 0; part < 4; part++) check_events(part, 0, 2, 0, 0, part == 1 ? 1 : 0);
+    check_quiet_status();
+    note($sformatf("%0d keys of background traffic", traffic_keys));
+  endtask
+
+  // ==========================================================================
+  // Run: reset_core
+  // ==========================================================================
+  task automatic run_reset_core();
+    int          fall_cycles;
+    int          rise_cycles;
+    int          first_rise;
+    logic [31:0] value;
+    for (int lane = 0; lane < 16; lane++) set_lane_ppm(lane, real'($urandom_range(160, 0)) - 80.0);
+    set_carrier(0, 4'b1111, 150, 6, 6);
+    enable_partitions(4'b1111);
+    start_slot_clock(300);
+    dec_slowness = 8;
+    traffic_carrier = 0;
+    traffic_shortest = 8;
+    traffic_longest = 48;
+    traffic_on = 1;
+    fork
+      traffic();
+    join_none
+
+    // first reset while the decoder holds unread words
+    core_cycles(900);
+    while (dec_stored < 4) @(negedge core_clk);
+    core_reset(40, fall_cycles, rise_cycles);
+    first_rise = rise_cycles;
+    note($sformatf("dec_link_up fell %0d and rose %0d cycles after core reset", fall_cycles, rise_cycles));
+    if (fall_cycles > 6) fail($sformatf("dec_link_up fell %0d cycles after core_rst_n", fall_cycles));
+    reg_check(12'h0BC, 32'h0, "WORDS_SENT right after core reset");
+    reg_read(12'h008, value);
+    if (value[8:0] !== 9'h001) fail($sformatf("STATUS right after core reset reads %h", value));
+
+    // second reset while a codeblock streams to the decoder
+    dec_slowness = 0;
+    core_cycles(700);
+    while (dec_valid !== 1'b1) @(negedge core_clk);
+    core_reset(24, fall_cycles, rise_cycles);
+    if (rise_cycles != first_rise) fail($sformatf("dec_link_up rose %0d cycles after one core reset and %0d after another",
+                                                   first_rise, rise_cycles));
+    core_cycles(900);
+    traffic_on = 0;
+    flush_deadlines();
+    check_counters(0, 0, 0, 0, 0, 1);
+    check_quiet_status();
+    note($sformatf("%0d keys of background traffic", traffic_keys));
+  endtask
+
+  // ==========================================================================
+  // Run: reset_cfg
+  // ==========================================================================
+  task automatic run_reset_cfg();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] value;
+    bit          ready_seen;
+    for (int lane = 0; lane < 16; lane++) set_lane_ppm(lane, real'($urandom_range(160, 0)) - 80.0);
+    set_carrier(0, 4'b1111, 150, 6, 6);
+    set_carrier(5, 4'b0000, 77, 1, 2);
+    enable_partitions(4'b1111);
+    start_slot_clock(300);
+    traffic_carrier = 0;
+    traffic_shortest = 8;
+    traffic_longest = 48;
+    traffic_on = 1;
+    fork
+      traffic();
+    join_none
+    core_cycles(1200);
+    reg_read(12'h0BC, count_before);
+
+    // requests wait while cfg_clk's domain is in reset
+    cfg_drive_point();
+    open_window(4'b1111, 1);
+    cfg_window_open = 1;
+    global_loss(1);
+    cfg_rst_n = 1'b0;
+    for (int carrier = 0; carrier < 8; carrier++) carrier_reg[carrier] = '0;
+    ctrl_reg = '0;
+    repeat (3) cfg_drive_point();
+    s_axi_awaddr = 12'h054;
+    s_axi_wdata = 32'h8123_4561;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    ready_seen = 0;
+    repeat (12) begin
+      cfg_sample_point();
+      if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1) ready_seen = 1;
+      if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) ready_seen = 1;
+      cfg_drive_point();
+    end
+    if (ready_seen) fail("the AXI port took a request during cfg reset");
+    cfg_rst_n = 1'b1;
+
+    // the held write goes through from the first cycle after reset
+    axi_access(0, 12'h000, 1, 12'h054, 32'h8123_4561, 4'hF, value, 1);
+    model_write(12'h054, 32'h8123_4561, 4'hF);
+    reg_check(12'h054, 32'h8123_4561, "CARRIER_5 written across cfg reset");
+    reg_check(12'h004, 32'h0, "CTRL after cfg reset");
+    reg_check(12'h040, 32'h0, "CARRIER_0 after cfg reset");
+    reg_read(12'h0BC, count_after);
+    if (count_after < count_before) fail($sformatf("WORDS_SENT went from %0d to %0d over a cfg reset", count_before, count_after));
+    set_carrier(0, 4'b1111, 150, 6, 6);
+    enable_partitions(4'b1111);
+    close_window(4'b1111);
+    cfg_window_open = 0;
+    core_cycles(1500);
+    traffic_on = 0;
+    flush_deadlines();
+    check_quiet_status();
+    note($sformatf("%0d keys of background traffic", traffic_keys));
+  endtask
+
+  // ==========================================================================
+  // Run: axi
+  // ==========================================================================
+  task automatic run_axi();
+    logic [31:0] value;
+    logic [31:0] old;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    logic [11:0] address;
+    logic [11:0] unmapped [10];
+    expectation  e;
+    int          results [$];
+    int          transitions;
+
+    // register map
+    core_cycles(40);
+    reg_check(12'h000, 32'h434F_4D42, "ID");
+    reg_check(12'h004, 32'h0, "CTRL at reset");
+    reg_check(12'h008, {11'h0, 5'(dec_outstanding), 7'h0, 5'd0, 4'h1}, "STATUS at reset");
+    for (int carrier = 0; carrier < 8; carrier++) reg_check(12'h040 + 12'(4 * carrier), 32'h0, "CARRIER at reset");
+    for (address = 12'h080; address <= 12'h0BC; address += 4) reg_check(address, 32'h0, "counter at reset");
+    reg_write(12'h004, 32'hFFFF_FFF5);
+    reg_check(12'h004, ctrl_reg, "CTRL");
+    for (int round = 0; round < 24; round++) begin
+      address = 12'h040 + 12'(4 * $urandom_range(7, 0));
+      data = $urandom();
+      strobe = round < 8 ? 4'hF : 4'($urandom());
+      reg_write(address, data, strobe);
+      reg_check(address, carrier_reg[(address - 12'h040) / 4], "CARRIER after a write with strobes");
+    end
+    reg_write(12'h004, 32'h0000_0003, 4'h0);
+    reg_check(12'h004, ctrl_reg, "CTRL after a write with no strobe");
+
+    // unmapped addresses read zero and take no write
+    unmapped = '{12'h00C, 12'h03C, 12'h060, 12'h07C, 12'h090, 12'h09C, 12'h0C0, 12'h844, 12'h8A0, 12'hFFC};
+    foreach (unmapped[index]) begin
+      reg_write(unmapped[index], 32'hFFFF_FFFF);
+      reg_check(unmapped[index], 32'h0, "unmapped address");
+    end
+    reg_check(12'h044, carrier_reg[1], "CARRIER_1 after writes to unmapped addresses");
+    reg_check(12'h004, ctrl_reg, "CTRL after writes to unmapped addresses");
+
+    // a read and a write in one cycle: the read sees the old value
+    for (int round = 0; round < 4; round++) begin
+      address = 12'h040 + 12'(4 * round);
+      old = carrier_reg[round];
+      data = $urandom();
+      axi_access(1, address, 1, address, data, 4'hF, value);
+      model_write(address, data, 4'hF);
+      if (value !== old) fail($sformatf("read beside a write of %h returned %h, not the old %h", address, value, old));
+      reg_check(address, carrier_reg[round], "CARRIER after the same-cycle write");
+    end
+    axi_access(1, 12'h000, 1, 12'h004, 32'h5, 4'hF, value);
+    model_write(12'h004, 32'h5, 4'hF);
+    if (value !== 32'h434F_4D42) fail($sformatf("ID read beside a write returned %h", value));
+
+    // counters: drops on a disabled carrier, write clears
+    for (int carrier = 0; carrier < 8; carrier++) set_carrier(carrier, 4'b0001, 3000, 5, 5, carrier != 6);
+    enable_partitions(4'b1111);
+    for (int number = 0; number < 3; number++) begin
+      e = make_key(6, 2, 4'b0001);
+      send(e.contrib[0], 0, 8);
+      e.contrib[0] = null;
+      e.done = 1;
+    end
+    wait_links_idle();
+    core_cycles(60);
+    reg_check(12'h0A0, 32'd3, "DROP_MASK after three headers on a disabled carrier");
+    reg_write(12'h0A0, 32'h1234_5678);
+    reg_check(12'h0A0, 32'd0, "DROP_MASK after a write");
+    reg_check(12'h0BC, 32'd0, "WORDS_SENT");
+
+    // hdr_bad saturates at 255
+    for (int number = 0; number < 260; number++) begin
+      codeblock cb;
+      cb = new_codeblock(1, 0, 8'd1, 8'(number), 1, 31'd5, 21'd0, 1, 0);
+      cb.fault = FAULT_CHECK;
+      send(cb);
+    end
+    wait_links_idle();
+    core_cycles(40);
+    check_events(1, 0, 255, 255, 0, 0);
+    reg_read(12'h084, value);
+    if (value[23:16] !== 8'd255) fail($sformatf("RP_EVENTS_1 hdr_bad reads %0d after 260 bad headers", value[23:16]));
+    reg_write(12'h084, 32'h0);
+    reg_check(12'h084, 32'h0, "RP_EVENTS_1 after a write");
+
+    // entries that wait show in STATUS
+    set_carrier(2, 4'b0011, 300, 5, 5);
+    for (int number = 0; number < 3; number++) begin
+      e = make_key(2, 2, 4'b0001);
+      send(e.contrib[0], 0, 8);
+    end
+    wait_links_idle();
+    core_cycles(60);
+    reg_read(12'h008, value);
+    if (value[8:4] !== 5'd3) fail($sformatf("STATUS shows %0d entries in use, 3 wait for partition 1", value[8:4]));
+    flush_deadlines();
+    reg_check(12'h0B8, 32'd3, "CLOSED_DEADLINE");
+
+    // credit counter in STATUS
+    dec_hold = 1;
+    e = make_key(0, 16 + 8, 4'b0001);
+    send(e.contrib[0], 0, 4);
+    wait_links_idle();
+    core_cycles(100);
+    reg_read(12'h008, value);
+    if (value[20:16] !== 5'd0) fail($sformatf("STATUS credit counter reads %0d with every credit used", value[20:16]));
+    for (int number = 0; number < 8; number++) begin
+      dec_extra_edge = core_edges + 2;
+      core_cycles(3);
+    end
+    wait_outputs(0);
+    reg_read(12'h008, value);
+    if (value[20:16] !== 5'd0) fail($sformatf("STATUS credit counter reads %0d after 8 late credits took 8 words", value[20:16]));
+
+    // a clear and a word near the same core cycle: the count is 0 or 1, and rises once with the word's time
+    transitions = 0;
+    for (int step = 0; step < 16; step++) begin
+      e = make_key(0, 1, 4'b0001);
+      send(e.contrib[0], 0, 4);
+      wait_links_idle();
+      core_cycles(60);
+      // the clear is driven eight core cycles after the first offset
+      cfg_drive_point();
+      dec_extra_edge = core_edges + 1 + step;
+      repeat (4) cfg_drive_point();
+      s_axi_awaddr = 12'h0BC;
+      s_axi_wdata = 32'h0;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      axi_access(0, 12'h000, 1, 12'h0BC, 32'h0, 4'hF, value, 1);
+      model_write(12'h0BC, 32'h0, 4'hF);
+      core_cycles(40);
+      if (!e.done) fail("a word with a credit did not reach the decoder");
+      reg_read(12'h0BC, value);
+      if (value > 1) fail($sformatf("WORDS_SENT reads %0d after a clear near one word", value));
+      results.push_back(int'(value));
+      if (step > 0 && results[step] != results[step - 1]) transitions++;
+    end
+    if (transitions != 1 || results[0] != 0 || results[15] != 1)
+      fail($sformatf("clear against a word over sixteen offsets read %p; expected 0 ... 0 1 ... 1", results));
+    dec_hold = 0;
+    core_cycles(40);
+    clear_counters();
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure
+  // ==========================================================================
+  task automatic run_backpressure();
+    expectation e;
+    logic [3:0] parts;
+    for (int lane = 0; lane < 16; lane++) set_lane_ppm(lane, real'($urandom_range(160, 0)) - 80.0);
+    for (int carrier = 0; carrier < 4; carrier++) set_carrier(carrier, 4'b1111 >> carrier, 3000, 5 + carrier, 6);
+    enable_partitions(4'b1111);
+    dec_slowness = 6;
+    for (int number = 0; number < 60; number++) begin
+      while (open_keys() > 10 || queue_words(0) > 40) @(negedge core_clk);
+      if (number == 30) begin
+        fork
+          begin
+            dec_hold = 1;
+            core_cycles(400);
+            dec_hold = 0;
+          end
+        join_none
+      end
+      e = make_key(number % 4, $urandom_range(64, 1), 4'b1111);
+      for (int part = 0; part < 4; part++) if (e.contrib[part] != null && e.carrier_mask[part]) send(e.contrib[part], 0, 6);
+      for (int part = 0; part < 4; part++) if (!e.carrier_mask[part]) e.contrib[part] = null;
+    end
+    wait_links_idle();
+    wait_outputs(0, 60000);
+    dec_slowness = 0;
+    core_cycles(40);
+    check_counters(0, 0, 0, 0, 0, 0);
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin : main
+    real period;
+    errors = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period)) period = 0.678168;
+    core_period = period;
+    core_half = period / 2.0;
+    void'($urandom(seed));
+    gold_init();
+
+    // bench state
+    next_uid = 1;
+    next_expectation = 1;
+    active = null;
+    monitor_on = 0;
+    axi_busy = 0;
+    core_pause = 0;
+    clocks_go = 0;
+    dec_stored = 0;
+    dec_pending = 0;
+    dec_outstanding = 0;
+    dec_timer = 0;
+    dec_slowness = 0;
+    dec_hold = 0;
+    dec_granted = 0;
+    dec_extra_edge = -1;
+    link_up_edge = 0;
+    words_received = 0;
+    words_counted = 0;
+    outputs_counted = 0;
+    outputs_complete = 0;
+    cfg_window_open = 0;
+    traffic_on = 0;
+    traffic_keys = 0;
+    ft_running = 0;
+    ctrl_reg = '0;
+    ft_now = '0;
+    ft_load_pending = 0;
+    ft_load_value = '0;
+    axi_w_edge = 0;
+    axi_r_edge = 0;
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      carrier_reg[carrier] = '0;
+      key_used[carrier] = 0;
+      key_slot[carrier] = '0;
+      key_index[carrier] = '0;
+    end
+    for (int part = 0; part < 4; part++) link_seq[part] = 4'($urandom());
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_skew[lane] = 0;
+      lane_now[lane] = '0;
+      lane_nudge[lane] = 0.0;
+      lane_phase[lane] = real'($urandom_range(1000, 0)) / 1000.0;
+      set_lane_ppm(lane, real'($urandom_range(200, 0)) - 100.0);
+      lane_valid[lane] = 1'b0;
+      lane_data[lane] = '0;
+    end
+
+    // design inputs
+    dec_credit = 1'b0;
+    ft_strobe = 1'b0;
+    ft_time = '0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+
+    case (test_name)
+      "workload":     watchdog_ns = 20000.0;
+      "backpressure": watchdog_ns = 60000.0;
+      default:        watchdog_ns = 40000.0;
+    endcase
+    $display("run %s, seed %0d, core_clk %0.6f ns", test_name, seed, core_period);
+
+    // lockstep needs equal lane clocks
+    if (test_name == "contention") begin
+      for (int lane = 0; lane < 16; lane++) begin
+        lane_phase[lane] = 0.0;
+        set_lane_ppm(lane, 0.0);
+      end
+    end
+
+    start_up();
+    case (test_name)
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "deskew":       run_deskew();
+      "contention":   run_contention();
+      "arith":        run_arith();
+      "errors":       run_errors();
+      "reset_lane":   run_reset_lane();
+      "reset_core":   run_reset_core();
+      "reset_cfg":    run_reset_cfg();
+      "axi":          run_axi();
+      "backpressure": run_backpressure();
+      default:        fail($sformatf("no run named %s", test_name));
+    endcase
+    if (active != null && !active.cut)
+      fail($sformatf("decoder output of %s stopped after %0d words", tag_text(active.tag), active.received));
+    note($sformatf("%0d decoder words checked", words_received));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  initial begin : watchdog
+    wait (clocks_go);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+endmodule
