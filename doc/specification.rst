@@ -424,9 +424,10 @@ to 32640 and fits 16 bits.
 op_pack turns each data column into one op. op_data[16v+15:16v] holds weighted
 value v in codeword order, op_index holds the data column number (0 to
 length−1), op_entry holds the table entry and op_last is 1 on the codeblock's
-last column. Ops issue in order. Op n may issue only in a cycle in which the
-partition is connected to group n[1:0] (section 5.2), and op_slot tells the
-partition its group one cycle ahead.
+last column. Ops issue in order. Op n may reach the crossbar only in a cycle
+in which the partition is connected to group n[1:0] (section 5.2). op_slot
+gives the group that an op registered in the current cycle will reach, so
+op_pack loads op n only while op_slot equals n[1:0].
 
 After the last op of a codeblock, at least four cycles without op_valid pass
 before op 0 of the next codeblock. Together with the slot rule, op 0 of
@@ -480,8 +481,7 @@ SRAM row       {e[3:0], index[7:4]}
 
 A 2-bit slot counter t is cleared by core reset and increases by 1 every
 cycle. In cycle t, partition p is connected to group (t + p) mod 4, as the
-table below shows. The top drives op_slot of partition p from a register with
-the value (t + 1 + p) mod 4, which is the group of the next cycle.
+table below shows.
 
 =======  ===========  ===========  ===========  ===========
 t mod 4  Partition 0  Partition 1  Partition 2  Partition 3
@@ -492,12 +492,18 @@ t mod 4  Partition 0  Partition 1  Partition 2  Partition 3
 3        group 3      group 0      group 1      group 2
 =======  ===========  ===========  ===========  ===========
 
-The crossbar sees the op register at a partition's output in the cycle in
-which the op is valid. In that cycle the match table decides the op kind and
-updates progress (section 5.5), and the op is stored in the group's ingress
-register. A partition that streams its words in order issues one op per cycle
-without conflict. Each group takes at most one op per cycle, because one
-partition is connected to it.
+The ops of each partition pass one port register where they enter the top
+(u_core.g_port[p]), which also decodes op_entry for the match table. An op
+that the partition registers at the end of cycle t therefore reaches the
+crossbar in cycle t + 2. The top drives op_slot of partition p from a
+register with the value (t + 2 + p) mod 4 in cycle t, which is the group that
+such an op reaches.
+
+In the crossbar cycle the match table decides the op kind and updates
+progress (section 5.5), and the op is stored in the group's ingress register
+together with its bank read decoded by bank. A partition that streams its
+words in order issues one op per cycle without conflict. Each group takes at
+most one op per cycle, because one partition is connected to it.
 
 5.3 Group pipeline
 ------------------
@@ -508,15 +514,22 @@ ingress register.
 =====  ======================================================================
 Stage  Action
 =====  ======================================================================
-S0     a READ_ADD_WRITE op issues the SRAM read of its bank and row
-S1     the SRAM data arrives, and the sum of op data and old data is formed
-       (16 lanes of 16-bit wrap-around addition)
-S2     in flight
+S0     a READ_ADD_WRITE op issues the SRAM read of its bank and row, and its
+       word is compared with the ops in S1, S2 and S3
+S1     the SRAM data arrives, and the old value is taken: the youngest
+       in-flight sum on the word (section 5.6), else the SRAM word of a
+       READ_ADD_WRITE, else zero. Its bitwise generate and propagate terms
+       with the op data are registered.
+S2     the carries of each 16-bit lane are resolved from registers (16 lanes
+       of wrap-around addition) and the sum is registered
 S3     in flight
-S4     the sum, or the op data of a WRITE op, is written to the SRAM
+S4     the sum is written to the SRAM
 =====  ======================================================================
 
-The write takes place exactly four cycles after entry.
+The write takes place exactly four cycles after entry. The SRAM read data and
+the adder output each pass one AND-OR level on their way to the next
+register. Each such select is one-hot and registered in the cycle before, once
+for each quarter of the word.
 
 5.4 A bank never sees a read and a write together
 -------------------------------------------------
@@ -575,10 +588,12 @@ decisions made in the same cycle do not disturb each other.
 
 An op whose word (group, bank and row) matches an op that entered 1 to 3
 cycles earlier takes the youngest matching in-flight sum in place of the SRAM
-data, and the group turns it into a READ_ADD_WRITE. No op on the word can
-enter in the cycle of the write (section 5.4), and an op that enters later
-reads the SRAM, which then holds the written sum. The drain uses the same
-bypass.
+data, and the group turns it into a READ_ADD_WRITE. In S1 the op that entered
+one cycle earlier is in S2, and its sum is taken from the adder output. The
+ops that entered two and three cycles earlier are in S3 and S4, and their sums
+are taken from those registers. No op on the word can enter in the cycle of
+the write (section 5.4), and an op that enters later reads the SRAM, which
+then holds the written sum. The drain uses the same bypass.
 
 5.7 Drain and scaling
 ---------------------
@@ -587,8 +602,26 @@ Closed entries wait for the drain in closing order, in a queue of 16. The drain
 reads words 0 to length−1 of the entry at the head, at most one per cycle, in a
 cycle in which the word's bank has no op read and no op write. Otherwise it
 waits. If an op on the word is still in flight, the drain takes the youngest
-in-flight sum from the group's bypass. Words at or beyond the entry's furthest
-progress (the maximum over its contributors) read as zero.
+in-flight sum from the group's bypass and needs no bank. Words at or beyond
+the entry's furthest progress (the maximum over its contributors) read as
+zero.
+
+The drain control and the group that holds the word take the same read
+decision in the same cycle, each from registers. Every group registers in the
+cycle before whether the one word of the current entry that it can be asked
+for next will be in flight, and group 0 does the same for word 0 of every
+entry. The bank reads of S0 come decoded from the crossbar, and the writes of
+S4 are decoded a stage early. No decision of the drain has to cross the die
+and come back within a cycle.
+
+A word read in cycle d is selected in cycle d + 1 from the SRAM data or from
+the sum in S2, S3 or S4, and registered in the group. The register is zero in
+every other cycle, so in cycle d + 2 the drain control ORs the four groups
+into its output register, and the word leaves the drain in cycle d + 3. The
+drain moves on to the next entry in the cycle after the last word is read.
+The table pops its queue one cycle later than that and only then counts the
+entry as drained, so the entry can be released (section 6.7) no earlier than
+two cycles after its last read.
 
 Each of the 16 sums of a word is scaled with the gain and shift of the entry's
 carrier as follows. The shift is arithmetic, so the rounding is half up.
@@ -861,17 +894,22 @@ Step                                                                Core cycles
 partition (section 4.8)                                             8
 jump-ahead exposed (a codeblock after an idle link)                 0 to 2
 wait for the crossbar slot                                          0 to 3
+port register at the top                                            1
 crossbar, op kind, progress update and group ingress register       1
 op entry and entry close                                            1
-drain read of word 0, from the SRAM or the in-flight sum            2
+drain read of word 0 and the group's drain register                 2
+transfer to the drain output register                               1
 scaling and saturation                                              2
 decoder port register                                               1
-total                                                               15 to 20
+total                                                               17 to 22
 ==================================================================  ============
 
-The limit is 21 cycles. The header lookup has no row of its own, because it
-overlaps the data path. To stay hidden for a one-column codeblock, hdr_ack
-must reach the partition within 8 cycles of H1 leaving its elastic buffer.
+The limit is 21 cycles. The budget exceeds it by one cycle only when the
+partition takes its full budget and both waits are at their maximum. The
+testbench's latency run checks the limit on the RTL (section 8.2). The
+header lookup has no row of its own, because it overlaps the data path. To
+stay hidden for a one-column codeblock, hdr_ack must reach the partition
+within 8 cycles of H1 leaving its elastic buffer.
 
 8.2 Rates
 ---------

@@ -42,7 +42,10 @@ type
     set   : pset_t;
   end;
 
-  -- owner is the op's codeblock, kept for the checks only
+  -- Owner is the op's codeblock, kept for the checks only. The data is the
+  -- SRAM word in S1 and the sum in S2 to S4. S2 holds the generate and
+  -- propagate bits of the op data and the old value, whose only use is their
+  -- sum, so the model keeps the sum there.
   stage_t : record
     valid : boolean;
     owner : block_t;
@@ -110,6 +113,10 @@ var
   queued     : depth_t;
   drain_word : count_t;
   d1         : drain_stage_t;
+
+  -- the entry whose last word the drain read in the cycle before; the table
+  -- pops it from its queue and marks it drained one cycle late
+  pop        : entryn_t;
 
 -- ============================================================================
 -- Helpers
@@ -227,10 +234,10 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
     go        : pset_t;
     inc       : array [entry_t] of pset_t;
     ingress   : stage_t;
-    sum       : sum_t;
     old       : sum_t;
     raw_now   : boolean;
     adder     : sum_t;
+    taken     : sum_t;
     e         : entry_t;
     h         : entry_t;
     w         : count_t;
@@ -245,6 +252,7 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
     want      : array [entry_t] of boolean;
     last      : pset_t;
     was_free  : array [entry_t] of boolean;
+    release   : array [entry_t] of boolean;
     uses      : 0 .. 3;
     n1        : stage_t;
     n2        : stage_t;
@@ -255,6 +263,7 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
     action[1] := a1;
     for x : entry_t do
       was_free[x] := entry[x].state = E_FREE;
+      release[x] := entry[x].state = E_DRAINED & contributors_ended(x);
     end;
     for p : part_t do
       last[p] := false;
@@ -264,12 +273,20 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
     end;
 
     -- ------------------------------------------------------------------
-    -- S1 add: youngest in-flight sum, else the SRAM word read in S0
+    -- S2 add of the op data to the old value taken in S1
+    -- ------------------------------------------------------------------
+    if s2.valid then
+      adder := s2.data;
+    end;
+
+    -- ------------------------------------------------------------------
+    -- S1 old value: the sum being formed in S2, the sum held in S3 or S4
+    -- (youngest first), else the SRAM word read in S0; zero for a write
     -- ------------------------------------------------------------------
     if s1.valid then
       raw_now := s1.raw | s1.m1 | s1.m2 | s1.m3;
       if s1.m1 then
-        old := s2.data;
+        old := adder;
       elsif s1.m2 then
         old := s3.data;
       elsif s1.m3 then
@@ -287,18 +304,19 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
         if old.set[s1.part] then
           error "contribution counted twice";
         end;
-        adder := old;
-        adder.set[s1.part] := true;
+        taken := old;
       else
-        adder.owner := s1.owner;
+        taken.owner := s1.owner;
         for q : part_t do
-          adder.set[q] := q = s1.part;
+          taken.set[q] := false;
         end;
       end;
+      taken.set[s1.part] := true;
     end;
 
     -- ------------------------------------------------------------------
-    -- drain output stage (word leaves two cycles after its read)
+    -- group drain register, loaded in the cycle after the read; the
+    -- transfer stage behind it only delays the word
     -- ------------------------------------------------------------------
     if d1.valid then
       if d1.zero then
@@ -307,7 +325,7 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
         end;
       else
         if d1.n1 then
-          value := s2.data;
+          value := adder;
         elsif d1.n2 then
           value := s3.data;
         elsif d1.n3 then
@@ -448,9 +466,12 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
       n4.data := s4.data;
     end;
     n3 := s2;
+    if s2.valid then
+      n3.data := adder;
+    end;
     n2 := s1;
     if s1.valid then
-      n2.data := adder;
+      n2.data := taken;
     end;
     undefine n2.part;
     undefine n2.raw;
@@ -527,8 +548,13 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
     for x : entry_t do
       if want[x] then
         if x = closer then
+          -- the table never reads progress, behind flags, closing or passed
+          -- of an entry that is not open
           entry[x].state := E_CLOSED;
-          entry[x].closing := false;
+          undefine entry[x].progress;
+          undefine entry[x].behind;
+          undefine entry[x].closing;
+          undefine entry[x].passed;
           queue[queued] := x;
           queued := queued + 1;
         else
@@ -540,7 +566,20 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
     -- ------------------------------------------------------------------
     -- drain registers
     -- ------------------------------------------------------------------
+    -- entry state from the registers of the cycle: the pop of the last cycle
+    -- marks its entry drained, and an entry drained earlier is released once
+    -- every contributor had ended
+    for x : entry_t do
+      if pop = x then
+        entry[x].state := E_DRAINED;
+        undefine entry[x].furthest;
+      elsif release[x] then
+        clear_entry(x);
+      end;
+    end;
+
     d1 := next_d1;
+    pop := ENTRIES;
     if issue then
       h := queue[0];
       if drain_word = entry[h].length - 1 then
@@ -551,16 +590,10 @@ ruleset a0 : action_t; a1 : action_t; deadline : entryn_t; grant : boolean do
         end;
         queued := queued - 1;
         undefine queue[queued];
-        entry[h].state := E_DRAINED;
+        pop := h;
         drain_word := 0;
       else
         drain_word := drain_word + 1;
-      end;
-    end;
-
-    for x : entry_t do
-      if entry[x].state = E_DRAINED & contributors_ended(x) then
-        clear_entry(x);
       end;
     end;
 
@@ -653,6 +686,7 @@ begin
   undefine queue;
   queued := 0;
   drain_word := 0;
+  pop := ENTRIES;
   d1.valid := false;
   undefine d1.owner;
   undefine d1.expect;

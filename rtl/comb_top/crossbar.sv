@@ -6,21 +6,24 @@ module crossbar (
   input  logic                   rst,
   input  logic                   scan_en,
 
-  // partition ops
+  // partition ops from the port registers
   input  logic [3:0]             op_valid,
   input  logic [3:0][3:0]        op_entry,
   input  logic [3:0][7:0]        op_index,
+  input  logic [3:0][3:0]        op_bank_hot,
   input  logic [3:0][255:0]      op_data,
   output logic [3:0][1:0]        op_slot,
 
   // table decision in the crossbar cycle
   input  logic [3:0]             op_go,
   input  logic [3:0]             op_raw,
+  input  logic [3:0]             op_read,
   output logic [1:0]             slot,
 
   // group ingress registers (S0)
   output logic [3:0]             ingress_valid,
   output logic [3:0]             ingress_raw,
+  output logic [3:0][3:0]        ingress_read,
   output logic [3:0][3:0]        ingress_entry,
   output logic [3:0][5:0]        ingress_word,
   output logic [3:0][255:0]      ingress_data
@@ -64,19 +67,21 @@ module crossbar (
   end
 
   // ==========================================================================
-  // Next-cycle group per partition
+  // Group reached by an op the partition registers now
   // ==========================================================================
 
+  // An op leaving the partition in cycle t+1 passes the port register and
+  // reaches the crossbar in cycle t+2, so op_slot in cycle t is (t + 2 + p).
   logic [3:0][1:0] op_slot_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int p = 0; p < 4; p++) begin
-        op_slot_q[p] <= 2'(p + 1);
+        op_slot_q[p] <= 2'(p + 2);
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        op_slot_q[p] <= 2'(slot_q + 2'd2 + 2'(p));
+        op_slot_q[p] <= 2'(slot_q + 2'd3 + 2'(p));
       end
     end
   end
@@ -89,12 +94,14 @@ module crossbar (
 
   logic [3:0]        valid_mux;
   logic [3:0]        raw_mux;
+  logic [3:0][3:0]   read_mux;
   logic [3:0]        load_mux;
   logic [3:0][3:0]   entry_mux;
   logic [3:0][5:0]   word_mux;
   logic [3:0][255:0] data_mux;
   logic [3:0]        valid_q;
   logic [3:0]        raw_q;
+  logic [3:0][3:0]   read_q;
   logic [3:0][3:0]   entry_q;
   logic [3:0][5:0]   word_q;
 
@@ -102,6 +109,7 @@ module crossbar (
     for (int g = 0; g < 4; g++) begin
       valid_mux[g] = 1'b0;
       raw_mux[g]   = 1'b0;
+      read_mux[g]  = '0;
       load_mux[g]  = 1'b0;
       entry_mux[g] = '0;
       word_mux[g]  = '0;
@@ -109,6 +117,7 @@ module crossbar (
       for (int p = 0; p < 4; p++) begin
         valid_mux[g] = valid_mux[g] | (source_q[g][p] & op_go[p]);
         raw_mux[g]   = raw_mux[g]   | (source_q[g][p] & op_raw[p]);
+        read_mux[g]  = read_mux[g]  | ({4{source_q[g][p] & op_read[p]}} & op_bank_hot[p]);
         load_mux[g]  = load_mux[g]  | (source_q[g][p] & op_valid[p]);
         entry_mux[g] = entry_mux[g] | ({4{source_q[g][p]}} & op_entry[p]);
         word_mux[g]  = word_mux[g]  | ({6{source_q[g][p]}} & op_index[p][7:2]);
@@ -117,13 +126,16 @@ module crossbar (
     end
   end
 
+  // the bank read of each group, decoded for the drain's bank check
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= '0;
       raw_q   <= '0;
+      read_q  <= '0;
     end else begin
       valid_q <= valid_mux;
       raw_q   <= raw_mux;
+      read_q  <= read_mux;
     end
   end
 
@@ -153,6 +165,7 @@ module crossbar (
 
   assign ingress_valid = valid_q;
   assign ingress_raw   = raw_q;
+  assign ingress_read  = read_q;
   assign ingress_entry = entry_q;
   assign ingress_word  = word_q;
 
@@ -162,7 +175,7 @@ module crossbar (
 
   // an accepted op reaches the crossbar only in a slot of its own group
   for (genvar p = 0; p < 4; p++) begin : g_slot_check
-    slot_rule : assert property (@(posedge clk) disable iff (rst)
+    slot_rule : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       op_go[p] |-> (op_index[p][1:0] == 2'(slot_q + 2'(p))));
   end
 

@@ -65,7 +65,7 @@ module decoder_port
   end
 
   // Credits not yet reserved: a word takes its credit when the drain issues
-  // its read, five cycles before it reaches the port.
+  // its read, six cycles before it reaches the port.
   assign credit_free_next = credit_free + 5'(credit_taken) - 5'(drain_issue);
 
   always_ff @(posedge clk) begin

@@ -16,14 +16,14 @@ module match_table (
   output logic [3:0]           hdr_accept,
   output logic [3:0][3:0]      hdr_entry,
 
-  // ops in the crossbar cycle
-  input  logic [3:0]           op_valid,
-  input  logic [3:0][3:0]      op_entry,
-  input  logic [3:0][7:0]      op_index,
+  // ops in the crossbar cycle, entry decoded at the port registers
+  input  logic [3:0][15:0]     op_hot,
+  input  logic [3:0][15:0]     op_end,
   input  logic [3:0]           op_last,
-  input  logic [3:0]           op_abort,
+  input  logic [3:0][7:0]      op_index,
   output logic [3:0]           op_go,
   output logic [3:0]           op_raw,
+  output logic [3:0]           op_read,
 
   // carrier settings and frame time
   input  logic [7:0]           carrier_enable,
@@ -31,14 +31,16 @@ module match_table (
   input  logic [7:0][11:0]     carrier_budget,
   input  logic [13:0]          now,
 
-  // closing-order queue head
-  output logic                 head_valid,
-  output logic [3:0]           head_entry,
-  output logic [7:0]           head_length_m1,
-  output logic [18:0]          head_tag,
-  output logic [3:0]           head_mask,
-  output logic [8:0]           head_furthest,
-  input  logic                 drain_done,
+  // closing-order queue: the first two entries, popped in the cycle after
+  // the drain finishes one
+  output logic                 close_push,
+  output logic [1:0][3:0]      queue_entry,
+  output logic [1:0][15:0]     queue_hot,
+  output logic [1:0][7:0]      queue_length_m1,
+  output logic [1:0][18:0]     queue_tag,
+  output logic [1:0][3:0]      queue_mask,
+  output logic [1:0][8:0]      queue_furthest,
+  input  logic                 queue_pop,
 
   // events and status
   output logic                 drop_mask,
@@ -82,6 +84,14 @@ module match_table (
   function automatic logic time_passed(input logic [13:0] time_now, input logic [13:0] deadline);
     logic [13:0] difference;
     difference = time_now - deadline;
+    return difference < 14'h2000;
+  endfunction
+
+  // the same for the deadline 64 slot + budget, taken as one three-input sum
+  function automatic logic slot_passed(input logic [13:0] time_now, input logic [7:0] slot_number,
+                                       input logic [11:0] budget);
+    logic [13:0] difference;
+    difference = time_now - {slot_number, 6'd0} - {2'b00, budget};
     return difference < 14'h2000;
   endfunction
 
@@ -168,6 +178,8 @@ module match_table (
 
   logic [11:0] h1_budget;
   logic [13:0] h1_deadline;
+  logic        h1_old_last;
+  logic        h2_old_last;
 
   assign h1_budget   = carrier_budget[h1_carrier];
   assign h1_deadline = {h1_key[15:8] + {2'b00, h1_budget[11:6]}, h1_budget[5:0]};
@@ -188,7 +200,8 @@ module match_table (
     h2_deadline <= h1_deadline;
     h2_expected <= carrier_mask[h1_carrier];
     h2_mask     <= ~carrier_enable[h1_carrier] | ~carrier_mask[h1_carrier][h1_part];
-    h2_late     <= time_passed(now, h1_deadline);
+    h2_late     <= slot_passed(now, h1_key[15:8], h1_budget);
+    h2_old_last <= h1_old_last;
   end
 
   // ==========================================================================
@@ -224,7 +237,7 @@ module match_table (
   assign free_vector  = is_free;
   assign alloc_vector = lowest16(free_vector);
   assign hit          = |hit_vector;
-  assign old          = (last_valid_q[h2_carrier] & key_not_newer(h2_key, last_key_q[h2_carrier])) |
+  assign old          = h2_old_last |
                         (pending_valid_q & (pending_carrier_q == h2_carrier) &
                          key_not_newer(h2_key, pending_key_q));
   assign full         = ~hit & ~|free_vector;
@@ -241,21 +254,25 @@ module match_table (
   assign alloc_entry  = accept & ~hit;
   assign answer_entry = hit ? encode16(hit_vector) : encode16(alloc_vector);
 
-  // answers
+  // Answers. hdr_ack_q drives only the partition pin, so it can be placed
+  // beside the partition; the table keeps a copy of its own.
   logic [3:0]      hdr_ack_q;
+  logic [3:0]      ack_copy_q;
   logic [3:0]      hdr_accept_q;
   logic [3:0][3:0] hdr_entry_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hdr_ack_q    <= '0;
+      ack_copy_q   <= '0;
       answered_q   <= '0;
       hdr_accept_q <= '0;
       hdr_entry_q  <= '0;
     end else begin
-      answered_q <= hdr_ack_q;
+      answered_q <= ack_copy_q;
       for (int p = 0; p < 4; p++) begin
-        hdr_ack_q[p] <= h2_valid & (h2_part == 2'(p));
+        hdr_ack_q[p]  <= h2_valid & (h2_part == 2'(p));
+        ack_copy_q[p] <= h2_valid & (h2_part == 2'(p));
         if (h2_valid & (h2_part == 2'(p))) begin
           hdr_accept_q[p] <= accept;
           hdr_entry_q[p]  <= answer_entry;
@@ -292,7 +309,6 @@ module match_table (
   logic [15:0][3:0] go_vector;
   logic [15:0][3:0] increment;
   logic [15:0][3:0] ending;
-  logic [15:0][3:0] op_here;
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
@@ -301,19 +317,24 @@ module match_table (
   end
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      op_go[p]  = op_valid[p] & ~op_abort[p] & go_vector[op_entry[p]][p];
-      op_raw[p] = behind_q[op_entry[p]][p];
+    for (int e = 0; e < 16; e++) begin
+      for (int p = 0; p < 4; p++) begin
+        increment[e][p] = op_hot[p][e] & go_vector[e][p];
+        ending[e][p]    = op_end[p][e] & ~is_free[e] & contrib_q[e][p] & ~ended_q[e][p];
+      end
     end
   end
 
+  // op_read is an accepted read-add-write, for the crossbar's bank decode
   always_comb begin
-    for (int e = 0; e < 16; e++) begin
-      for (int p = 0; p < 4; p++) begin
-        op_here[e][p]   = op_valid[p] & (op_entry[p] == 4'(e));
-        increment[e][p] = op_here[e][p] & ~op_abort[p] & go_vector[e][p];
-        ending[e][p]    = op_here[e][p] & (op_abort[p] | op_last[p]) & ~is_free[e] &
-                          contrib_q[e][p] & ~ended_q[e][p];
+    for (int p = 0; p < 4; p++) begin
+      op_go[p]   = 1'b0;
+      op_raw[p]  = 1'b0;
+      op_read[p] = 1'b0;
+      for (int e = 0; e < 16; e++) begin
+        op_go[p]   = op_go[p]   | increment[e][p];
+        op_raw[p]  = op_raw[p]  | (op_hot[p][e] & behind_q[e][p]);
+        op_read[p] = op_read[p] | (increment[e][p] & behind_q[e][p]);
       end
     end
   end
@@ -337,12 +358,24 @@ module match_table (
     end
   end
 
-  assign close_vector   = lowest16(close_wanted);
-  assign close_any      = |close_wanted;
-  assign close_entry    = encode16(close_vector);
-  assign close_carrier  = carrier_q[close_entry];
-  assign close_key      = key_q[close_entry];
-  assign close_deadline = deadline_q[close_entry];
+  logic [15:0] complete;
+
+  assign close_vector = lowest16(close_wanted);
+  assign close_any    = |close_wanted;
+  assign close_entry  = encode16(close_vector);
+
+  // the closing entry's fields by AND-OR on the one-hot vector
+  always_comb begin
+    close_carrier  = '0;
+    close_key      = '0;
+    close_deadline = '0;
+    for (int e = 0; e < 16; e++) begin
+      close_carrier  = close_carrier  | ({3{close_vector[e]}} & carrier_q[e]);
+      close_key      = close_key      | ({16{close_vector[e]}} & key_q[e]);
+      close_deadline = close_deadline | ({14{close_vector[e]}} & deadline_q[e]);
+      complete[e]    = all_ended[e] & ((expected_q[e] & ~finished_q[e]) == 4'd0);
+    end
+  end
 
   // the last-closed key is updated one cycle after the close, and the header
   // lookup checks the key of that pending update as well
@@ -369,9 +402,8 @@ module match_table (
       closed_complete <= 1'b0;
       closed_deadline <= 1'b0;
     end else begin
-      closed_complete <= close_any & all_ended[close_entry] &
-                         ((expected_q[close_entry] & ~finished_q[close_entry]) == 4'd0);
-      closed_deadline <= close_any & ~all_ended[close_entry];
+      closed_complete <= |(close_vector & complete);
+      closed_deadline <= |(close_vector & ~all_ended);
     end
   end
 
@@ -379,19 +411,31 @@ module match_table (
   // Per-carrier last-closed key
   // ==========================================================================
 
+  logic [7:0] last_valid_next;
+  logic [7:0] last_expiring;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      last_expiring[c]   = time_passed(now, last_deadline_q[c]);
+      last_valid_next[c] = (close_newer & (pending_carrier_q == 3'(c))) |
+                           (last_valid_q[c] & ~last_expiring[c]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       last_valid_q <= '0;
     end else begin
-      for (int c = 0; c < 8; c++) begin
-        if (close_newer & (pending_carrier_q == 3'(c))) begin
-          last_valid_q[c] <= 1'b1;
-        end else if (time_passed(now, last_deadline_q[c])) begin
-          last_valid_q[c] <= 1'b0;
-        end
-      end
+      last_valid_q <= last_valid_next;
     end
   end
+
+  // The OLD compare of a lookup is made one stage early against the key that
+  // the carrier will hold when the lookup reaches its last stage.
+  assign h1_old_last = (close_newer & (pending_carrier_q == h1_carrier)) ?
+                       key_not_newer(h1_key, pending_key_q) :
+                       (last_valid_q[h1_carrier] & ~last_expiring[h1_carrier] &
+                        key_not_newer(h1_key, last_key_q[h1_carrier]));
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
@@ -409,21 +453,19 @@ module match_table (
   logic [15:0][3:0] queue_q;
   logic [3:0]       read_q;
   logic [3:0]       write_q;
-  logic [4:0]       count_q;
-  logic [3:0]       read_next;
-  logic [3:0]       head_q;
+  logic [1:0][3:0]  first_q;
+  logic [1:0][15:0] first_hot_q;
+  logic [2:0][3:0]  position;
 
-  assign read_next = read_q + 4'(drain_done);
-
+  // The drain keeps its own count and moves on to the second entry at once,
+  // so the pop comes from a drain register in the next cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_q  <= '0;
       write_q <= '0;
-      count_q <= '0;
     end else begin
-      read_q  <= read_next;
+      read_q  <= read_q + 4'(queue_pop);
       write_q <= write_q + 4'(close_any);
-      count_q <= count_q + 5'(close_any) - 5'(drain_done);
     end
   end
 
@@ -433,26 +475,40 @@ module match_table (
     end
   end
 
-  // Head kept in a register of its own, with the entry closing now forwarded.
-  // Both candidates are taken from registers, so the pop selects late.
-  logic [3:0] head_stay;
-  logic [3:0] head_move;
-  logic [3:0] read_plus;
-
-  assign read_plus = read_q + 4'd1;
-  assign head_stay = (close_any & (write_q == read_q)) ? close_entry : queue_q[read_q];
-  assign head_move = (close_any & (write_q == read_plus)) ? close_entry : queue_q[read_plus];
-
-  always_ff @(posedge clk) begin
-    head_q <= drain_done ? head_move : head_stay;
+  // queue positions 0 to 2 with the entry closing now forwarded
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      position[k] = (close_any & (write_q == read_q + 4'(k))) ? close_entry : queue_q[read_q + 4'(k)];
+    end
   end
 
-  assign head_valid     = count_q != 5'd0;
-  assign head_entry     = head_q;
-  assign head_length_m1 = length_q[head_entry];
-  assign head_tag       = {carrier_q[head_entry], key_q[head_entry]};
-  assign head_mask      = finished_q[head_entry];
-  assign head_furthest  = furthest_q[head_entry];
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      first_q[k] <= queue_pop ? position[k + 1] : position[k];
+      for (int e = 0; e < 16; e++) begin
+        first_hot_q[k][e] <= (queue_pop ? position[k + 1] : position[k]) == 4'(e);
+      end
+    end
+  end
+
+  assign close_push = close_any;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      queue_entry[k]     = first_q[k];
+      queue_hot[k]       = first_hot_q[k];
+      queue_length_m1[k] = '0;
+      queue_tag[k]       = '0;
+      queue_mask[k]      = '0;
+      queue_furthest[k]  = '0;
+      for (int e = 0; e < 16; e++) begin
+        queue_length_m1[k] = queue_length_m1[k] | ({8{first_hot_q[k][e]}} & length_q[e]);
+        queue_tag[k]       = queue_tag[k]       | ({19{first_hot_q[k][e]}} & {carrier_q[e], key_q[e]});
+        queue_mask[k]      = queue_mask[k]      | ({4{first_hot_q[k][e]}} & finished_q[e]);
+        queue_furthest[k]  = queue_furthest[k]  | ({9{first_hot_q[k][e]}} & furthest_q[e]);
+      end
+    end
+  end
 
   // ==========================================================================
   // Entry state
@@ -464,7 +520,7 @@ module match_table (
   always_comb begin
     for (int e = 0; e < 16; e++) begin
       release_entry[e] = (state_q[e] == DRAINED) & ((contrib_q[e] & ~ended_q[e]) == 4'd0);
-      drained_entry[e] = drain_done & (head_entry == 4'(e));
+      drained_entry[e] = queue_pop & first_hot_q[0][e];
     end
   end
 
@@ -490,6 +546,13 @@ module match_table (
     end
   end
 
+  // The fields of the free entry that a lookup would allocate are written
+  // whether or not it does. A FREE entry's fields are never read, so only the
+  // state waits for the late accept decision.
+  logic [15:0] alloc_slot;
+
+  assign alloc_slot = {16{h2_valid}} & alloc_vector;
+
   // key, settings and contributor sets
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -498,7 +561,7 @@ module match_table (
       ended_q    <= '0;
     end else begin
       for (int e = 0; e < 16; e++) begin
-        if (alloc_entry & alloc_vector[e]) begin
+        if (alloc_slot[e]) begin
           contrib_q[e]  <= 4'b0001 << h2_part;
           finished_q[e] <= '0;
           ended_q[e]    <= '0;
@@ -515,7 +578,7 @@ module match_table (
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 16; e++) begin
-      if (alloc_entry & alloc_vector[e]) begin
+      if (alloc_slot[e]) begin
         carrier_q[e]  <= h2_carrier;
         key_q[e]      <= h2_key;
         length_q[e]   <= h2_length;
@@ -544,7 +607,7 @@ module match_table (
     end
 
     always_ff @(posedge clk) begin
-      if (alloc_entry & alloc_vector[e]) begin
+      if (alloc_slot[e]) begin
         progress_q[e] <= '0;
         furthest_q[e] <= '0;
         behind_q[e]   <= '0;
@@ -582,12 +645,14 @@ module match_table (
   // Checks
   // ==========================================================================
 
-  one_hit : assert property (@(posedge clk) disable iff (rst)
+  one_hit : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     h2_valid |-> $onehot0(hit_vector));
 
   for (genvar p = 0; p < 4; p++) begin : g_order_check
-    op_order : assert property (@(posedge clk) disable iff (rst)
-      op_go[p] |-> ({1'b0, op_index[p]} == progress_q[op_entry[p]][p]));
+    op_order : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      op_go[p] |-> ({1'b0, op_index[p]} == progress_q[encode16(op_hot[p])][p]));
+    one_entry : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      $onehot0(op_hot[p]) && $onehot0(op_end[p]));
   end
 
 endmodule
