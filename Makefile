@@ -268,6 +268,25 @@ flow-comb_rp: gds-comb_rp views-comb_rp pictures-comb_rp $(RP)/final/comb_rp.png
 flow-comb_top: place-comb_top pictures-comb_top
 
 # ============================================================================
+# Sign-off of both levels, outside CI
+# ============================================================================
+# Each level is rebuilt to GDS from its committed sources, judged whole by
+# the sign-off command (one run at a time), and held to the project's own
+# checks. The partition runs first, because the top reads its views.
+.PHONY: signoff signoff-comb_rp signoff-comb_top signoff-checks
+
+signoff: signoff-comb_rp signoff-comb_top signoff-checks
+
+signoff-comb_rp: gds-comb_rp views-comb_rp
+	signoff run signoff/comb_rp.toml -j 6 --out $(BUILD)/signoff/comb_rp
+
+signoff-comb_top: gds-comb_top
+	signoff run signoff/comb_top.toml -j 6 --out $(BUILD)/signoff/comb_top
+
+signoff-checks:
+	$(MAKE) -k CHECK_STAGE=final check-fourstate check-vt check-gray check-clocks check-flat
+
+# ============================================================================
 # Equivalence of each level's last netlist with its RTL
 # ============================================================================
 # The synthesis stages of the same run guide the proof. The top's flow ends

@@ -186,7 +186,7 @@ op_index       out  8      core_clk  data column (word) index, 0 to length−1
 op_last        out  1      core_clk  last word of the codeblock
 op_abort       out  1      core_clk  abort marker, no data
 op_data        out  256    core_clk  16 weighted values, value v in [16v+15:16v], signed
-op_slot        in   2      core_clk  group that the partition is connected to in the next cycle
+op_slot        in   2      core_clk  group that an op registered in this cycle reaches
 evt_overflow   out  1      core_clk  pulse, an elastic buffer of this partition overflowed
 evt_realign    out  1      core_clk  pulse, the deskew lost alignment at a header position
 evt_hdr_bad    out  1      core_clk  pulse, a bad header
@@ -218,10 +218,10 @@ The header handshake follows the rules below.
 3.4 Op port
 -----------
 
-An op is valid in a cycle with op_valid 1. A data op has op_abort 0 and may be
-valid only in a cycle in which the partition is connected to group
-op_index[1:0]. The partition learns that group from op_slot in the cycle
-before. An abort marker has op_abort 1 and op_last 0, carries the codeblock's
+An op is valid in a cycle with op_valid 1. A data op has op_abort 0. The
+partition may register it only at the end of a cycle in which op_slot equals
+op_index[1:0], because op_slot gives the group that such an op reaches at the
+crossbar two cycles later, after the top's port register. An abort marker has op_abort 1 and op_last 0, carries the codeblock's
 op_entry and may be valid in any cycle. Its op_index and op_data have no
 meaning. After the last op of a codeblock, data op or abort marker, op_valid
 stays 0 for at least four cycles before op 0 of the next codeblock. The rules

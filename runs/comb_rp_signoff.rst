@@ -85,7 +85,35 @@ record        no row in runs/signoff.csv
 An earlier whole run, on the layout repaired to the smaller hold margins
 (8 ps and 5 ps), gave +29.9 ps setup and +6.6 ps hold at sign-off.
 
-4 Not checked
+4 Configuration and constraint fixes
+====================================
+
+The configuration then read the final DEF, gained the port budgets of both
+modes, gave the reset crossing ``modes = ["func"]`` with a shift entry of its
+own, listed the lane reset's crossing into core_clk, named the ready and
+reset flops that clear the Gray synchronizers under ``gated_by``, and dropped
+the pattern that matched nothing. The scan outputs first got a false path in
+func mode, which failed in two ways::
+
+    fail output_delay/func: 8 outputs have no set_output_delay: scan_out[0], ...
+    fail paths: 1 of 14 exceptions match no path in any mode: set_false_path
+         at constraints/comb_rp.func.sdc:63
+
+They now carry an output delay on the clock of each chain's last flop, with
+the budget of the other outputs. The layout was rebuilt from the tree
+onwards (+17.7 ps setup at SS, +13.4 ps hold at FF in the flow's own report)
+and the four checks were run again.
+
+============  ====================  ====================
+Check         Before                After
+============  ====================  ====================
+crossings     fail, 4 of 8 items    pass, 10 of 10
+sdc           fail, 8 items         pass, 27 of 27
+constrained   fail, 1 item          pass, 19 of 19
+exceptions    pass                  pass, 3 of 3
+============  ====================  ====================
+
+5 Not checked
 =============
 
 Flat timing with the top and the top's own clock latency to the partition

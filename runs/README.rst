@@ -1,0 +1,91 @@
+.. ----------------------------------------------------------------------------
+.. README.rst : table of the layout and sign-off runs
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+1 Runs table
+============
+
+Every run that decided something is listed below, in order. Slack is the
+worst setup slack of core_clk at the slow corner (SS) and the worst hold
+slack at the fast corner (FF), in ps. Before the clock tree, clocks are ideal
+and wires are estimated from placement. Area is the cell area that the
+flow's area report gives, SRAMs and partitions included at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis and placement
+     - 0a834d6
+     - comb_rp
+     - placement
+     - +19.8
+     - 0
+     - +20 (SS)
+     - n/a
+     - n/a
+     - 5,861
+     - partition sizes in the floorplan script
+   * - clock tree, routing, fill
+     - 4eef3ee
+     - comb_rp
+     - GDS
+     - +24.3
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 6,243
+     - ``comb_rp_clock_insertion``, ``comb_rp_shift_clock``,
+       ``comb_rp_scan_chains``, ``comb_rp_route``
+   * - whole sign-off
+     - 4eef3ee
+     - comb_rp
+     - sign-off
+     - +28.8
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 6,243
+     - ``comb_rp_signoff``
+   * - scan outputs budgeted, rebuilt
+     - ca8c017
+     - comb_rp
+     - GDS
+     - +17.7
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 6,245
+     - ``comb_rp_signoff``, section 4
+   * - first placement with the combining core
+     - 9b9c2e4
+     - comb_top
+     - placement
+     - -329.0
+     - -38,557.6
+     - n/a
+     - n/a
+     - n/a
+     - 89,776
+     - ``comb_top_place``
+
+The cell counts of the first synthesis at the slow corner are 30,719 for
+comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's
+own logic with its sixteen SRAMs (against the planned 38,000).
