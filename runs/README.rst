@@ -85,6 +85,17 @@ flow's area report gives, SRAMs and partitions included at the top.
      - n/a
      - 89,776
      - ``comb_top_place``
+   * - pipelined combining core
+     - 182ac73
+     - comb_top
+     - placement
+     - -11.8
+     - -67.9
+     - +11.2 (SS)
+     - n/a
+     - n/a
+     - 90,186
+     - ``comb_top_place``
 
 The cell counts of the first synthesis at the slow corner are 30,719 for
 comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's
