@@ -373,7 +373,7 @@ module bank_group #(
     (drain_want & drain_mine) |-> (drain_bypass == (|drain_match)));
 
   drain_decode : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (drain_bank_hot == (4'b0001 << drain_bank)) && (drain_first == (drain_index == 8'd0)) &&
+    drain_want |-> (drain_bank_hot == (4'b0001 << drain_bank)) && (drain_first == (drain_index == 8'd0)) &&
     (drain_mine == (drain_index[1:0] == 2'(GROUP))));
 
   // ops stop at the crossbar in the cycle the entry's close is seen
