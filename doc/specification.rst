@@ -49,9 +49,12 @@ this document describes that size. The first synthesis sets W or corrects it.
 W is lowered only if a level at W = 16 does not fit the sign-off flow, and this
 document is then revised.
 
-.. note::
-
-   The cell count at first synthesis is given in the runs table.
+At W = 16 the first synthesis at the slow corner gave 30,719 cells for
+comb_rp and 49,604 cells for comb_top's own logic with its sixteen SRAMs
+(runs table, first synthesis and placement). The partition is about half the
+plan's estimate of 63,000 cells. W is already at the top of its range, so it
+stays at 16, and the planned sizes are corrected to these counts. The
+partition outline follows from them (section 9.2).
 
 1.3 Clocks
 ----------
@@ -954,66 +957,62 @@ Figure                                       Meaning                            
 --------
 
 The pins of comb_top, counted from its port list, are placed by edge as below.
-The partition column takes the west 88 um of the north and south edges, so the
-pins of those edges use the remaining 202 um.
+The partition column takes the west 75.8 um of the north and south edges, so
+the pins of those edges use the remaining 209.7 um.
 
 =====  ====  =====================================================  ==========  ==============
 Edge   Pins  Ports                                                  Span (um)   Pitch (um)
 =====  ====  =====================================================  ==========  ==============
-west   560   16 lanes × (clk, rst_n, valid, data[31:0])             4 × 132     0.94
-east   156   decoder port (128 data, 19 tag, 4 mask, 5 control)     580         3.7
-north  108   cfg_clk, cfg_rst_n and the AXI4-Lite slave (106)       202         1.9
-south  94    core_clk, core_rst_n, ft_strobe, ft_time[13:0],        202         2.1
+west   560   16 lanes × (clk, rst_n, valid, data[31:0])             4 × 113.5   0.81
+east   156   decoder port (128 data, 19 tag, 4 mask, 5 control)     572.4       3.7
+north  108   cfg_clk, cfg_rst_n and the AXI4-Lite slave (106)       209.7       1.9
+south  94    core_clk, core_rst_n, ft_strobe, ft_time[13:0],        209.7       2.2
              scan_clk, scan_mode, scan_en, scan_in[36:0],
              scan_out[36:0]
 total  918
 =====  ====  =====================================================  ==========  ==============
 
-The lane pins of partition p lie along that partition's 132 um, directly west
+The lane pins of partition p lie along that partition's 113.5 um, directly west
 of its own lane pins. The pins of comb_rp are placed as below, with none on
 its north and south edges.
 
 =====  ====  =====================================================  ==========  ==============
 Edge   Pins  Ports                                                  Span (um)   Pitch (um)
 =====  ====  =====================================================  ==========  ==============
-west   140   4 lanes × (clk, rst_n, valid, data[31:0])              132         0.94
-east   333   core_clk, core_rst_n, hdr_* (34), op_* (273),          132         0.40
+west   140   4 lanes × (clk, rst_n, valid, data[31:0])              113.5       0.81
+east   333   core_clk, core_rst_n, hdr_* (34), op_* (273),          113.5       0.34
              evt_* (4), cfg_enable, scan_clk, scan_mode, scan_en,
              scan_in[7:0], scan_out[7:0]
 total  473
 =====  ====  =====================================================  ==========  ==============
 
 West and east pins use the horizontal layers M4 (48 nm pitch) and M6 (64 nm
-pitch). The densest edge, the partition's east edge, leaves about 8 M4 tracks
+pitch). The densest edge, the partition's east edge, leaves about 7 M4 tracks
 per pin. North and south pins use M5 and M7.
 
 9.2 Area
 --------
 
-The area budget below rests on cell estimates made before synthesis. Figures
-marked as estimates hold until synthesis gives the cell counts.
+The area budget below gives the plan's estimates beside the figures of the
+first synthesis and floorplan (runs table). The floorplan script derives the
+outlines from the synthesized cell area.
 
-=============================================  ==========================  =========
-Item                                           Figure                      Source
-=============================================  ==========================  =========
-comb_rp cells                                  63,000                      estimate
-comb_top own cells                             38,000                      estimate
-placed instances, both levels                  290,000                     estimate
-comb_rp outline                                88 × 132 um = 11,616 um²    floorplan
-comb_rp cell area at 68 % utilization          7,899 um²                   derived
-average cell area                              0.125 um²                   estimate
-SRAM, fakeram7_256x256                         33.25 × 84 um = 2,793 um²   macro
-sixteen SRAMs                                  44,688 um²                  derived
-four partitions                                46,464 um²                  derived
-die                                            290 × 580 um = 168,200 um²  floorplan
-die left for the top's logic and wiring        77,048 um²                  derived
-top cell area at 0.125 um² per cell            4,750 um²                   estimate
-=============================================  ==========================  =========
+=============================================  ==========================  ============================
+Item                                           Plan estimate               First synthesis, floorplan
+=============================================  ==========================  ============================
+comb_rp cells                                  63,000                      30,719
+comb_top own cells, SRAMs included             38,000                      49,604
+comb_rp cell area, scan flops counted          7,899 um²                   5,697 um²
+comb_rp outline at 68 % utilization            88 × 132 um                 75.84 × 113.472 um
+channel between partitions                     at most 12 um               9.65 um
+SRAM, fakeram7_256x256                         33.25 × 84 um = 2,793 um²   same
+die                                            290 × 580 um                285.552 × 572.400 um
+=============================================  ==========================  ============================
 
 The outline is set by the column of four partitions behind the 560 west pins
-(4 × 132 um plus three channels of at most 12 um, 564 um of the 580) and by the
-2:1 shape, not by the top's cell area. The top has room for the 256-bit buses
-between the partitions, the crossbar and the SRAM groups.
+and by the 2:1 shape, not by the top's cell area. With the smaller
+partitions the column leaves the north-west corner of the die to the top's
+logic. The outline is fixed at RTL freeze, which has not been declared.
 
 10 Clocking
 ===========
@@ -1069,16 +1068,16 @@ pitch. Partitions route up to M6 and the top up to M7.
 12 Floorplan
 ============
 
-The first floorplan is below. The outline is fixed at RTL freeze from the
-synthesized areas, and RTL freeze has not happened yet, so the sizes are
-first estimates.
+The floorplan is below, with the sizes that the floorplan scripts derive
+from the first synthesis. The outline is fixed at RTL freeze, which has not
+been declared, so the sizes can still change.
 
 ======================================  ==========================================================
 Region                                  Place and size
 ======================================  ==========================================================
-die                                     about 290 × 580 um, twice as tall as wide
-partitions                              west edge, 88 × 132 um each at 68 % start utilization,
-                                        u_rp0 at the south, channels of at most 12 um
+die                                     285.552 × 572.400 um, twice as tall as wide
+partitions                              west edge, 75.84 × 113.472 um each at 68 % start
+                                        utilization, u_rp0 at the south, channels of 9.65 um
 crossbar and match table                a 20 um spine east of the partitions, the match table at
                                         mid height
 SRAMs                                   four columns of four, unrotated (R0 or MY) so that their
