@@ -10,7 +10,7 @@ Furka-COMB Integration
 =======
 
 Furka-COMB is one uplink soft combiner, instantiated as comb_top. A chip with
-two uplink pipes places it twice. The block is about 290 × 580 um, twice as
+two uplink pipes places it twice. The block is about 286 × 572 um, twice as
 tall as wide, with the four reception-point links on the west edge, the LDPC
 decoder port on the east edge, the AXI4-Lite port on the north edge and
 clocks, resets, frame timer and scan on the south edge. The pins of each edge
