@@ -227,6 +227,11 @@ check-clocks:
 	    CLOCK_RP_SPEF=$(RP)/$(CHECK_STAGE)/comb_rp.spef CLOCK_TOP_SPEF=$(TOP)/$(CHECK_STAGE)/comb_top.spef \
 	    $(call timer,scripts/clock_report.tcl)
 
+# a routed level: router violations, unrouted nets and negative slack, each
+# failing unless signoff/pending lists it
+check-route-%:
+	python3 scripts/check_route.py $*
+
 check-flat:
 	FLAT_TOP_NETLIST=$(TOP)/final/comb_top.v FLAT_TOP_SPEF=$(TOP)/final/comb_top.spef \
 	    FLAT_RP_NETLIST=$(RP)/final/comb_rp.v FLAT_RP_SPEF=$(RP)/final/comb_rp.spef \
