@@ -113,7 +113,8 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=axi",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,6 +14,8 @@ module comb_tb;
   localparam real PRE_NS       = 80.0;
   localparam real POST_NS      = 150.0;
   localparam int  DECODER_DEPTH = 16;
+  localparam int  BURST_TRIES   = 12;
+  localparam int  OVERFLOW_BURST = 12;
 
   localparam int KIND_H0   = 1;
   localparam int KIND_H1   = 2;
@@ -75,72 +77,93 @@ module comb_tb;
   logic         s_axi_rvalid;
   logic         s_axi_rready;
 
+  // ==========================================================================
+  // Clock pins
+  // ==========================================================================
+  // The scan run holds every functional clock pin low and runs the design and
+  // the bench from scan_clk, so lanes and core share one clock there.
+  bit           scan_run = 0;
+  logic         core_clk_pin;
+  logic         cfg_clk_pin;
+  logic         scan_clk_pin;
+  logic         lane_clk_pin [16];
+  logic         lane_tx_clk  [16];
+
+  assign core_clk_pin = scan_run ? 1'b0 : core_clk;
+  assign cfg_clk_pin  = scan_run ? 1'b0 : cfg_clk;
+  assign scan_clk_pin = scan_run ? core_clk : scan_clk;
+
+  for (genvar n = 0; n < 16; n++) begin : g_lane_pin
+    assign lane_clk_pin[n] = scan_run ? 1'b0 : lane_clk[n];
+    assign lane_tx_clk[n]  = scan_run ? core_clk : lane_clk[n];
+  end
+
   comb_top dut (
-    .core_clk      (core_clk),
+    .core_clk      (core_clk_pin),
     .core_rst_n    (core_rst_n),
-    .cfg_clk       (cfg_clk),
+    .cfg_clk       (cfg_clk_pin),
     .cfg_rst_n     (cfg_rst_n),
-    .lane0_clk   (lane_clk[0]),
+    .lane0_clk   (lane_clk_pin[0]),
     .lane0_rst_n (lane_rst_n[0]),
     .lane0_valid (lane_valid[0]),
     .lane0_data  (lane_data[0]),
-    .lane1_clk   (lane_clk[1]),
+    .lane1_clk   (lane_clk_pin[1]),
     .lane1_rst_n (lane_rst_n[1]),
     .lane1_valid (lane_valid[1]),
     .lane1_data  (lane_data[1]),
-    .lane2_clk   (lane_clk[2]),
+    .lane2_clk   (lane_clk_pin[2]),
     .lane2_rst_n (lane_rst_n[2]),
     .lane2_valid (lane_valid[2]),
     .lane2_data  (lane_data[2]),
-    .lane3_clk   (lane_clk[3]),
+    .lane3_clk   (lane_clk_pin[3]),
     .lane3_rst_n (lane_rst_n[3]),
     .lane3_valid (lane_valid[3]),
     .lane3_data  (lane_data[3]),
-    .lane4_clk   (lane_clk[4]),
+    .lane4_clk   (lane_clk_pin[4]),
     .lane4_rst_n (lane_rst_n[4]),
     .lane4_valid (lane_valid[4]),
     .lane4_data  (lane_data[4]),
-    .lane5_clk   (lane_clk[5]),
+    .lane5_clk   (lane_clk_pin[5]),
     .lane5_rst_n (lane_rst_n[5]),
     .lane5_valid (lane_valid[5]),
     .lane5_data  (lane_data[5]),
-    .lane6_clk   (lane_clk[6]),
+    .lane6_clk   (lane_clk_pin[6]),
     .lane6_rst_n (lane_rst_n[6]),
     .lane6_valid (lane_valid[6]),
     .lane6_data  (lane_data[6]),
-    .lane7_clk   (lane_clk[7]),
+    .lane7_clk   (lane_clk_pin[7]),
     .lane7_rst_n (lane_rst_n[7]),
     .lane7_valid (lane_valid[7]),
     .lane7_data  (lane_data[7]),
-    .lane8_clk   (lane_clk[8]),
+    .lane8_clk   (lane_clk_pin[8]),
     .lane8_rst_n (lane_rst_n[8]),
     .lane8_valid (lane_valid[8]),
     .lane8_data  (lane_data[8]),
-    .lane9_clk   (lane_clk[9]),
+    .lane9_clk   (lane_clk_pin[9]),
     .lane9_rst_n (lane_rst_n[9]),
     .lane9_valid (lane_valid[9]),
     .lane9_data  (lane_data[9]),
-    .lane10_clk   (lane_clk[10]),
+    .lane10_clk   (lane_clk_pin[10]),
     .lane10_rst_n (lane_rst_n[10]),
     .lane10_valid (lane_valid[10]),
     .lane10_data  (lane_data[10]),
-    .lane11_clk   (lane_clk[11]),
+    .lane11_clk   (lane_clk_pin[11]),
     .lane11_rst_n (lane_rst_n[11]),
     .lane11_valid (lane_valid[11]),
     .lane11_data  (lane_data[11]),
-    .lane12_clk   (lane_clk[12]),
+    .lane12_clk   (lane_clk_pin[12]),
     .lane12_rst_n (lane_rst_n[12]),
     .lane12_valid (lane_valid[12]),
     .lane12_data  (lane_data[12]),
-    .lane13_clk   (lane_clk[13]),
+    .lane13_clk   (lane_clk_pin[13]),
     .lane13_rst_n (lane_rst_n[13]),
     .lane13_valid (lane_valid[13]),
     .lane13_data  (lane_data[13]),
-    .lane14_clk   (lane_clk[14]),
+    .lane14_clk   (lane_clk_pin[14]),
     .lane14_rst_n (lane_rst_n[14]),
     .lane14_valid (lane_valid[14]),
     .lane14_data  (lane_data[14]),
-    .lane15_clk   (lane_clk[15]),
+    .lane15_clk   (lane_clk_pin[15]),
     .lane15_rst_n (lane_rst_n[15]),
     .lane15_valid (lane_valid[15]),
     .lane15_data  (lane_data[15]),
@@ -171,7 +194,7 @@ module comb_tb;
     .s_axi_rready  (s_axi_rready),
     .ft_strobe     (ft_strobe),
     .ft_time       (ft_time),
-    .scan_clk      (scan_clk),
+    .scan_clk      (scan_clk_pin),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
@@ -282,7 +305,7 @@ module comb_tb;
       end
     end
 
-    always @(posedge lane_clk[n]) begin
+    always @(posedge lane_tx_clk[n]) begin
       lane_word_t next;
       if (lane_now[n].uid != 0) note_sample(n, lane_now[n]);
       if (lane_queue[n].size() != 0) next = lane_queue[n].pop_front();
@@ -776,6 +799,8 @@ module comb_tb;
         take_word();
       end
       if (!axi_busy && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)) fail("AXI response without a request");
+      // responses are always OKAY, in every cycle
+      if (s_axi_bresp !== 2'b00 || s_axi_rresp !== 2'b00) fail($sformatf("bresp %b rresp %b, not OKAY", s_axi_bresp, s_axi_rresp));
       decoder_step();
     end
     if (ft_load_pending) begin
@@ -793,12 +818,19 @@ module comb_tb;
   longint axi_w_edge;
   longint axi_r_edge;
 
-  // inputs change mid-way through the high phase of cfg_clk, outputs are read just before its rising edge
+  // Inputs change mid-way through the high phase of cfg_clk, outputs are read just before its rising edge.
+  // On scan_clk both domains share one clock: at each falling edge the inputs change for the edge just past,
+  // and the outputs are then read for the next edge.
   task automatic cfg_drive_point();
+    if (scan_run) begin
+      @(negedge core_clk);
+      return;
+    end
     do @(negedge core_clk); while (cfg_clk !== 1'b1);
   endtask
 
   task automatic cfg_sample_point();
+    if (scan_run) return;
     do @(negedge core_clk); while (cfg_clk !== 1'b0);
   endtask
 
@@ -978,10 +1010,10 @@ module comb_tb;
   // Resets
   // ==========================================================================
   task automatic lane_reset(int lane, int cycles);
-    @(negedge lane_clk[lane]);
+    @(negedge lane_tx_clk[lane]);
     open_window(4'b0001 << (lane / 4), 0);
     lane_rst_n[lane] = 1'b0;
-    repeat (cycles) @(negedge lane_clk[lane]);
+    repeat (cycles) @(negedge lane_tx_clk[lane]);
     lane_rst_n[lane] = 1'b1;
     close_window(4'b0001 << (lane / 4));
   endtask
@@ -993,7 +1025,11 @@ module comb_tb;
       if (!expect_list[index].done && loosen) expect_list[index].loose = 1;
   endfunction
 
-  task automatic core_reset(int cycles, output int fall_cycles, output int rise_cycles);
+  // Stray codeblocks are sent on every link while the reset holds, each lane having seen it; they must be dropped.
+  task automatic core_reset(int cycles, output int fall_cycles, output int rise_cycles, input int strays = 0);
+    codeblock    cb;
+    logic [7:0]  slot;
+    logic [7:0]  index;
     @(negedge core_clk);
     open_window(4'b1111, 1);
     global_loss(0);
@@ -1006,6 +1042,18 @@ module comb_tb;
       fall_cycles++;
     end
     if (dec_link_up !== 1'b0) fail("dec_link_up stays high during core reset");
+    if (strays > 0) begin
+      core_cycles(20);
+      for (int number = 0; number < strays; number++) begin
+        next_key(0, slot, index);
+        for (int part = 0; part < 4; part++) begin
+          cb = new_codeblock(part, 0, slot, index, 1, 31'($urandom()), 21'($urandom()), 1, 0);
+          send(cb);
+        end
+      end
+      wait_links_idle();
+      core_cycles(20);
+    end
     repeat (cycles) @(negedge core_clk);
     core_rst_n = 1'b1;
     ft_now = 14'd0;
@@ -1016,6 +1064,37 @@ module comb_tb;
       rise_cycles++;
     end
     if (dec_link_up !== 1'b1) fail("dec_link_up does not rise after core reset");
+    core_in_reset = 0;
+    words_counted = 0;
+    outputs_counted = 0;
+    outputs_complete = 0;
+  endtask
+
+  // The pin is low for a given number of cycles, shorter than the time dec_link_up takes to fall.
+  task automatic core_reset_pulse(int cycles, output int rise_cycles);
+    int fall_cycles;
+    @(negedge core_clk);
+    open_window(4'b1111, 1);
+    global_loss(0);
+    core_in_reset = 1;
+    core_rst_n = 1'b0;
+    note($sformatf("core reset pulse of %0d cycles", cycles));
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    fall_cycles = cycles;
+    while (dec_link_up === 1'b1 && fall_cycles < 32) begin
+      @(negedge core_clk);
+      fall_cycles++;
+    end
+    if (dec_link_up !== 1'b0) fail($sformatf("dec_link_up stays high after a core reset pulse of %0d cycles", cycles));
+    ft_now = 14'd0;
+    close_window(4'b1111);
+    rise_cycles = fall_cycles - cycles;
+    while (dec_link_up !== 1'b1 && rise_cycles < 200) begin
+      @(negedge core_clk);
+      rise_cycles++;
+    end
+    if (dec_link_up !== 1'b1) fail("dec_link_up does not rise after a core reset pulse");
     core_in_reset = 0;
     words_counted = 0;
     outputs_counted = 0;
@@ -1117,6 +1196,26 @@ module comb_tb;
     if (overflow > most_overflow || realign > most_realign || hdr_bad > most_hdr_bad || aborts < least_aborts || aborts > most_aborts)
       fail($sformatf("RP_EVENTS_%0d: overflow %0d realign %0d hdr_bad %0d abort %0d; limits %0d %0d %0d, abort %0d to %0d",
                      part, overflow, realign, hdr_bad, aborts, most_overflow, most_realign, most_hdr_bad, least_aborts, most_aborts));
+  endtask
+
+  task automatic show_events(int part, string what);
+    int overflow;
+    int realign;
+    int hdr_bad;
+    int aborts;
+    read_events(part, overflow, realign, hdr_bad, aborts);
+    note($sformatf("RP_EVENTS_%0d %s: overflow %0d realign %0d hdr_bad %0d abort %0d", part, what, overflow, realign, hdr_bad, aborts));
+  endtask
+
+  task automatic check_events_least(int part, int least_overflow, int least_realign, int least_hdr_bad, int least_aborts);
+    int overflow;
+    int realign;
+    int hdr_bad;
+    int aborts;
+    read_events(part, overflow, realign, hdr_bad, aborts);
+    if (overflow < least_overflow || realign < least_realign || hdr_bad < least_hdr_bad || aborts < least_aborts)
+      fail($sformatf("RP_EVENTS_%0d: overflow %0d realign %0d hdr_bad %0d abort %0d; at least %0d %0d %0d %0d expected",
+                     part, overflow, realign, hdr_bad, aborts, least_overflow, least_realign, least_hdr_bad, least_aborts));
   endtask
 
   // ==========================================================================
@@ -1332,7 +1431,7 @@ module comb_tb;
     end
     $display("FIGURE latency_cycles %0d", worst);
     note($sformatf("worst latency %0d core cycles, on a codeblock of %0d columns", worst, worst_length));
-    if (worst > 21) note("latency is above the limit of 21 cycles");
+    if (worst > 21) fail($sformatf("latency of %0d cycles is above the limit of 21", worst));
     if (worst < 8) fail($sformatf("latency of %0d cycles is below the partition's own 8: the bench's start is wrong", worst));
     wait_outputs(0);
     check_counters(0, 0, 0, 0, 0, 0);
@@ -1405,6 +1504,10 @@ module comb_tb;
     expectation f;
     int         keys;
     int         idle [4];
+    longint     start_edge;
+    int         latency;
+    int         phase_latency [4];
+    phase_latency = '{-1, -1, -1, -1};
     set_carrier(0, 4'b1111, 3000, 4, 5);
     set_carrier(1, 4'b0011, 3000, 9, 6);
     set_carrier(2, 4'b1100, 3000, 9, 6);
@@ -1452,6 +1555,33 @@ module comb_tb;
       keys++;
     end
     wait_links_idle();
+    wait_outputs(0);
+
+    // Every lane is the same to the partition: with the lanes of partition 0 in lockstep and one lane a word
+    // late, the latency from that lane's last word to the decoder depends only on the slot phase of its core
+    // edge, whichever lane it is.
+    set_carrier(4, 4'b0001, 3000, 3, 4);
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int lane = 0; lane < 4; lane++) lane_nudge[lane] = core_period * 0.37;
+      for (int late = 0; late < 4; late++) begin
+        wait_links_idle();
+        core_cycles(24 + phase % 4);
+        lane_skew[late] = 1;
+        e = make_key(4, 8, 4'b0001);
+        send(e.contrib[0]);
+        lane_skew[late] = 0;
+        while (!e.done) @(negedge core_clk);
+        start_edge = e.contrib[0].end_edge + 2;
+        latency = int'(e.sop_edge - start_edge);
+        if (phase_latency[int'(start_edge % 4)] < 0) begin
+          phase_latency[int'(start_edge % 4)] = latency;
+        end else if (phase_latency[int'(start_edge % 4)] != latency) begin
+          fail($sformatf("latency %0d with lane %0d last at slot phase %0d, %0d with another lane last", latency, late,
+                         start_edge % 4, phase_latency[int'(start_edge % 4)]));
+        end
+        keys++;
+      end
+    end
     wait_outputs(0);
     check_counters(0, 0, 0, 0, 0, 0);
     for (int part = 0; part < 4; part++) check_events(part, 0, 0, 0, 0, 0);
@@ -1690,16 +1820,26 @@ module comb_tb;
     for (int part = 0; part < 2; part++) send(e.contrib[part], 0, 8);
     wait_links_idle();
     wait_outputs(0);
+    // each bad header meets an aligned deskew, so each counts once as hdr_bad and once as realign
     check_events(0, 0, 5, 5, 0, 0);
-    begin
-      int overflow;
-      int realign;
-      int hdr_bad;
-      int aborts;
-      read_events(0, overflow, realign, hdr_bad, aborts);
-      if (hdr_bad < 3 || hdr_bad + realign < 5)
-        fail($sformatf("five bad headers on partition 0 counted as hdr_bad %0d and realign %0d", hdr_bad, realign));
+    check_events_least(0, 0, 5, 5, 0);
+    check_counters(0, 0, 0, 0, 0, 0);
+    clear_counters();
+
+    // one reserved bit set at a time, in every reserved place of H0 and H1
+    for (int number = 0; number < RESERVED_BITS; number++) begin
+      cb = new_codeblock(0, 2, 8'd201, 8'(number), 1, 31'($urandom()), 21'($urandom()), 2, 1);
+      cb.fault = FAULT_RESERVED;
+      cb.reserved_bit = number;
+      send(cb, 0, 8);
+      if (number % 16 == 15) wait_links_idle();
     end
+    e = make_key(2, 3, 4'b0011);
+    for (int part = 0; part < 2; part++) send(e.contrib[part], 0, 8);
+    wait_links_idle();
+    wait_outputs(0);
+    check_events(0, 0, RESERVED_BITS, RESERVED_BITS, 0, 0);
+    check_events_least(0, 0, RESERVED_BITS, RESERVED_BITS, 0);
     check_counters(0, 0, 0, 0, 0, 0);
     clear_counters();
 
@@ -1745,6 +1885,12 @@ module comb_tb;
   task automatic run_reset_lane();
     expectation e;
     int         hold;
+    int         overflow;
+    int         realign;
+    int         hdr_bad;
+    int         aborts;
+    int         aborts_seen [4];
+    aborts_seen = '{0, 0, 0, 0};
     for (int lane = 0; lane < 16; lane++) begin
       set_lane_ppm(lane, real'($urandom_range(160, 0)) - 80.0);
       lane_skew[lane] = $urandom_range(4, 0);
@@ -1760,21 +1906,32 @@ module comb_tb;
       traffic();
     join_none
 
-    // each lane alone, in the middle of traffic
+    // Each lane alone, in the middle of traffic. The reset lane may restart behind a header that the others
+    // hold, and they then overflow once; the discard that follows starts all four lanes together, so there is
+    // no realignment. The design counts every word dropped while the discard empties the buffers, so the bench
+    // allows up to OVERFLOW_BURST overflow events for that one discard.
     core_cycles(300);
     for (int lane = 0; lane < 16; lane++) begin
       core_cycles($urandom_range(300, 150));
+      reg_write(12'h080 + 12'(4 * (lane / 4)), 32'h0);
       while (lane_now[lane].valid !== 1'b1) @(posedge lane_clk[lane]);
       lane_reset(lane, $urandom_range(20, 9));
       note($sformatf("lane %0d reset alone", lane));
+      core_cycles(120);
+      read_events(lane / 4, overflow, realign, hdr_bad, aborts);
+      aborts_seen[lane / 4] += aborts;
+      if (overflow > OVERFLOW_BURST || realign != 0 || hdr_bad != 0 || aborts > 1)
+        fail($sformatf("RP_EVENTS_%0d after a reset of lane %0d: overflow %0d realign %0d hdr_bad %0d abort %0d",
+                       lane / 4, lane, overflow, realign, hdr_bad, aborts));
     end
     core_cycles(300);
     traffic_on = 0;
     wait_links_idle();
     core_cycles(100);
-    // The reset lane may restart behind a header that the others hold, and they then overflow; the bench
-    // bounds the time to recover instead of the overflow count.
-    for (int part = 0; part < 4; part++) check_events(part, 255, 255, 0, 1, 4);
+    for (int part = 0; part < 4; part++) begin
+      check_events(part, OVERFLOW_BURST, 0, 0, 0, 1);
+      if (aborts_seen[part] == 0) fail($sformatf("no abort marker from partition %0d over four lane resets", part));
+    end
     for (int part = 0; part < 4; part++) reg_write(12'h080 + 12'(4 * part), 32'h0);
 
     // A reset of exactly sixteen codeblocks brings the same sequence count back on the reset lane.
@@ -1801,7 +1958,42 @@ module comb_tb;
       for (int part = 0; part < 4; part++) send(e.contrib[part], 0, 6);
     end
     flush_deadlines();
-    for (int part = 0; part < 4; part++) check_events(part, 0, 2, 0, 0, part == 1 ? 1 : 0);
+    for (int part = 0; part < 4; part++) begin
+      show_events(part, "after the long reset of lane 5");
+      check_events(part, part == 1 ? 1 : 0, 0, 0, 0, part == 1 ? 1 : 0);
+    end
+    for (int part = 0; part < 4; part++) reg_write(12'h080 + 12'(4 * part), 32'h0);
+
+    // A lane reset while the deskew holds H1 of a codeblock and waits for a credit, every credit being taken
+    // by the codeblock before, which waits for its answer: the cut codeblock still owes its abort marker.
+    // The lanes fill while core_clk stands, so that the deskew reads at full speed, and the reset moves by one
+    // core cycle per try.
+    set_carrier(2, 4'b0001, 3000, 6, 6);
+    for (int offset = 0; offset < BURST_TRIES; offset++) begin
+      wait_links_idle();
+      core_cycles(40);
+      core_pause = 1;
+      e = make_key(2, 1, 4'b0001);
+      send(e.contrib[0]);
+      for (int number = 0; number < 2; number++) begin
+        e = make_key(2, 8, 4'b0001);
+        send(e.contrib[0]);
+      end
+      while (!links_idle()) @(posedge lane_clk[0]);
+      repeat (2) @(posedge lane_clk[0]);
+      core_pause = 0;
+      core_cycles(offset + 4);
+      lane_reset(offset % 4, 9);
+      core_cycles(240);
+      e = make_key(2, 5, 4'b0001);
+      send(e.contrib[0], 0, 6);
+      wait_links_idle();
+      wait_outputs(1);
+    end
+    show_events(0, "after resets in a backlog");
+    check_events(0, BURST_TRIES, 0, 0, 0, BURST_TRIES);
+    check_events_least(0, 0, 0, 0, 1);
+    for (int part = 1; part < 4; part++) check_events(part, 0, 0, 0, 0, 0);
     check_quiet_status();
     note($sformatf("%0d keys of background traffic", traffic_keys));
   endtask
@@ -1810,6 +2002,7 @@ module comb_tb;
   // Run: reset_core
   // ==========================================================================
   task automatic run_reset_core();
+    expectation  e;
     int          fall_cycles;
     int          rise_cycles;
     int          first_rise;
@@ -1846,11 +2039,70 @@ module comb_tb;
     if (rise_cycles != first_rise) fail($sformatf("dec_link_up rose %0d cycles after one core reset and %0d after another",
                                                    first_rise, rise_cycles));
     core_cycles(900);
+    restart_events("after a core reset");
+
+    // Pulses of one to three cycles are shorter than the elastic buffers' reset handshake, which must still
+    // restart both pointers of every buffer together.
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      core_cycles($urandom_range(400, 250));
+      core_reset_pulse(pulse % 3 + 1, rise_cycles);
+      if (rise_cycles != first_rise)
+        fail($sformatf("dec_link_up rose %0d cycles after a core reset pulse and %0d after a long core reset", rise_cycles, first_rise));
+    end
+    core_cycles(900);
+    restart_events("after a core reset pulse");
     traffic_on = 0;
     flush_deadlines();
     check_counters(0, 0, 0, 0, 0, 1);
+
+    // One-cycle pulses with the links idle and the last 32 words of each buffer holding eleven one-column
+    // codeblocks. A buffer whose read side restarted before its write side had cleared would read those
+    // headers again, and the oldest are later than the next codeblock by the sequence rule.
+    for (int trial = 0; trial < 4; trial++) begin
+      core_cycles(60);
+      for (int number = 0; number < 11; number++) begin
+        e = make_key(0, 1, 4'b1111);
+        for (int part = 0; part < 4; part++) send(e.contrib[part], 0, 4);
+      end
+      wait_links_idle();
+      wait_outputs(1);
+      core_cycles(20);
+      core_reset_pulse(1, rise_cycles);
+      core_cycles(240);
+      for (int number = 0; number < 2; number++) begin
+        e = make_key(0, $urandom_range(24, 8), 4'b1111);
+        for (int part = 0; part < 4; part++) send(e.contrib[part]);
+      end
+      wait_links_idle();
+      wait_outputs(1);
+    end
+    restart_events("after core reset pulses on idle links");
+    flush_deadlines();
+
+    // Words that arrive while the core side is in reset are dropped. Twelve stray codeblocks put the sequence
+    // count of the next codeblock less than eight ahead of the first strays, so a lane that kept one of their
+    // headers would take it as the latest and lose what follows.
+    core_cycles(100);
+    core_reset(20, fall_cycles, rise_cycles, 12);
+    core_cycles(240);
+    for (int number = 0; number < 4; number++) begin
+      e = make_key(0, $urandom_range(24, 8), 4'b1111);
+      for (int part = 0; part < 4; part++) send(e.contrib[part]);
+    end
+    flush_deadlines();
+    check_counters(0, 0, 0, 0, 0, 0);
+    restart_events("after a core reset with strays");
     check_quiet_status();
     note($sformatf("%0d keys of background traffic", traffic_keys));
+  endtask
+
+  // A restart after core reset may find one lane's first header held by the others while that lane searches
+  // on, so one discard for overflow per partition at most; the search then starts the four lanes together.
+  task automatic restart_events(string what);
+    for (int part = 0; part < 4; part++) begin
+      show_events(part, what);
+      check_events(part, OVERFLOW_BURST, 0, 0, 0, 0);
+    end
   endtask
 
   // ==========================================================================
@@ -2102,6 +2354,70 @@ module comb_tb;
   endtask
 
   // ==========================================================================
+  // Run: scan
+  // ==========================================================================
+  // scan_mode 1 and scan_en 0: every clock root takes scan_clk and every reset pin acts without its
+  // synchronizer. Lanes, registers and decoder all run on scan_clk, and the functional clock pins stay low.
+  // A lane word arrives in every core cycle, so each codeblock is followed by SCAN_IDLE idle columns.
+  localparam int SCAN_IDLE = 10;
+
+  task automatic run_scan();
+    expectation e;
+    int         fall_cycles;
+    int         rise_cycles;
+    set_carrier(0, 4'b1111, 3000, 6, 6);
+    for (int part = 0; part < 4; part++) set_carrier(part + 1, 4'b0001 << part, 3000, 7, 6);
+    enable_partitions(4'b1111);
+
+    // combining on scan_clk
+    for (int number = 0; number < 6; number++) begin
+      e = make_key(0, $urandom_range(24, 1), 4'b1111);
+      for (int part = 0; part < 4; part++) send(e.contrib[part], 0, SCAN_IDLE);
+    end
+    wait_links_idle();
+    wait_outputs(1);
+    check_counters(0, 0, 0, 0, 0, 0);
+
+    // each lane reset pin cuts an accepted codeblock of its partition, which ends with its abort marker
+    for (int lane = 0; lane < 16; lane++) begin
+      e = make_key(lane / 4 + 1, 40, 4'b0001 << (lane / 4));
+      send(e.contrib[lane / 4], 0, SCAN_IDLE);
+      while (e.contrib[lane / 4].words_sampled < 4 * 20) @(negedge core_clk);
+      lane_reset(lane, 9);
+      core_cycles(60);
+      e = make_key(lane / 4 + 1, 3, 4'b0001 << (lane / 4));
+      send(e.contrib[lane / 4], 0, SCAN_IDLE);
+      wait_links_idle();
+      wait_outputs(1);
+    end
+    for (int part = 0; part < 4; part++) begin
+      check_events(part, 0, 0, 0, 4, 4);
+      reg_write(12'h080 + 12'(4 * part), 32'h0);
+    end
+
+    // the core reset pin clears the core domain at once; traffic goes on around it
+    for (int number = 0; number < 3; number++) begin
+      e = make_key(0, $urandom_range(40, 8), 4'b1111);
+      for (int part = 0; part < 4; part++) send(e.contrib[part], 0, SCAN_IDLE);
+    end
+    core_cycles(60);
+    core_reset(6, fall_cycles, rise_cycles);
+    note($sformatf("on scan_clk, dec_link_up fell %0d and rose %0d cycles after core reset", fall_cycles, rise_cycles));
+    if (fall_cycles > 3) fail($sformatf("on scan_clk, dec_link_up fell %0d cycles after core_rst_n", fall_cycles));
+    wait_links_idle();
+    core_cycles(60);
+    for (int number = 0; number < 4; number++) begin
+      e = make_key(0, $urandom_range(24, 1), 4'b1111);
+      for (int part = 0; part < 4; part++) send(e.contrib[part], 0, SCAN_IDLE);
+    end
+    wait_links_idle();
+    wait_outputs(0);
+    check_counters(0, 0, 0, 0, 0, 0);
+    for (int part = 0; part < 4; part++) check_events(part, 0, 0, 0, 0, 0);
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin : main
@@ -2110,6 +2426,8 @@ module comb_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period)) period = 0.678168;
+    scan_run = test_name == "scan";
+    if (scan_run) period = 5.0;
     core_period = period;
     core_half = period / 2.0;
     void'($urandom(seed));
@@ -2167,7 +2485,7 @@ module comb_tb;
     dec_credit = 1'b0;
     ft_strobe = 1'b0;
     ft_time = '0;
-    scan_mode = 1'b0;
+    scan_mode = scan_run;
     scan_en = 1'b0;
     scan_in = '0;
     s_axi_awaddr = '0;
@@ -2183,6 +2501,7 @@ module comb_tb;
     case (test_name)
       "workload":     watchdog_ns = 20000.0;
       "backpressure": watchdog_ns = 60000.0;
+      "scan":         watchdog_ns = 150000.0;
       default:        watchdog_ns = 40000.0;
     endcase
     $display("run %s, seed %0d, core_clk %0.6f ns", test_name, seed, core_period);
@@ -2208,6 +2527,7 @@ module comb_tb;
       "reset_cfg":    run_reset_cfg();
       "axi":          run_axi();
       "backpressure": run_backpressure();
+      "scan":         run_scan();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
     if (active != null && !active.cut)

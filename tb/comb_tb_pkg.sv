@@ -28,6 +28,29 @@ package comb_tb_pkg;
 
   localparam real NEVER = 1.0e30;
 
+  // reserved bits of {H1, H0}, lane 0 of H0 in bits 31:0
+  localparam int RESERVED_BITS = 85;
+
+  function automatic int reserved_position(int number);
+    logic [255:0] mask;
+    int           seen;
+    mask = '0;
+    mask[32 + 15]           = 1'b1;
+    mask[96 + 15 : 96 + 5]  = '1;
+    mask[128 + 4 : 128]     = '1;
+    mask[160 + 11 : 160]    = '1;
+    mask[192 + 31 : 192]    = '1;
+    mask[224 + 31 : 224 + 8] = '1;
+    seen = 0;
+    for (int position = 0; position < 256; position++) begin
+      if (mask[position]) begin
+        if (seen == number) return position;
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
   // ==========================================================================
   // Header check
   // ==========================================================================
@@ -197,6 +220,7 @@ package comb_tb_pkg;
     logic [7:0]   weight;
     int           fault;
     int           fault_lane;
+    int           reserved_bit;
     logic [7:0]   llr [];
     logic [127:0] column [];
     logic [255:0] weighted [];
@@ -217,6 +241,7 @@ package comb_tb_pkg;
       uid = uid_in;
       fault = FAULT_NONE;
       fault_lane = 0;
+      reserved_bit = -1;
       computed = 0;
       t_h0 = NEVER;
       t_hdr = NEVER;
@@ -273,7 +298,11 @@ package comb_tb_pkg;
       case (fault)
         FAULT_SYNC:     h0[32*fault_lane + 20 +: 12] = h0[32*fault_lane + 20 +: 12] ^ 12'h001;
         FAULT_SEQ:      h0[32*fault_lane + 16 +: 4] = h0[32*fault_lane + 16 +: 4] - 4'd1;
-        FAULT_RESERVED: h1[64] = 1'b1;
+        FAULT_RESERVED: begin
+          if (reserved_bit < 0) h1[64] = 1'b1;
+          else if (reserved_position(reserved_bit) < 128) h0[reserved_position(reserved_bit)] = 1'b1;
+          else h1[reserved_position(reserved_bit) - 128] = 1'b1;
+        end
         default: ;
       endcase
       h1[103:96] = header_crc(h0, h1);
