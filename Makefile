@@ -157,6 +157,57 @@ $(TOP)/place.stamp: $(TOP)/floorplan/comb_top.odb FORCE
 $(TOP)/place/comb_top.odb: $(TOP)/place.stamp
 	$(call flow_env,comb_top) $(call layout,flow/comb_top/place.tcl,$(TOP)/place.log)
 
+# ----------------------------------------------------------------------------
+# comb_top back end: scan chains and clock trees, routing, fill and GDS
+# ----------------------------------------------------------------------------
+.PHONY: cts-comb_top route-comb_top finish-comb_top gds-comb_top
+
+TOP_MODES := flow/corners.tcl flow/comb_top/clocks.tcl constraints/comb_top.func.sdc \
+             constraints/comb_top.shift.sdc
+SRAM_LEF  := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+
+cts-comb_top: $(TOP)/cts/comb_top.odb
+
+$(TOP)/cts.stamp: $(TOP)/place/comb_top.odb $(RP_VIEWS) FORCE
+	@$(STAMP) $@ $< $(RP_VIEWS) $(FLOW_COMMON) $(TOP_MODES) flow/scan_stitch.tcl flow/comb_top/cts.tcl \
+	    "=$(TOOL_VERSIONS)"
+
+$(TOP)/cts/comb_top.odb: $(TOP)/cts.stamp
+	$(call flow_env,comb_top) $(call layout,flow/comb_top/cts.tcl,$(TOP)/cts.log)
+
+route-comb_top: $(TOP)/route/comb_top.odb
+
+$(TOP)/route.stamp: $(TOP)/cts/comb_top.odb FORCE
+	@$(STAMP) $@ $< $(RP_VIEWS) $(FLOW_COMMON) $(TOP_MODES) flow/comb_top/route.tcl "=$(TOOL_VERSIONS)"
+
+$(TOP)/route/comb_top.odb: $(TOP)/route.stamp
+	$(call flow_env,comb_top) $(call layout,flow/comb_top/route.tcl,$(TOP)/route.log)
+
+finish-comb_top: $(TOP)/final/comb_top.odb
+
+$(TOP)/final.stamp: $(TOP)/route/comb_top.odb FORCE
+	@$(STAMP) $@ $< $(RP_VIEWS) $(FLOW_COMMON) $(TOP_MODES) flow/comb_top/finish.tcl "=$(TOOL_VERSIONS)"
+
+$(TOP)/final/comb_top.odb: $(TOP)/final.stamp
+	$(call flow_env,comb_top) $(call layout,flow/comb_top/finish.tcl,$(TOP)/final.log)
+
+$(TOP)/final/comb_top.def $(TOP)/final/comb_top.v $(TOP)/final/comb_top.spef: $(TOP)/final/comb_top.odb
+
+# The partition's GDS enters the stamp but is no prerequisite, so that the
+# top never rebuilds the partition; gds-comb_rp makes it first. The SRAMs
+# have no layout in the platform and stay empty cells, as black boxes.
+gds-comb_top: $(TOP)/final/comb_top.gds
+
+$(TOP)/gds.stamp: $(TOP)/final/comb_top.def FORCE
+	@$(STAMP) $@ $< $(RP)/final/comb_rp.gds $(RP)/views/comb_rp.lef scripts/merge_gds.py \
+	    "=$(shell klayout -v 2>/dev/null)"
+
+$(TOP)/final/comb_top.gds: $(TOP)/gds.stamp
+	klayout -zz -r scripts/merge_gds.py -rd layout=$(TOP)/final/comb_top.def -rd output=$@ \
+	    -rd top=comb_top -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	    -rd lefs="$(SRAM_LEF) $(abspath $(RP)/views/comb_rp.lef)" \
+	    -rd macros=$(RP)/final/comb_rp.gds -rd black_boxes=fakeram7_256x256 > $(TOP)/gds.log 2>&1
+
 # ============================================================================
 # Checks and pictures
 # ============================================================================
@@ -270,7 +321,7 @@ function-comb_rp:
 
 flow-comb_rp: gds-comb_rp views-comb_rp pictures-comb_rp $(RP)/final/comb_rp.png
 
-flow-comb_top: place-comb_top pictures-comb_top
+flow-comb_top: gds-comb_top pictures-comb_top
 
 # ============================================================================
 # Sign-off of both levels, outside CI
@@ -294,13 +345,12 @@ signoff-checks:
 # ============================================================================
 # Equivalence of each level's last netlist with its RTL
 # ============================================================================
-# The synthesis stages of the same run guide the proof. The top's flow ends
-# at placement so far.
+# The synthesis stages of the same run guide the proof.
 .PHONY: equiv-comb_rp equiv-comb_top
 
 EQUIV      := $(BUILD)/equiv
 RP_LAST    := $(RP)/final/comb_rp
-TOP_LAST   := $(TOP)/place/comb_top
+TOP_LAST   := $(TOP)/final/comb_top
 RP_CLOCKS  := core_clk scan_clk lane0_clk lane1_clk lane2_clk lane3_clk
 TOP_CLOCKS := core_clk cfg_clk scan_clk $(foreach lane,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,lane$(lane)_clk)
 

@@ -51,6 +51,26 @@ proc scan_cell {master name input output point} {
     return $inst
 }
 
+# A cell whose output drives nothing any more is removed, and so is each
+# cell that fed only it, such as the tie cell behind a tied output's buffer.
+proc remove_unloaded_driver {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
+    set driver [lindex [$net getITerms] 0]
+    if {![$driver isOutputSignal]} return
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_unloaded_driver $input
+    }
+}
+
 proc flop_point {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -228,13 +248,14 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
         set tie   [$input getNet]
         $input disconnect
         $input connect $previous
-        if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
-            set tie_cell [[lindex [$tie getITerms] 0] getInst]
-            odb::dbInst_destroy $tie_cell
-            odb::dbNet_destroy $tie
-        }
+        remove_unloaded_driver $tie
     } else {
-        if {$driver ne "NULL"} { $driver disconnect }
+        if {$driver ne "NULL"} {
+            set tie [odb::dbNet_create $block "scan_chain${chain}_tie"]
+            $driver disconnect
+            $driver connect $tie
+            remove_unloaded_driver $tie
+        }
         scan_cell $buffer_master "scan_out_buffer$chain" $previous $out_net [port_point $out_port]
     }
 

@@ -42,6 +42,7 @@ step flow-comb_top      make flow-comb_top
 step floorplan-comb_rp  make check-floorplan-comb_rp
 step route-comb_rp      make check-route-comb_rp
 step floorplan-comb_top make check-floorplan-comb_top
+step route-comb_top     make check-route-comb_top
 step early-comb_rp      make early-comb_rp
 step early-comb_top     make early-comb_top
 step equiv-comb_rp      make equiv-comb_rp

@@ -8,7 +8,7 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
 synth = "build/comb_top/synth/comb_top.v"
-def   = "build/comb_top/place/comb_top.def"
+def   = "build/comb_top/final/comb_top.def"
 gds   = "build/comb_top/final/comb_top.gds"
 
 # ============================================================================

@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------------
+# route.tcl : top global and detailed routing
+# ----------------------------------------------------------------------------
+source $::env(FLOW_ROOT)/flow/common.tcl
+source $root/flow/corners.tcl
+source $root/flow/comb_top/clocks.tcl
+
+read_db [stage_file cts odb]
+set ::clock_tree_built 1
+define_top_shift_scenes
+read_mode_constraints
+set_top_wire_parasitics
+bar_cells
+
+# ============================================================================
+# Global route
+# ============================================================================
+# Signals on M2 to M7, clock nets above the leaves on M6 and M7. The supply
+# straps of the floorplan stay where they are: M5 to M7 in the core, M8 and
+# M9 above.
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# The stock cut of 25% on every layer left 215 gcell edges over, at the
+# pin walls of the SRAMs and partitions and in the logic channels between
+# the SRAM columns, at 18% use overall. Over the SRAMs, which block M1 to
+# M4, M6 is the only horizontal layer, so it keeps nearly all of its tracks
+# for the wires that cross the SRAM columns.
+set_global_routing_layer_adjustment M2-M7 0.10
+set_global_routing_layer_adjustment M6 0.05
+global_route -congestion_report_file $build/reports/route.congestion.rpt -verbose
+
+# ============================================================================
+# SRAM clocks
+# ============================================================================
+# The wires from the tree taps to the SRAM clock buffers, up to 100 um, come
+# out far faster routed than the placement estimate of the tree stage has
+# them, so the taps are picked again on the global routes.
+estimate_parasitics -global_routing
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend srams [$inst getName]
+    }
+}
+hang_sram_clocks route $srams 60.0 3 {global_route -start_incremental} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+# ============================================================================
+# Scan clock balance
+# ============================================================================
+# The repeaters of the scan clock to the far mux, too, are faster on the
+# global routes than estimated, so the shift balance is checked again.
+set core_flops [lmap pin [flop_clock_pins core_clk] { get_full_name $pin }]
+set cfg_flops  [lmap pin [flop_clock_pins cfg_clk] { get_full_name $pin }]
+balance_shift $core_flops $cfg_flops {HB4xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL} route_scan \
+    {global_route -start_incremental} {
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+report_scene_slacks groute_before
+
+global_route -start_incremental
+repair_design
+# Setup and hold keep 15 ps in hand here: detailed routing took up to 16 ps
+# of setup at SS and 6 to 7 ps of hold at FF.
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 15
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_scene_slacks groute
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $build/reports/route.drc.rpt \
+    -verbose 1
+
+# ============================================================================
+# Repair on extracted routes
+# ============================================================================
+# The SRAMs' read data leave them at pin walls on M4, where detailed routing
+# made some nets far slower than their global routes: one run lost 33 ps of
+# setup there. Repair on the extracted routes mends those nets and routes
+# them again.
+repair_routed_timing -setup_margin 5 -hold_margin 8 \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+
+# ASAP7 has no antenna rules, so the check is expected to find nothing.
+check_antennas -report_file $build/reports/route.antenna.rpt
+
+save_stage route
+
+# ============================================================================
+# Reports
+# ============================================================================
+# Extraction drops the router's patches, so it comes after the save.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route/$level.spef
+read_spef $build/route/$level.spef
+report_scene_slacks route
+report_clock_slacks route
+report_top_clocks route
+foreach scene [scene_names] {
+    report_checks -scenes $scene -path_delay max -group_path_count 3 \
+        -format full_clock_expanded > $build/reports/route.$scene.setup.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 3 \
+        -format full_clock_expanded > $build/reports/route.$scene.hold.rpt
+}
