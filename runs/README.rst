@@ -96,6 +96,17 @@ flow's area report gives, SRAMs and partitions included at the top.
      - n/a
      - 90,186
      - ``comb_top_place``
+   * - clock tree, routing, fill
+     - 76717cc
+     - comb_top
+     - GDS
+     - +2.5
+     - 0
+     - +13.6
+     - 1 edge by one track
+     - 0
+     - 92,819
+     - ``comb_top_clock_tree``, ``comb_top_route``
 
 The cell counts of the first synthesis at the slow corner are 30,719 for
 comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's
