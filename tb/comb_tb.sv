@@ -750,6 +750,7 @@ module comb_tb;
 
   function automatic void decoder_step();
     if (dec_link_up !== 1'b1) begin
+      if (dec_granted && !core_in_reset) fail("dec_link_up fell without a core reset");
       if (active != null) begin
         if (!core_in_reset) fail($sformatf("dec_link_up fell inside the output of %s without a core reset", tag_text(active.tag)));
         active.cut = 1;
@@ -1353,6 +1354,45 @@ module comb_tb;
     note($sformatf("backlog of %0d and %0d columns: first decoder word %0.2f and %0.2f cycles after core_clk resumed",
                    lengths[0] + 2, lengths[1] + 2, real'(cycles_to_sop[0]) / 4.0, real'(cycles_to_sop[1]) / 4.0));
 
+    // From a backlog, op 0 of a codeblock of n columns leaves the op port 4 * ceil(n / 4) + 4 cycles after op 0 of
+    // the one before, and its last op n - 1 cycles after its first. Every step from there to the decoder takes a
+    // fixed time while the drain has finished the codeblock before, which the lengths below allow. The first
+    // decoder words of consecutive codeblocks follow each other at the difference.
+    for (int part = 1; part < 4; part++) set_carrier(4 + part, 4'b0001 << part, 2000, 6, 6);
+    for (int burst_number = 0; burst_number < 6 * 4; burst_number++) begin
+      expectation burst [$];
+      int         lengths_now [$];
+      int         part;
+      int         spacing;
+      part = burst_number / 6;
+      case (burst_number % 6)
+        0: lengths_now = '{1, 1, 1, 1};
+        1: lengths_now = '{2, 2, 2, 2};
+        2: lengths_now = '{4, 4, 4, 4};
+        3: lengths_now = '{8, 8, 8};
+        4: lengths_now = '{4, 1, 3, 2, 4};
+        default: lengths_now = '{3, 8, 5, 1};
+      endcase
+      core_cycles(64);
+      core_pause = 1;
+      foreach (lengths_now[number]) begin
+        e = make_key(4 + part, lengths_now[number], 4'b0001 << part);
+        burst.push_back(e);
+        send(e.contrib[part]);
+      end
+      while (!links_idle()) @(posedge lane_clk[0]);
+      repeat (4) @(posedge lane_clk[0]);
+      core_pause = 0;
+      while (!burst[burst.size() - 1].done) @(negedge core_clk);
+      for (int number = 1; number < burst.size(); number++) begin
+        spacing = 4 * ((lengths_now[number - 1] + 3) / 4) + 4 + lengths_now[number] - lengths_now[number - 1];
+        if (burst[number].sop_edge - burst[number - 1].sop_edge != spacing)
+          fail($sformatf("codeblocks of %0d and %0d columns from a backlog on partition %0d: first words %0d cycles apart, not %0d",
+                         lengths_now[number - 1], lengths_now[number], part,
+                         burst[number].sop_edge - burst[number - 1].sop_edge, spacing));
+      end
+    end
+
     wait_outputs(0);
     check_counters(0, 0, 0, 0, 0, 0);
     for (int part = 0; part < 4; part++) check_events(part, 0, 0, 0, 0, 0);
@@ -1493,6 +1533,35 @@ module comb_tb;
     end
     flush_deadlines();
     for (int part = 0; part < 4; part++) check_events(part, 0, 2, 0, part == 2 ? 1 : 0, part == 2 ? 1 : 0);
+    for (int part = 0; part < 4; part++) reg_write(12'h080 + 12'(4 * part), 32'h0);
+
+    // Each partition disabled with its link idle after a codeblock: nothing is in progress, so there is no
+    // abort marker. A codeblock sent while it is disabled makes no request and never reaches the decoder.
+    for (int part = 0; part < 4; part++) set_carrier(4 + part, 4'b0001 << part, 3000, 10, 7);
+    for (int part = 0; part < 4; part++) begin
+      codeblock   stray;
+      logic [7:0] slot;
+      logic [7:0] index;
+      e = make_key(4 + part, 4, 4'b0001 << part);
+      send(e.contrib[part], 0, 6);
+      wait_links_idle();
+      wait_outputs(1);
+      enable_partitions(4'b1111 & ~(4'b0001 << part));
+      core_cycles(40);
+      next_key(4 + part, slot, index);
+      stray = new_codeblock(part, 4 + part, slot, index, 3, 31'($urandom()), 21'($urandom()), 1, 0);
+      send(stray, 0, 6);
+      wait_links_idle();
+      core_cycles(40);
+      enable_partitions(4'b1111);
+      core_cycles(40);
+      e = make_key(4 + part, 5, 4'b0001 << part);
+      send(e.contrib[part], 0, 6);
+      wait_links_idle();
+      wait_outputs(1);
+    end
+    for (int part = 0; part < 4; part++) check_events(part, 0, 0, 0, 0, 0);
+    for (logic [11:0] address = 12'h0A0; address <= 12'h0B0; address += 4) reg_check(address, 32'h0, "drops after disabled links");
     check_quiet_status();
   endtask
 
@@ -1583,6 +1652,25 @@ module comb_tb;
       end
     end
     wait_outputs(0);
+
+    // Every entry combines four keys, one led by each partition with the others one to three columns behind.
+    // After each entry a key that waits for a partition that never sends takes it, so the next keys move on to
+    // the next entry.
+    set_carrier(5, 4'b0011, 4000, 4, 5);
+    for (int entry = 0; entry < 15; entry++) begin
+      for (int lead = 0; lead < 4; lead++) begin
+        e = make_key(0, $urandom_range(12, 4), 4'b1111);
+        for (int part = 0; part < 4; part++) send(e.contrib[part], (part - lead) & 3, 4);
+        wait_links_idle();
+        wait_outputs(1);
+        keys++;
+      end
+      e = make_key(5, 1, 4'b0001);
+      send(e.contrib[0], 0, 4);
+      wait_links_idle();
+      core_cycles(16);
+    end
+    flush_deadlines();
     check_counters(0, 0, 0, 0, 0, 0);
     for (int part = 0; part < 4; part++) check_events(part, 0, 0, 0, 0, 0);
     check_quiet_status();
@@ -2349,6 +2437,26 @@ module comb_tb;
     wait_outputs(0, 60000);
     dec_slowness = 0;
     core_cycles(40);
+    check_counters(0, 0, 0, 0, 0, 0);
+
+    // One-column codeblocks of four single-partition carriers close at their own times while the drain works
+    // through a queue of closed entries that formed while credits were held, so closes meet queue pops at every
+    // queue depth.
+    for (int part = 0; part < 4; part++) set_carrier(4 + part, 4'b0001 << part, 3000, 9 + part, 6);
+    for (int round = 0; round < 4; round++) begin
+      dec_hold = 1;
+      for (int number = 0; number < 5; number++) begin
+        for (int part = 0; part < 4; part++) begin
+          e = make_key(4 + part, 1 + (number + part + round) % 3, 4'b0001 << part);
+          send(e.contrib[part], $urandom_range(3, 0), 4);
+        end
+      end
+      core_cycles($urandom_range(140, 60));
+      dec_hold = 0;
+      wait_links_idle();
+      wait_outputs(1);
+    end
+    wait_outputs(0);
     check_counters(0, 0, 0, 0, 0, 0);
     check_quiet_status();
   endtask
