@@ -192,6 +192,16 @@ module bank_group #(
     s4_sum <= s3_sum;
   end
 
+  // The checks hold from the first reset on: before it, a random start
+  // state means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Banks
   // ==========================================================================
@@ -233,10 +243,10 @@ module bank_group #(
       .rdata (read_data[b])
     );
 
-    one_access : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    one_access : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
       (32'(op_read[b]) + 32'(op_write[b]) + 32'(drain_access[b])) <= 1);
 
-    read_decode : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    read_decode : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
       op_read[b] == (op_valid & op_raw & (s0_word[1:0] == 2'(b))));
   end
 
@@ -369,15 +379,15 @@ module bank_group #(
   end
 
   // the flags registered a cycle ahead agree with the pipeline
-  bypass_flags : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  bypass_flags : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     (drain_want & drain_mine) |-> (drain_bypass == (|drain_match)));
 
-  drain_decode : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  drain_decode : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     drain_want |-> (drain_bank_hot == (4'b0001 << drain_bank)) && (drain_first == (drain_index == 8'd0)) &&
     (drain_mine == (drain_index[1:0] == 2'(GROUP))));
 
   // ops stop at the crossbar in the cycle the entry's close is seen
-  drain_after_ops : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  drain_after_ops : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     drain_issue |-> ~(op_valid & (s0_word == drain_word)));
 
 endmodule

@@ -173,9 +173,19 @@ module crossbar (
   // Checks
   // ==========================================================================
 
+  // The checks hold from the first reset on: before it, a random start
+  // state means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // an accepted op reaches the crossbar only in a slot of its own group
   for (genvar p = 0; p < 4; p++) begin : g_slot_check
-    slot_rule : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    slot_rule : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
       op_go[p] |-> (op_index[p][1:0] == 2'(slot_q + 2'(p))));
   end
 

@@ -264,11 +264,21 @@ module drain_control (
   // Checks
   // ==========================================================================
 
+  // The checks hold from the first reset on: before it, a random start
+  // state means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the drain and the word's group decide alike
-  same_decision : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  same_decision : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     group_issue == ({4{drain_issue}} & group_hot_q));
 
-  queue_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  queue_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     queued_q <= 5'd16);
 
 endmodule

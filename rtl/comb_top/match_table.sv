@@ -645,13 +645,23 @@ module match_table (
   // Checks
   // ==========================================================================
 
-  one_hit : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The checks hold from the first reset on: before it, a random start
+  // state means nothing.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  one_hit : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     h2_valid |-> $onehot0(hit_vector));
 
   for (genvar p = 0; p < 4; p++) begin : g_order_check
-    op_order : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    op_order : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
       op_go[p] |-> ({1'b0, op_index[p]} == progress_q[encode16(op_hot[p])][p]));
-    one_entry : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    one_entry : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
       $onehot0(op_hot[p]) && $onehot0(op_end[p]));
   end
 
