@@ -89,6 +89,9 @@ proc run_session {mode corner} {
         read_spef -path [get_full_name $partition] $::env(FLAT_RP_SPEF)
     }
 
+    # Port budgets count from the mean arrival of the built tree, which the
+    # constraints measure only when told that the tree is built.
+    set ::clock_tree_built 1
     read_sdc $root/constraints/comb_top.$mode.sdc
 
     # The partition's own bounds on its lane and core_clk crossings, under the
