@@ -69,23 +69,10 @@ printf '%s\n' "${rtl_files[@]/#/$root/}" $bench_extra > "$out/rtl.f"
 
 runs=(rtl)
 
-# The kit models only the RVT cells; LVT and SLVT copies are made here with
-# the suffix changed, since their function is the same.
 if (( ${#netlists[@]} == 2 )); then
-  cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
-  [[ -d $cells ]] || fail "cell models not found under FLOW_HOME ($cells)"
-  mkdir -p "$out/cells"
-  models=()
-  for group in AO INVBUF OA SEQ SIMPLE empty; do
-    source_file=$(ls "$cells"/asap7sc7p5t_${group}_RVT_TT_*.v "$cells/$group.v" 2>/dev/null | head -1)
-    [[ -f $source_file ]] || fail "no $group cell models in $cells"
-    for flavour in R L SL; do
-      copy=$out/cells/${group}_${flavour}.v
-      sed "s/_ASAP7_75t_R\\b/_ASAP7_75t_${flavour}/g" "$source_file" > "$copy"
-      models+=("$root/$copy")
-    done
-  done
-  printf '%s\n' "$root/rtl/comb_pkg.sv" "$root/tb/fourstate_sram.sv" "${models[@]}" \
+  source scripts/cell_models.sh
+  cell_models "$out/cells" || { echo FAIL; exit 1; }
+  printf '%s\n' "$root/rtl/comb_pkg.sv" "${models[@]}" \
       "$(realpath "${netlists[0]}")" "$(realpath "${netlists[1]}")" \
       "$root/tb/fourstate_tb.sv" $bench_extra > "$out/netlist.f"
   runs+=(netlist)
