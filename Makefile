@@ -261,7 +261,7 @@ clean:
 CHECK_STAGE ?= place
 export SIM4 SIM4_NETLIST_OPTIONS
 
-.PHONY: check-fourstate check-vt check-gray check-clocks check-flat
+.PHONY: check-fourstate check-vt check-gray check-clocks check-flat check-scan
 
 check-fourstate:
 	scripts/fourstate_reset.sh $(TOP)/synth/comb_top.v $(RP)/synth/comb_rp.v
@@ -282,6 +282,11 @@ check-clocks:
 # failing unless signoff/pending lists it
 check-route-%:
 	python3 scripts/check_route.py $*
+
+check-scan:
+	scripts/scan_shift.sh comb_rp $(RP)/final/comb_rp.v $(RP)/reports/scan_chains.order
+	scripts/scan_shift.sh comb_top $(TOP)/final/comb_top.v $(TOP)/reports/scan_chains.order \
+	    $(RP)/final/comb_rp.v $(RP)/reports/scan_chains.order
 
 check-flat:
 	FLAT_TOP_NETLIST=$(TOP)/final/comb_top.v FLAT_TOP_SPEF=$(TOP)/final/comb_top.spef \
@@ -312,12 +317,12 @@ model-test:
 model:
 	$(MAKE) -C model/murphi
 
-# bench and mutants on the RTL, with the level's locked limits
+# bench, coverage and mutants on the RTL, with the level's locked limits
 function-comb_top:
-	signoff run signoff/comb_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_comb_top
+	signoff run signoff/comb_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_comb_top
 
 function-comb_rp:
-	signoff run signoff/comb_rp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_comb_rp
+	signoff run signoff/comb_rp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_comb_rp
 
 flow-comb_rp: gds-comb_rp views-comb_rp pictures-comb_rp $(RP)/final/comb_rp.png
 
@@ -340,7 +345,7 @@ signoff-comb_top: gds-comb_top
 	signoff run signoff/comb_top.toml -j 6 --out $(BUILD)/signoff/comb_top
 
 signoff-checks:
-	$(MAKE) -k CHECK_STAGE=final check-fourstate check-vt check-gray check-clocks check-flat
+	$(MAKE) -k CHECK_STAGE=final check-fourstate check-vt check-gray check-clocks check-flat check-scan
 
 # ============================================================================
 # Equivalence of each level's last netlist with its RTL
