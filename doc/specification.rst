@@ -1012,7 +1012,10 @@ die                                            290 × 580 um                285.
 The outline is set by the column of four partitions behind the 560 west pins
 and by the 2:1 shape, not by the top's cell area. With the smaller
 partitions the column leaves the north-west corner of the die to the top's
-logic. The outline is fixed at RTL freeze, which has not been declared.
+logic. RTL freeze is declared at commit 8bd2b7a, and the outline is fixed
+there at 285.552 x 572.4 um for comb_top (ratio 2.00) and 75.84 x
+113.472 um for comb_rp. After freeze an RTL change needs a reason from a
+report, a review finding or a failing test.
 
 10 Clocking
 ===========
@@ -1069,8 +1072,7 @@ pitch. Partitions route up to M6 and the top up to M7.
 ============
 
 The floorplan is below, with the sizes that the floorplan scripts derive
-from the first synthesis. The outline is fixed at RTL freeze, which has not
-been declared, so the sizes can still change.
+from the first synthesis. The outline was fixed at RTL freeze (section 9.2).
 
 ======================================  ==========================================================
 Region                                  Place and size
