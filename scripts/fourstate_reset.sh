@@ -65,13 +65,16 @@ rtl_files=(rtl/comb_pkg.sv rtl/common/*.sv rtl/comb_rp/*.sv rtl/comb_top/*.sv
 for file in "${rtl_files[@]}"; do
   [[ -f $file ]] || fail "$file not found"
 done
-printf '%s\n' "${rtl_files[@]/#/$root/}" $bench_extra > "$out/rtl.f"
+
+# The reset synchronizers instantiate kit cells, so the RTL run reads their
+# models too.
+source scripts/cell_models.sh
+cell_models "$out/cells" || { echo FAIL; exit 1; }
+printf '%s\n' "${rtl_files[@]/#/$root/}" "$out/cells/AO_R.v" "$out/cells/INVBUF_R.v" $bench_extra > "$out/rtl.f"
 
 runs=(rtl)
 
 if (( ${#netlists[@]} == 2 )); then
-  source scripts/cell_models.sh
-  cell_models "$out/cells" || { echo FAIL; exit 1; }
   printf '%s\n' "$root/rtl/comb_pkg.sv" "${models[@]}" \
       "$(realpath "${netlists[0]}")" "$(realpath "${netlists[1]}")" \
       "$root/tb/fourstate_tb.sv" $bench_extra > "$out/netlist.f"

@@ -18,7 +18,28 @@ module reset_sync (
     stage2 <= stage1;
   end
 
-  // shift mode drives the reset from the pin
-  assign rst_out = scan_mode ? ~rst_n_in : stage2;
+  // Shift mode drives the reset from the pin. The select is made of cells,
+  // because synthesis otherwise added a consensus term through which the
+  // raw pin reached the reset in func mode as well.
+  logic scan_mode_n;
+  logic pin_reset;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  INVx1_ASAP7_75t_R u_pin_inverter (
+    .A (rst_n_in),
+    .Y (pin_reset)
+  );
+
+  AO22x1_ASAP7_75t_R u_select (
+    .A1 (scan_mode),
+    .A2 (pin_reset),
+    .B1 (scan_mode_n),
+    .B2 (stage2),
+    .Y  (rst_out)
+  );
 
 endmodule
