@@ -107,17 +107,39 @@ proc run_session {mode corner} {
     }
     set_propagated_clock [all_clocks]
 
-    # every driver must carry extracted parasitics, wholly
-    report_parasitic_annotation > $::report_file
+    # Every driver with a load must carry extracted parasitics, wholly. A
+    # driver whose net has no other pin (an unused adder output) has no wire,
+    # so no SPEF names it; those are counted apart.
+    report_parasitic_annotation -report_unannotated > $::report_file
     set stream [open $::report_file]
     set annotation [read $stream]
     close $stream
     file delete $::report_file
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
         fail "parasitic annotation report not understood:\n$annotation"
     }
-    incr unannotated $partial
+    set unannotated 0
+    set loadless 0
+    set pins 0
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            fail "parasitic annotation report names $name, which is no pin"
+        }
+        incr pins
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] <= 1} {
+            incr loadless
+        } else {
+            incr unannotated
+        }
+    }
+    if {$pins != $listed + $partial} {
+        fail "parasitic annotation report lists $pins pins for [expr {$listed + $partial}] drivers"
+    }
 
     foreach side {max min} {
         set slack($side) [worst_slack -$side]
@@ -127,7 +149,7 @@ proc run_session {mode corner} {
         set failing($side) [llength [find_timing_paths -path_delay $side -group_path_count 100000 \
                                          -endpoint_path_count 1 -slack_max 0]]
     }
-    puts "FLATDATA row $mode $corner $slack(max) $failing(max) $slack(min) $failing(min) $unannotated"
+    puts "FLATDATA row $mode $corner $slack(max) $failing(max) $slack(min) $failing(min) $unannotated $loadless"
 }
 
 set report_file [file join [setting TMPDIR /tmp] flat_timing.[pid].rpt]
@@ -155,24 +177,25 @@ foreach mode $modes {
             puts FAIL
             exit 1
         }
-        lassign [lrange [lindex $data 0] 2 end] mode corner setup setup_failing hold hold_failing unannotated
+        lassign [lrange [lindex $data 0] 2 end] mode corner setup setup_failing hold hold_failing unannotated loadless
         set result PASS
         if {$setup < 0 || $hold < 0 || $unannotated != 0} {
             set result FAIL
             set verdict FAIL
         }
-        lappend rows [format "%-6s %-6s %10.1f %8d %10.1f %8d %11d  %s" $mode $corner $setup \
-                          $setup_failing $hold $hold_failing $unannotated $result]
+        lappend rows [format "%-6s %-6s %10.1f %8d %10.1f %8d %11d %8d  %s" $mode $corner $setup \
+                          $setup_failing $hold $hold_failing $unannotated $loadless $result]
     }
 }
 
 puts "top       $env(FLAT_TOP_NETLIST), $env(FLAT_TOP_SPEF)"
 puts "partition $env(FLAT_RP_NETLIST), $env(FLAT_RP_SPEF) (each copy)"
 puts ""
-puts [format "%-6s %-6s %10s %8s %10s %8s %11s  %s" mode corner setup_wns failing hold_wns failing unannotated result]
+puts [format "%-6s %-6s %10s %8s %10s %8s %11s %8s  %s" mode corner setup_wns failing hold_wns failing unannotated loadless result]
 foreach row $rows { puts $row }
 puts ""
 puts "slack in ps, clocks propagated; lane to core_clk crossings bounded at 600 ps as in the partition"
+puts "loadless: drivers whose net has no other pin, which carry no wire and no parasitics"
 puts $verdict
 if {$verdict ne "PASS"} {
     exit 1
