@@ -108,18 +108,26 @@ $(RP)/final/comb_rp.gds: $(RP)/gds.stamp
 	klayout -zz -r scripts/merge_gds.py -rd layout=$(RP)/final/comb_rp.def -rd output=$@ \
 	    -rd top=comb_rp -rd platform=$(FLOW_HOME)/platforms/asap7 > $(RP)/gds.log 2>&1
 
-RP_VIEWS := $(RP)/views/comb_rp.lef $(foreach corner,$(CORNERS),$(RP)/views/comb_rp_$(corner).lib)
+RP_VIEWS := $(RP)/views/comb_rp.lef $(foreach corner,$(CORNERS),$(RP)/views/comb_rp_$(corner).lib) \
+            $(foreach corner,$(CORNERS),$(RP)/views/comb_rp_shift_$(corner).lib) $(RP)/final/comb_rp.clock_offset
 
 views-comb_rp: $(RP_VIEWS)
 
 $(RP)/views.stamp: $(RP)/final/comb_rp.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/comb_rp/views.tcl constraints/comb_rp.func.sdc "=$(TOOL_VERSIONS)"
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/views.tcl constraints/comb_rp.func.sdc constraints/comb_rp.shift.sdc \
+	    "=$(TOOL_VERSIONS)"
 
-# each corner in a session of its own, from the routed partition; the slow
-# one also writes the abstract
+# each corner and mode in a session of its own, from the routed partition;
+# the slow functional one also writes the abstract
+$(RP)/views/comb_rp_shift_%.lib: $(RP)/views.stamp
+	@mkdir -p $(RP)/views
+	FLOW_CORNER=$* FLOW_MODE=shift $(call flow_env,comb_rp) $(call layout,flow/views.tcl,$(RP)/views/shift_$*.log)
+
 $(RP)/views/comb_rp_%.lib: $(RP)/views.stamp
 	@mkdir -p $(RP)/views
-	FLOW_CORNER=$* $(call flow_env,comb_rp) $(call layout,flow/comb_rp/views.tcl,$(RP)/views/$*.log)
+	FLOW_CORNER=$* FLOW_MODE=func $(call flow_env,comb_rp) $(call layout,flow/views.tcl,$(RP)/views/$*.log)
+
+$(RP)/final/comb_rp.clock_offset: $(RP)/final/comb_rp.odb
 
 $(RP)/views/comb_rp.lef: $(RP)/views/comb_rp_SS.lib
 
@@ -208,6 +216,44 @@ $(TOP)/final/comb_top.gds: $(TOP)/gds.stamp
 	    -rd lefs="$(SRAM_LEF) $(abspath $(RP)/views/comb_rp.lef)" \
 	    -rd macros=$(RP)/final/comb_rp.gds -rd black_boxes=fakeram7_256x256 > $(TOP)/gds.log 2>&1
 
+# The top's own views for the chip, made as the partition's are
+TOP_VIEWS := $(TOP)/views/comb_top.lef $(foreach corner,$(CORNERS),$(TOP)/views/comb_top_$(corner).lib)
+
+.PHONY: views-comb_top
+
+views-comb_top: $(TOP_VIEWS)
+
+$(TOP)/views.stamp: $(TOP)/final/comb_top.odb $(RP_VIEWS) FORCE
+	@$(STAMP) $@ $< $(RP_VIEWS) $(FLOW_COMMON) flow/views.tcl constraints/comb_top.func.sdc "=$(TOOL_VERSIONS)"
+
+$(TOP)/views/comb_top_%.lib: $(TOP)/views.stamp
+	@mkdir -p $(TOP)/views
+	FLOW_CORNER=$* FLOW_MODE=func $(call flow_env,comb_top) $(call layout,flow/views.tcl,$(TOP)/views/$*.log)
+
+$(TOP)/views/comb_top.lef: $(TOP)/views/comb_top_SS.lib
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# For each level: GDS, abstract, Liberty of each corner, the routed netlist,
+# its SPEF and the constraints of both modes, gathered in one folder.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+
+# $(call handoff_level,LEVEL,FOLDER)
+handoff_level = mkdir -p $(HANDOFF)/$(1) && \
+    cp $(2)/final/$(1).gds $(2)/final/$(1).v $(2)/final/$(1).spef $(2)/views/$(1).lef \
+       $(wildcard $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).lib $(2)/views/$(1)_shift_$(corner).lib)) \
+       constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+
+handoff: gds-comb_rp views-comb_rp gds-comb_top views-comb_top
+	rm -rf $(HANDOFF)
+	$(call handoff_level,comb_rp,$(RP))
+	$(call handoff_level,comb_top,$(TOP))
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	@echo "handoff: $$(ls $(HANDOFF)/*/ | grep -c '\.') files in $(HANDOFF)"
+
 # ============================================================================
 # Checks and pictures
 # ============================================================================
@@ -239,8 +285,14 @@ $(BUILD)/%.png: $(BUILD)/%.odb scripts/picture.tcl
 	$(call flow_env,$(notdir $*)) FLOW_STAGE=$(notdir $(patsubst %/,%,$(dir $*))) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(TOOL_THREADS) \
 	    scripts/picture.tcl > $(BUILD)/$*.picture.log 2>&1
 
-# README picture: the routed partition's wires, committed with this rule
-readme-picture: runs/comb_rp_final.png
+# README picture: the routed partition's wires, committed with this rule;
+# the routed top's cells and macros go to runs/ beside it
+readme-picture: runs/comb_rp_final.png runs/comb_top_final.png
+
+runs/comb_top_final.png: $(TOP)/final/comb_top.def scripts/picture.tcl
+	$(call flow_env,comb_top) FLOW_STAGE=final FLOW_PICTURE=$(ROOT)/$@ FLOW_PICTURE_RESOLUTION=0.5 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(TOOL_THREADS) \
+	    scripts/picture.tcl > $(TOP)/final/readme_picture.log 2>&1
 
 runs/comb_rp_final.png: $(RP)/final/comb_rp.def scripts/picture.tcl
 	$(call flow_env,comb_rp) FLOW_STAGE=final FLOW_PICTURE=$(ROOT)/$@ FLOW_PICTURE_RESOLUTION=0.25 \
@@ -261,7 +313,7 @@ clean:
 CHECK_STAGE ?= place
 export SIM4 SIM4_NETLIST_OPTIONS
 
-.PHONY: check-fourstate check-vt check-gray check-clocks check-flat check-scan
+.PHONY: check-fourstate check-vt check-gray check-clocks check-flat check-scan bump-sources
 
 check-fourstate:
 	scripts/fourstate_reset.sh $(TOP)/synth/comb_top.v $(RP)/synth/comb_rp.v
@@ -282,6 +334,12 @@ check-clocks:
 # failing unless signoff/pending lists it
 check-route-%:
 	python3 scripts/check_route.py $*
+
+# Feed points of the top's supply bumps for the sign-off configuration,
+# written from the routed top and committed
+bump-sources: $(TOP)/final/comb_top.odb
+	BUMP_DESIGN=$(TOP)/final/comb_top.odb BUMP_OUTPUT=signoff/comb_top.bumps.toml \
+	    $(call timer,scripts/bump_sources.tcl)
 
 check-scan:
 	scripts/scan_shift.sh comb_rp $(RP)/final/comb_rp.v $(RP)/reports/scan_chains.order

@@ -143,30 +143,33 @@ Signals inside the block route up to M7 (M6 in the partitions).
 9 Hand-off views
 ================
 
-The hand-off consists of the views below, built by the Makefile.
+The hand-off consists of the views below. ``make handoff`` builds them for
+both levels and gathers them in ``build/handoff/comb_top`` and
+``build/handoff/comb_rp``, with a SHA256SUMS file.
 
 ===========  ================================  ==================================================
 View         One for each                      Content
 ===========  ================================  ==================================================
-GDS          block                             layout of comb_top with the partitions merged
-LEF          block                             abstract with pins, obstructions and power pins
-Liberty      corner (SS 0.63 V 100 °C, FF)     timing of the block at its pins
-netlist      block                             Verilog netlist of both levels
-SPEF         corner                            parasitics of the routed block
-SDC          mode (func, shift)                the block's constraints
+GDS          level                             comb_top with the partitions merged; comb_rp alone
+LEF          level                             abstract with pins, obstructions and power pins
+Liberty      corner (SS, TT, FF)               timing at the pins in func, each corner written in
+                                               a session of its own
+Liberty      corner, comb_rp only              the partition's timing in shift, from scan_clk,
+                                               for a chip-level shift analysis
+netlist      level                             routed Verilog netlist
+SPEF         level                             parasitics of the routed level, one set of
+                                               extraction rules for every corner
+SDC          mode (func, shift)                the level's constraints
 ===========  ================================  ==================================================
+
+The SRAMs have no layout in the platform and stay empty cells in the GDS. The
+Liberty views are written from the constraints without their port drivers,
+because the parent's own drivers stand at the pins.
 
 10 Status
 =========
 
-The block is not signed off. The following work is open:
-
-* the layout beyond placement, that is the clock trees, routing, extraction
-  and any ECO,
-* sign-off of both levels in both modes at both corners,
-* scan stitching, which also fixes the chain lengths, and
-* the outline, which is fixed at RTL freeze.
-
-The stage that each level has reached, and its figures, are given in the runs
-table. Views handed off before sign-off come from the best routed database and
-are not signed off.
+The block is not signed off. The README gives what is closed and what is open,
+and the runs table gives the stage that each level has reached with its
+figures. Views handed off before sign-off come from the best routed database
+and are not signed off.

@@ -113,6 +113,23 @@ report_scene_slacks final
 report_clock_slacks final
 report_flavours final
 report_insertion final {core_clk lane0_clk lane1_clk lane2_clk lane3_clk}
+
+# Insertion of the core registers from the core_clk pin in SS and from the
+# scan_clk pin in shift_SS. The top sets the arrival of scan_clk at the
+# partition by the difference.
+set core_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {![string match ICG* [get_property [$pin instance] ref_name]]} {
+        lappend core_pins [get_full_name $pin]
+    }
+}
+set func_insertion [mean_arrival $core_pins core_clk SS]
+set_mode shift
+set shift_insertion [mean_arrival $core_pins scan_clk shift_SS]
+set_mode func
+set stream [open $build/final/$level.clock_offset w]
+puts $stream [format "%.1f %.1f" $func_insertion $shift_insertion]
+close $stream
 report_clock_skew -digits 1 > $build/reports/final.skew.rpt
 foreach scene [scene_names] {
     report_checks -scenes $scene -path_delay max -group_path_count 3 \
