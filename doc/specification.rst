@@ -90,6 +90,11 @@ cfg_clk, and comb_rp has them on its core_clk pin and its four lane clocks.
 scan_en is a timed input in shift. The reset synchronizers pass their reset
 pins straight through in shift (section 7.1).
 
+The select of every clock_mux and reset_sync is made of two library cells,
+an inverter on scan_mode and an AND-OR gate. A synthesized select carried a
+consensus term, through which the unselected input still reached the output
+in timing and in the crossing search, although not in function.
+
 2 Link format
 =============
 
@@ -1032,6 +1037,16 @@ inside comb_rp, pin to every leaf              250 ps
 total at a partition leaf                      550 ps
 limit                                          650 ps
 =============================================  ===========
+
+In shift, a partition's registers take scan_clk at its scan_clk pin, which
+reaches them through a longer path than the core_clk pin (235.8 ps against
+167.7 ps at SS in the partition's final layout). The top delays scan_clk at
+each scan_clk pin so that the partition's core registers see it, against the
+top's registers, as they see core_clk in func. The top's shift scenes time
+the partition with its func view, from the core_clk pin, so that only flat
+timing sees what is left of the difference. The partition's shift view is
+handed off, but the top's timer could not take a second view of one cell in
+other scenes without mixing the two.
 
 The top's own leaves are balanced to the partitions' leaves. The SRAM clock
 pins are clocked about 60 ps early on leaf nets of their own. That covers the

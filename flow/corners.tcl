@@ -50,6 +50,23 @@ proc scene_names {} {
 # ============================================================================
 # Reports
 # ============================================================================
+# Late arrival in ps of the rising clock edge at a pin, in one scene
+proc late_arrival {pin clock scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "late_arrival: no arrival of $clock at $pin in $scene"
+    }
+    return $late
+}
+
+# Mean of the late arrivals at a list of pins
+proc mean_arrival {pins clock scene} {
+    set arrivals [lmap pin $pins { late_arrival $pin $clock $scene }]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
 # Worst and total slack of each scene, setup and hold
 proc report_scene_slacks {stage} {
     set stream [open $::build/reports/$stage.scenes.rpt w]

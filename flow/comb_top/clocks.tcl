@@ -24,17 +24,6 @@ proc microns_between {a b} {
     expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($dbu)}
 }
 
-# Late arrival in ps of the rising clock edge at a pin, in one scene
-proc late_arrival {pin clock scene} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-        error "late_arrival: no arrival of $clock at $pin in $scene"
-    }
-    return $late
-}
-
 # ============================================================================
 # Ports
 # ============================================================================
@@ -379,24 +368,19 @@ proc mux_pins_from {mux port} {
     return $pins
 }
 
-proc mean_arrival {pins clock scene} {
-    set arrivals [lmap pin $pins { late_arrival $pin $clock $scene }]
-    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
-}
-
-# Delay cells in front of the mux pins that a port reaches, until the mean
-# arrival at the flops behind the mux comes within half a cell of the goal.
-# The coarse cell (about 50 ps) goes first, one short of the guess, and
-# the fine cell (about 15 ps) makes up the rest; each is measured as it
-# goes in. The begin and finish scripts frame each batch, as for the SRAMs.
-proc delay_mux_input {port mux_port cells flops clock scene goal tag {begin {}} {finish {estimate_parasitics -placement}}} {
-    set pins  [mux_pins_from [clock_mux $mux_port] $port]
-    set mean  [mean_arrival $flops $clock $scene]
+# Delay cells in front of load pins, until the mean arrival at the measured
+# pins comes within half a cell of the goal. The coarse cell (about 50 ps)
+# goes first, one short of the whole cells that fit, and the fine cell
+# (about 15 ps) makes up the rest; each is measured as it goes in. The begin
+# and finish scripts frame each batch, as for the SRAMs.
+proc delay_pins {pins measured cells clock scene goal tag {begin {}} {finish {estimate_parasitics -placement}}} {
+    set mean  [mean_arrival $measured $clock $scene]
     set count 0
     set stream [open $::build/reports/$tag.delay.rpt w]
-    puts $stream [format "%s: flops behind %s at %.1f ps, goal %.1f ps in %s" $tag $pins $mean $goal $scene]
+    puts $stream [format "%s: pins behind %s at %.1f ps, goal %.1f ps in %s" $tag $pins $mean $goal $scene]
     foreach cell $cells guess {50.0 15.0} {
-        set batch [expr {int(round(($goal - $mean) / $guess))}]
+        set batch [expr {($goal - $mean) / $guess}]
+        set batch [expr {int($cell eq [lindex $cells 0] ? floor($batch) : round($batch))}]
         if {$cell eq [lindex $cells 0] && $batch > 1} {
             incr batch -1
         }
@@ -409,18 +393,24 @@ proc delay_mux_input {port mux_port cells flops clock scene goal tag {begin {}} 
             incr count $batch
             uplevel #0 $finish
             set previous $mean
-            set mean [mean_arrival $flops $clock $scene]
+            set mean [mean_arrival $measured $clock $scene]
             set step [expr {max(3.0, ($mean - $previous) / $batch)}]
             puts $stream [format "%3d cells, last %s: %.1f ps (%.1f ps a cell)" $count $cell $mean $step]
             set batch [expr {($goal - $mean) / $step}]
             set batch [expr {int($cell eq [lindex $cells 0] ? floor($batch) : round($batch))}]
             if {$count + $batch > 30} {
-                error "delay_mux_input: $tag needs over 30 delay cells"
+                error "delay_pins: $tag needs over 30 delay cells"
             }
         }
     }
     close $stream
     return $count
+}
+
+# Delay cells in front of the mux pins that a port reaches, measured at the
+# flops behind the mux
+proc delay_mux_input {port mux_port cells flops clock scene goal tag {begin {}} {finish {estimate_parasitics -placement}}} {
+    delay_pins [mux_pins_from [clock_mux $mux_port] $port] $flops $cells $clock $scene $goal $tag $begin $finish
 }
 
 # Delay cells in front of the mux whose flops see scan_clk first, in shift
@@ -433,6 +423,43 @@ proc balance_shift {core_flops cfg_flops cells tag {begin {}} {finish {estimate_
         delay_mux_input scan_clk cfg_clk $cells $cfg_flops scan_clk shift_SS $core_shift ${tag}_cfg $begin $finish
     } else {
         delay_mux_input scan_clk core_clk $cells $core_flops scan_clk shift_SS $cfg_shift ${tag}_core $begin $finish
+    }
+    set_mode func
+}
+
+# In shift mode a partition's registers take scan_clk at its scan_clk pin,
+# through a longer path inside than from its core_clk pin, while its timing
+# view times them from the core_clk pin. Delay cells in front of each
+# scan_clk pin set its arrival so that the partition's core registers see
+# scan_clk as they see core_clk in func, against the top's registers. Without
+# them the partitions' registers saw scan_clk about 300 ps ahead of the top's,
+# and flat timing missed shift hold by up to 168 ps. The goal is 30 ps early
+# on the estimates, since after extraction the core_clk pin came 64 ps
+# earlier than on the global routes and the scan_clk pin only 14 ps. A buffer
+# drives the pin itself, since a delay cell there took up to 118 ps and
+# overshot the goal.
+proc balance_partition_scan {cells tag {begin {}} {finish {estimate_parasitics -placement}}} {
+    set stream [open $::root/build/comb_rp/final/comb_rp.clock_offset]
+    lassign [read $stream] func_insertion shift_insertion
+    close $stream
+    set offset [expr {$shift_insertion - $func_insertion + 30.0}]
+    set_mode shift
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "comb_rp"} continue
+        set partition [$inst getName]
+        set pin_buffer scan_clk_pin_$partition
+        set driver [[[[$inst findITerm scan_clk] getNet] getFirstOutput] getInst]
+        if {![string match "${pin_buffer}*" [$driver getName]]} {
+            uplevel #0 $begin
+            insert_buffer -load_pins $partition/scan_clk -load_pins_on_diff_nets -buffer_cell $::sram_buffer \
+                -buffer_name $pin_buffer -net_name $pin_buffer
+            uplevel #0 $finish
+            set driver [[[[$inst findITerm scan_clk] getNet] getFirstOutput] getInst]
+        }
+        set goal [expr {[late_arrival $partition/core_clk scan_clk shift_SS] - $offset}]
+        delay_pins [list [$driver getName]/A] [list $partition/scan_clk] $cells scan_clk shift_SS $goal \
+            ${tag}_$partition $begin $finish
     }
     set_mode func
 }

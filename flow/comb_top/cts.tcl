@@ -53,7 +53,7 @@ set mux_clocks {core_clk cfg_clk}
 set core [$block getCoreArea]
 foreach port $mux_clocks {
     set pin [[$block findBTerm $port] getBBox]
-    set mux [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    set mux [clock_mux $port]
     set width  [[$mux getMaster] getWidth]
     set height [[$mux getMaster] getHeight]
     set x [expr {min(max([$pin xMin] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
@@ -173,6 +173,7 @@ set_propagated_clock [get_clocks scan_clk]
 set_mode func
 estimate_parasitics -placement
 balance_shift $core_flops $cfg_flops $delay_cells scan
+balance_partition_scan $delay_cells scan_pin
 detailed_placement
 
 set ::clock_tree_built 1

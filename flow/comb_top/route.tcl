@@ -55,12 +55,14 @@ hang_sram_clocks route $srams 60.0 3 {global_route -start_incremental} {
 # global routes than estimated, so the shift balance is checked again.
 set core_flops [lmap pin [flop_clock_pins core_clk] { get_full_name $pin }]
 set cfg_flops  [lmap pin [flop_clock_pins cfg_clk] { get_full_name $pin }]
-balance_shift $core_flops $cfg_flops {HB4xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL} route_scan \
-    {global_route -start_incremental} {
-        detailed_placement
-        global_route -end_incremental
-        estimate_parasitics -global_routing
-    }
+set delay_cells {HB4xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
+set global_route_batch {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+balance_shift $core_flops $cfg_flops $delay_cells route_scan {global_route -start_incremental} $global_route_batch
+balance_partition_scan $delay_cells route_scan_pin {global_route -start_incremental} $global_route_batch
 
 # ============================================================================
 # Repair on global routes
