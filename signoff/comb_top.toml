@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # comb_top.toml : sign-off configuration of the top level
 # ----------------------------------------------------------------------------
-include = "signoff/comb_top.limits.toml"
+include = ["signoff/comb_top.limits.toml", "signoff/comb_top.bumps.toml"]
 design  = "designs/comb_top.json"
 
 related_clocks = [["core_clk", "cfg_clk"]]
@@ -23,6 +23,26 @@ name = "comb_rp"
 lef  = "build/comb_rp/views/comb_rp.lef"
 gds  = "build/comb_rp/final/comb_rp.gds"
 lib  = { slow = "build/comb_rp/views/comb_rp_SS.lib", typical = "build/comb_rp/views/comb_rp_TT.lib", fast = "build/comb_rp/views/comb_rp_FF.lib" }
+
+# ============================================================================
+# Structure
+# ============================================================================
+# Furka-COMB Interface, section 4: bresp and rresp are always OKAY, address
+# bits [1:0] are ignored, and bits that no register holds are not stored.
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the slave answers every access with OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers sit at word addresses, so the byte offset is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]"]
+reason = "no writable register holds bits 30 to 28 (CARRIER_c uses 27 to 0 and 31, CTRL 3 to 0)"
 
 # ============================================================================
 # Scan
@@ -47,6 +67,13 @@ scheme = "other"
 modes  = ["shift"]
 from   = ["core_rst_n", "cfg_rst_n"]
 reason = "in shift mode the reset synchronizers are bypassed and the pin drives the reset directly; the pin is held during shift"
+
+# The lane resets pass the top on wires alone. Their synchronizers are inside
+# the partition, whose own sign-off judges them as resets.
+[[crossing]]
+scheme = "other"
+from   = ["lane*_rst_n"]
+reason = "wired through the top to the partition's lane reset pins; each is synchronized inside the partition, and the partition's crossings check covers it"
 
 # ============================================================================
 # Port budgets
