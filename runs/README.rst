@@ -107,6 +107,50 @@ flow's area report gives, SRAMs and partitions included at the top.
      - 0
      - 92,819
      - ``comb_top_clock_tree``, ``comb_top_route``
+   * - first whole sign-off, partial (stopped)
+     - b528e37
+     - comb_top
+     - sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 92,819
+     - ``comb_top_signoff``, section 1
+   * - first flat timing
+     - b528e37
+     - both
+     - flat timing
+     - +10.2
+     - 0
+     - -143.0 (shift)
+     - n/a
+     - n/a
+     - n/a
+     - ``flat_timing``
+   * - cell selects, shift views, whole sign-off
+     - cf88407
+     - comb_rp
+     - sign-off (PASS)
+     - +24.1
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 6,339
+     - ``comb_rp_signoff``, section 5
+   * - cell selects, scan clock at the partitions
+     - cf88407
+     - comb_top
+     - GDS
+     - -32.2
+     - -358.1
+     - +13.5
+     - 2 tracks
+     - 0
+     - 91,585
+     - ``comb_top_signoff``, ``flat_timing``
 
 The cell counts of the first synthesis at the slow corner are 30,719 for
 comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's

@@ -113,9 +113,34 @@ constrained   fail, 1 item          pass, 19 of 19
 exceptions    pass                  pass, 3 of 3
 ============  ====================  ====================
 
-5 Not checked
+5 Whole run on the cell selects
+===============================
+
+After the clock and reset selects were made of cells and the partition's
+shift views were added (commit cf88407), the partition was rebuilt from
+synthesis and run whole with ``--record`` on 6 cores in 25 minutes. Every
+check passed::
+
+    SIGNOFF PASS comb_rp: 26 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults, record
+
+=============  ===============================  ===============================
+Figure         Before (commit b528e37)          After (commit cf88407)
+=============  ===============================  ===============================
+setup, SS      +22.8 ps                         +24.1 ps
+hold, FF       +13.1 ps                         +13.0 ps
+IR drop        VSS 0.64%, VDD 0.60%             0.69% (worst rail)
+power          13.96 mW                         14.26 mW
+cell area      6,208.9 um2                      6,339 um2
+core_clk       194.2 ps insertion               166.1 ps insertion, 11.4 ps skew
+mutants        n/a                              96.7% caught (control 95.0%)
+=============  ===============================  ===============================
+
+The earlier run's only failure, gatesim on an assertion that fired before
+reset, does not recur (24 of 24).
+
+6 Not checked
 =============
 
-Flat timing with the top and the top's own clock latency to the partition
-pins were not run. The IR drop of VSS leaves 0.14% of the 1% limit, on this
-workload only.
+Flat timing with the top is in its own record. The IR drop of the worst rail
+leaves 0.31% of the 1% limit, on this workload only.
