@@ -57,3 +57,63 @@ from VDD, and ``make bump-sources`` writes ``signoff/comb_top.bumps.toml``
 from the routed top: one bump of 16 um every 50 um along each M9 strap (VDD
 at y = 25 + 50k, VSS at y = 50 + 50k), feeding its strap at three points
 6 um apart.
+
+3 Whole run
+===========
+
+The layout of commit cf88407, with the fixes above, was run whole with
+``--record`` on 6 cores in 2 hours 3 minutes; the two slow-corner timing
+audits took 24 and 34 minutes on one core each. The run read the pending
+list as it stood before this record, so structure, crossings and grid
+failed only on rows that no longer had a miss under them, and those rows
+are gone. The checks are given below.
+
+===========  ======  ==================================================================
+Check        Result  Figure or failure
+===========  ======  ==================================================================
+bench        pass    33 of 33; latency 19 cycles, link 12.5 G values/s
+equiv, rtl   pass    scan_en = 0 and scan_mode = 0
+mutants      pass    90.0% caught (control 85.0%)
+gatesim      pass    24 of 24
+structure    pass    7 of 8; the eighth was the stale pending row
+crossings    pass    7 of 8; the eighth was the stale pending row
+slack        fail    setup at SS -30.2 ps, ft_strobe to u_frame_timer.now[10], 14 of
+                     31,516 endpoints; hold +13.2 ps at FF in both modes
+electrical   fail    slew at SS 0.376 ns on rebuffer1325/A (limit 0.32 ns) and 0.309 ns
+                     on u_rp1/scan_mode (limit 0.307 ns)
+clocks       pass    13 of 13; skew 58.1 ps, port skew 36.6 ps, clock slew 26.6 ps
+sdc          pass    40 of 40 (constrained 19, exceptions 3)
+grid         pass    7 of 8; the eighth was the stale pending row
+ir           fail    VDD 6.21% (43.5 mV at u_rp0), VSS 4.77% (33.4 mV at u_rp1), limit
+                     2.0%
+power        pass    197.1 mW at TT on the workload, 162.2 mW of it in the SRAMs and
+                     partitions
+drc, lvs     pass    0 violations (162,916 markers in rules that stock blocks break);
+                     LVS 7 of 7
+routing      pass    5 of 5; 1,650,093 um of signal wire
+macros       pass    11 of 11
+===========  ======  ==================================================================
+
+The verdict line was::
+
+    SIGNOFF FAIL comb_top (not signed off): 23 passed; failed: structure,
+    crossings, grid, ir, slack, electrical
+
+4 Misses
+========
+
+Setup. All 14 failing endpoints are the frame timer's registers, reached
+from ft_strobe. The placer pulls those registers 400 um from the ft_* pins
+on the south edge to the match table at mid height, which reads the time
+count; repair then carries ft_strobe there through twelve INVx8 repeaters
+(224 ps), and the 340 ps input budget leaves too little. Moving the
+registers beside the pins, as the floorplan has them, turned the time
+count's paths to the match table into a -249.3 ps miss at placement, so the
+fix needs a register stage on one side or the other, which is an RTL change.
+
+Slew. Both pins lie on the scan_mode net behind one BUFx2 that repair put
+there. The net is static in both modes. A larger buffer is the fix.
+
+IR drop. The drop is worst at the partitions' supply pins on the west edge,
+where the four partitions draw most of the current through the top's M7
+straps.
