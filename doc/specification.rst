@@ -1020,7 +1020,9 @@ partitions the column leaves the north-west corner of the die to the top's
 logic. RTL freeze is declared at commit 8bd2b7a, and the outline is fixed
 there at 285.552 x 572.4 um for comb_top (ratio 2.00) and 75.84 x
 113.472 um for comb_rp. After freeze an RTL change needs a reason from a
-report, a review finding or a failing test.
+report, a review finding or a failing test. The one such change so far, at
+commit 0923abb, builds the selects of clock_mux and reset_sync from library
+cells (section 1.4), on the top's crossing report and on flat timing.
 
 10 Clocking
 ===========
