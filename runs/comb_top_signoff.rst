@@ -116,4 +116,18 @@ there. The net is static in both modes. A larger buffer is the fix.
 
 IR drop. The drop is worst at the partitions' supply pins on the west edge,
 where the four partitions draw most of the current through the top's M7
-straps.
+straps. A trial of the ir check alone, with feed points every 4 um along
+every M9 strap of each rail instead of three under each bump, separates the
+two parts of the drop:
+
+=========================================  ========  ========
+Feed                                       VDD       VSS
+=========================================  ========  ========
+bumps, three points each (whole run)       6.21%     4.77%
+every 4 um along every M9 strap (trial)    3.25%     2.97%
+share of comb_top                          2.0%      2.0%
+=========================================  ========  ========
+
+About half of the drop lies in M9 between the bumps, and the rest below it,
+in the M8 and M7 straps and their vias down to the partitions' M6 pins, so
+both need strengthening. The trial's configuration was not kept.
