@@ -30,3 +30,9 @@ top_layer = "M6"
 
 [limits]
 ir_drop_pct = 1.0                    # the partition's share of 3%; comb_top holds 2%
+
+# Outline fixed at RTL freeze: 75.84 x 113.472 um, from the partition's
+# synthesized cell area at 68% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8606

@@ -86,3 +86,9 @@ min = 12.45                          # a full lane group is 12.5 G values/s
 [[goal]]
 figure = "bench_latency_cycles"
 max = 21
+
+# Outline fixed at RTL freeze: 285.552 x 572.4 um, about twice as tall as
+# wide, set by the column of four partitions at 68% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 163450
