@@ -96,7 +96,7 @@ Port        Dir  Width  Clock     Meaning
 ==========  ===  =====  ========  ===========================================================
 core_clk    in   1      own       1474.56 MHz
 core_rst_n  in   1      async     core reset of both levels, active low
-ft_strobe   in   1      core_clk  load ft_time into the frame-timer count in this cycle
+ft_strobe   in   1      core_clk  load ft_time into the frame-timer count, which takes it two cycles later
 ft_time     in   14     core_clk  frame time in ticks, slot s starting at tick 64s
 scan_clk    in   1      own       200 MHz, shift mode only
 scan_mode   in   1      static    1 in shift, 0 in func

@@ -748,9 +748,11 @@ are then LATE anyway.
 6.4 Deadline and frame timer
 ----------------------------
 
-The frame-timer count now[13:0] loads ft_time[13:0] in every cycle with
-ft_strobe 1, and core reset clears it. Slot s starts at tick 64s, so the 14-bit
-count covers 256 slots. The deadline of a key is
+The frame-timer count now[13:0] loads ft_time[13:0] two cycles after every
+cycle with ft_strobe 1. The pins are first registered in a port stage beside
+them on the south edge, and the count loads from that stage in the next
+cycle. Core reset clears the strobe stage and the count. Slot s starts at
+tick 64s, so the 14-bit count covers 256 slots. The deadline of a key is
 
 ::
 
@@ -762,6 +764,11 @@ thus reports a deadline as passed for the 2^13 ticks (128 slots) after it and
 as pending for the 2^13 ticks before it. The table evaluates it for every
 OPEN entry in every cycle, and for every valid last-closed key often enough
 that no key misses the window.
+
+A strobe that carries tick t in cycle c makes now equal t from cycle c + 2,
+and an entry whose deadline is t closes by deadline in cycle c + 3 at the
+earliest, one cycle later than without the port stage. That cycle (0.68 ns)
+is far below one tick, so every budget in ticks keeps its meaning.
 
 6.5 Last-closed key
 -------------------
@@ -1020,9 +1027,12 @@ partitions the column leaves the north-west corner of the die to the top's
 logic. RTL freeze is declared at commit 8bd2b7a, and the outline is fixed
 there at 285.552 x 572.4 um for comb_top (ratio 2.00) and 75.84 x
 113.472 um for comb_rp. After freeze an RTL change needs a reason from a
-report, a review finding or a failing test. The one such change so far, at
-commit 0923abb, builds the selects of clock_mux and reset_sync from library
-cells (section 1.4), on the top's crossing report and on flat timing.
+report, a review finding or a failing test. Two such changes were made. The
+first, at commit 0923abb, builds the selects of clock_mux and reset_sync from
+library cells (section 1.4), on the top's crossing report and on flat
+timing. The second adds the frame timer's port stage (section 6.4), on the
+top's sign-off report at the layouts of commit cf88407, where setup at SS
+missed by 30.2 ps on the ft_* inputs, registered 400 um from their pins.
 
 10 Clocking
 ===========

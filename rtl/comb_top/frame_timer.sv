@@ -11,11 +11,29 @@ module frame_timer
   output logic [TIME_BITS-1:0] now
 );
 
+  logic                 strobe_port;
+  logic [TIME_BITS-1:0] time_port;
+
+  // Port stage, placed beside the south pins: the count's users sit far
+  // from them, and the 340 ps input budget leaves no time for that wire.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      strobe_port <= 1'b0;
+    end else begin
+      strobe_port <= ft_strobe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    time_port <= ft_time;
+  end
+
+  // count
   always_ff @(posedge clk) begin
     if (rst) begin
       now <= '0;
-    end else if (ft_strobe) begin
-      now <= ft_time;
+    end else if (strobe_port) begin
+      now <= time_port;
     end
   end
 
