@@ -56,6 +56,68 @@ proc bar_cells {} {
     }
 }
 
+# ============================================================================
+# Repair
+# ============================================================================
+# Electrical repair keeps 10% of each Liberty slew and capacitance limit in
+# hand, below the limits that sign-off reads. It also takes in the nets of
+# ports under case analysis (scan_mode, scan_en), which it would otherwise
+# leave with all their loads on one driver.
+proc repair_electrical {} {
+    repair_design -case_ports -slew_margin 10 -cap_margin 10
+}
+
+proc is_buffer_master {master} {
+    set cell [get_lib_cells -quiet */$master]
+    expr {$cell ne "" && [get_property [lindex $cell 0] is_buffer]}
+}
+
+proc is_inverter_master {master} {
+    set cell [get_lib_cells -quiet */$master]
+    expr {$cell ne "" && [get_property [lindex $cell 0] is_inverter]}
+}
+
+# Setup repair can leave a buffer or inverter whose output drives nothing
+# (one inverter in each partition). Those go after each repair, and so do
+# the repeaters that fed only them.
+proc remove_unloaded_repeaters {} {
+    set block [ord::get_db_block]
+    set repeater [dict create]
+    set removed 0
+    while 1 {
+        set unloaded {}
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![dict exists $repeater $master]} {
+                dict set repeater $master [expr {[is_buffer_master $master] || [is_inverter_master $master]}]
+            }
+            if {![dict get $repeater $master]} continue
+            set output [$inst getFirstOutput]
+            set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+            set loads 0
+            if {$net ne "NULL"} {
+                incr loads [llength [$net getBTerms]]
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} { incr loads }
+                }
+            }
+            if {$loads == 0} {
+                lappend unloaded [list $inst $net]
+            }
+        }
+        if {![llength $unloaded]} break
+        foreach item $unloaded {
+            lassign $item inst net
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+        }
+    }
+    puts "remove_unloaded_repeaters: $removed cells"
+}
+
 # Wire parasitics for estimates before extraction
 proc set_wire_parasitics {} {
     source $::platform/setRC.tcl

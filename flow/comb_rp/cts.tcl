@@ -111,9 +111,10 @@ write_sdc -mode shift $build/reports/cts.shift.sdc
 # Hold keeps 15 ps in hand, for routing and for flat timing in the top,
 # where hold inside a partition reads 4 to 6 ps worse than alone.
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
+remove_unloaded_repeaters
 detailed_placement
 check_placement -verbose
 

@@ -18,8 +18,9 @@ global_placement -timing_driven -routability_driven -density 0.74
 # Repair and legalization
 # ============================================================================
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_timing -setup -repair_tns 100
+remove_unloaded_repeaters
 detailed_placement
 improve_placement
 check_placement -verbose

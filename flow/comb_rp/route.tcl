@@ -27,9 +27,10 @@ report_scene_slacks groute_before
 
 # Hold keeps 12 ps in hand for flat timing in the top, as in the tree stage.
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 12
+remove_unloaded_repeaters
 detailed_placement
 global_route -end_incremental
 

@@ -4,11 +4,6 @@
 set sram_master   fakeram7_256x256
 set sram_buffer   BUFx8_ASAP7_75t_SL
 
-proc is_buffer_master {master} {
-    set cell [get_lib_cells -quiet */$master]
-    expr {$cell ne "" && [get_property [lindex $cell 0] is_buffer]}
-}
-
 proc inst_point {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -27,11 +22,6 @@ proc microns_between {a b} {
 # ============================================================================
 # Ports
 # ============================================================================
-proc is_inverter_master {master} {
-    set cell [get_lib_cells -quiet */$master]
-    expr {$cell ne "" && [get_property [lindex $cell 0] is_inverter]}
-}
-
 # Buffers and inverter pairs that repair put on a port's net are taken out,
 # and every pin behind them goes back on the port's net.
 proc remove_net_buffers {port} {

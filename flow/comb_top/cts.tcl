@@ -195,9 +195,10 @@ keep_port_buffers
 set_opt_config -keep_port_buffers 1 -close_reachable 1 -area_per_period 20
 set_effort high
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+remove_unloaded_repeaters
 detailed_placement
 check_placement -verbose
 

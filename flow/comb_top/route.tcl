@@ -70,11 +70,12 @@ balance_partition_scan $delay_cells route_scan_pin {global_route -start_incremen
 report_scene_slacks groute_before
 
 global_route -start_incremental
-repair_design
+repair_electrical
 # Setup and hold keep 15 ps in hand here: detailed routing took up to 16 ps
 # of setup at SS and 6 to 7 ps of hold at FF.
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 15
+remove_unloaded_repeaters
 detailed_placement
 global_route -end_incremental
 
