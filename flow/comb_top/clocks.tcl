@@ -180,6 +180,23 @@ proc tree_drivers {net} {
     return $drivers
 }
 
+# Repair keeps off the scan clock's nets, from the pin to the muxes and the
+# partitions' scan_clk pins: in func mode they carry no clock, and repair
+# had put two slow buffers in front of the core_clk mux, so that the top's
+# registers took scan_clk late against the partitions'. The balance steps
+# lift the mark while they add delay cells.
+proc protect_scan_clock {flag} {
+    set port_net [[[ord::get_db_block] findBTerm scan_clk] getNet]
+    set nets [list $port_net]
+    foreach inst [tree_drivers $port_net] {
+        lappend nets [[$inst findITerm Y] getNet]
+    }
+    foreach net $nets {
+        $net setDoNotTouch $flag
+    }
+    puts "protect_scan_clock: [llength $nets] nets marked $flag"
+}
+
 proc clock_root_net {clock} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm $clock] getNet]

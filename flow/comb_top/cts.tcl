@@ -68,6 +68,13 @@ remove_net_buffers scan_clk
 detailed_placement
 check_placement
 
+# The tree builder moved the core_clk mux 320 um north, to the middle of its
+# registers, and scan_clk then reached it over a long wire that repair had
+# buffered. Each mux is fixed beside its pin before the tree is built.
+foreach port $mux_clocks {
+    [clock_mux $port] setPlacementStatus FIRM
+}
+
 # ============================================================================
 # Scan clock net
 # ============================================================================
@@ -175,6 +182,8 @@ estimate_parasitics -placement
 balance_shift $core_flops $cfg_flops $delay_cells scan
 balance_partition_scan $delay_cells scan_pin
 detailed_placement
+
+protect_scan_clock 1
 
 set ::clock_tree_built 1
 read_mode_constraints

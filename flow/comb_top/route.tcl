@@ -61,8 +61,10 @@ set global_route_batch {
     global_route -end_incremental
     estimate_parasitics -global_routing
 }
+protect_scan_clock 0
 balance_shift $core_flops $cfg_flops $delay_cells route_scan {global_route -start_incremental} $global_route_batch
 balance_partition_scan $delay_cells route_scan_pin {global_route -start_incremental} $global_route_batch
+protect_scan_clock 1
 
 # ============================================================================
 # Repair on global routes
