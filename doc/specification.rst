@@ -1093,7 +1093,8 @@ of the logic comes from the activity of the sustained workload, and its value
 is given in the runs table.
 
 The top's grid uses M8 and M9, and each rail is fed at bump sites on a 50 um
-pitch. Partitions route up to M6 and the top up to M7.
+pitch. Partitions route up to M6 and the top up to M7. The grid is derived in
+section 12.1.
 
 12 Floorplan
 ============
@@ -1117,6 +1118,71 @@ drain and decoder port                  east strip
 AXI registers                           north end of the spine, beside the AXI pins
 frame timer, clock root, resets, scan   south end
 ======================================  ==========================================================
+
+12.1 Supply grid of the top
+---------------------------
+
+The grid is sized from the current that each region draws at the power of the
+top's sign-off run at the layouts of commit cf88407 (197.1 mW), at the
+typical supply of 0.7 V at which the drop is analysed. The currents are
+listed below.
+
+==============================  ========  ==========  ===========  ==============
+Load                            Power     Current     Area         Density
+==============================  ========  ==========  ===========  ==============
+comb_rp, each of four           14.3 mW   20.4 mA     8,606 um²    2.37 µA/um²
+SRAM group of four              12.0 mW   17.1 mA     11,172 um²   1.53 µA/um²
+top logic, spine and strips     92.1 mW   131.5 mA    84,338 um²   1.56 µA/um²
+block                           197.1 mW  281.6 mA    163,450 um²  1.72 µA/um²
+==============================  ========  ==========  ===========  ==============
+
+The partitions draw the densest current, so a 50 × 50 um bump cell over a
+partition carries 5.9 mA, against 5.1 mA for the average VDD bump. The top's
+share of the drop is 2.0 % of 0.7 V, 14.0 mV, and it is split over the
+segments of the path as below.
+
+=========================================  =======
+Segment                                    Budget
+=========================================  =======
+bump to its M9 strap                       0
+M9 and M8 mesh, laterally to the bump      7.0 mV
+M7 between two M8 straps                   1.5 mV
+vias V8, V7 and V6 at the strap crossings  1.0 mV
+M6 and M5 to the cell, SRAM and partition  1.5 mV
+pins
+reserve                                    3.0 mV
+=========================================  =======
+
+The kit gives 0.401 Ω per square on M7, M8 and M9, 8.2 Ω per cut of V6 and
+V7 and 6.3 Ω per cut of V8. Per rail, a mesh of straps of width w at pitch p
+acts as a sheet of ρp/w along the straps. Fed at points on a square lattice
+of pitch a, a sheet R with uniform current density J drops at most about
+
+::
+
+   V = (J · a² · R / 2π) · (ln(a / r) + 0.6)
+
+where r is half the bump's size (8 um). The first grid, with straps of
+1.6 um every 43.2 um on M8 and every 50 um on M9, gives about 11 Ω per
+square in both directions and 27 mV at the partitions' density, and its
+M7 straps add 8.8 mV over 43.2 um between M8 straps, in line with the
+43.5 mV that the sign-off run read there. M8 and M9 carry nothing but
+power, so both are widened to their largest width of 2.0 um and set every
+10.8 um (M8) and 10 um (M9) for each rail, with the other rail half a pitch
+away. The sheet falls to 2.2 Ω per square along M8 and 2.0 Ω per square
+along M9, and the mesh drop to about 4.8 mV. The M7 straps stay 0.544 um
+wide every 21.6 um, since M7 also carries the top's signals. Each then
+carries the current of a 21.6 um column over 10.8 um between M8 straps of
+one rail and drops 0.6 mV. On a 10 um M9 pitch every fifth strap of a rail
+lies under a bump column, so the bump plan is the same as before.
+
+A trial of this grid on the routed top of commit cf88407, judged by the
+sign-off command's drop check (run ir_B in runs/comb_top_grid.rst), gave
+VDD 1.27 % (8.9 mV, at a clock buffer of the east strip) and VSS 1.16 %
+(8.2 mV, at an SRAM clock buffer). The partitions' supply pins then drop
+0.1 to 0.3 mV, against 43.5 mV before. M7 straps every 10.8 um lowered
+the drop only to VDD 1.15 % and VSS 1.01 % in a second trial (ir_A), so M7
+keeps its tracks for signals.
 
 13 Verification
 ===============

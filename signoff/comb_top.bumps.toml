@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # Generated from the routed top by 'make bump-sources'; not edited by hand.
 [power]
-# VDD: 50 bumps on 5 straps
+# VDD: 55 bumps on 5 of 27 straps
 sources.VDD = [
     ["M9", 41.020, 19.000],
     ["M9", 41.020, 25.000],
@@ -35,6 +35,9 @@ sources.VDD = [
     ["M9", 41.020, 469.000],
     ["M9", 41.020, 475.000],
     ["M9", 41.020, 481.000],
+    ["M9", 41.020, 519.000],
+    ["M9", 41.020, 525.000],
+    ["M9", 41.020, 531.000],
     ["M9", 91.020, 19.000],
     ["M9", 91.020, 25.000],
     ["M9", 91.020, 31.000],
@@ -65,6 +68,9 @@ sources.VDD = [
     ["M9", 91.020, 469.000],
     ["M9", 91.020, 475.000],
     ["M9", 91.020, 481.000],
+    ["M9", 91.020, 519.000],
+    ["M9", 91.020, 525.000],
+    ["M9", 91.020, 531.000],
     ["M9", 141.020, 19.000],
     ["M9", 141.020, 25.000],
     ["M9", 141.020, 31.000],
@@ -95,6 +101,9 @@ sources.VDD = [
     ["M9", 141.020, 469.000],
     ["M9", 141.020, 475.000],
     ["M9", 141.020, 481.000],
+    ["M9", 141.020, 519.000],
+    ["M9", 141.020, 525.000],
+    ["M9", 141.020, 531.000],
     ["M9", 191.020, 19.000],
     ["M9", 191.020, 25.000],
     ["M9", 191.020, 31.000],
@@ -125,6 +134,9 @@ sources.VDD = [
     ["M9", 191.020, 469.000],
     ["M9", 191.020, 475.000],
     ["M9", 191.020, 481.000],
+    ["M9", 191.020, 519.000],
+    ["M9", 191.020, 525.000],
+    ["M9", 191.020, 531.000],
     ["M9", 241.020, 19.000],
     ["M9", 241.020, 25.000],
     ["M9", 241.020, 31.000],
@@ -155,8 +167,11 @@ sources.VDD = [
     ["M9", 241.020, 469.000],
     ["M9", 241.020, 475.000],
     ["M9", 241.020, 481.000],
+    ["M9", 241.020, 519.000],
+    ["M9", 241.020, 525.000],
+    ["M9", 241.020, 531.000],
 ]
-# VSS: 60 bumps on 6 straps
+# VSS: 66 bumps on 6 of 27 straps
 sources.VSS = [
     ["M9", 16.020, 44.000],
     ["M9", 16.020, 50.000],
@@ -188,6 +203,9 @@ sources.VSS = [
     ["M9", 16.020, 494.000],
     ["M9", 16.020, 500.000],
     ["M9", 16.020, 506.000],
+    ["M9", 16.020, 544.000],
+    ["M9", 16.020, 550.000],
+    ["M9", 16.020, 556.000],
     ["M9", 66.020, 44.000],
     ["M9", 66.020, 50.000],
     ["M9", 66.020, 56.000],
@@ -218,6 +236,9 @@ sources.VSS = [
     ["M9", 66.020, 494.000],
     ["M9", 66.020, 500.000],
     ["M9", 66.020, 506.000],
+    ["M9", 66.020, 544.000],
+    ["M9", 66.020, 550.000],
+    ["M9", 66.020, 556.000],
     ["M9", 116.020, 44.000],
     ["M9", 116.020, 50.000],
     ["M9", 116.020, 56.000],
@@ -248,6 +269,9 @@ sources.VSS = [
     ["M9", 116.020, 494.000],
     ["M9", 116.020, 500.000],
     ["M9", 116.020, 506.000],
+    ["M9", 116.020, 544.000],
+    ["M9", 116.020, 550.000],
+    ["M9", 116.020, 556.000],
     ["M9", 166.020, 44.000],
     ["M9", 166.020, 50.000],
     ["M9", 166.020, 56.000],
@@ -278,6 +302,9 @@ sources.VSS = [
     ["M9", 166.020, 494.000],
     ["M9", 166.020, 500.000],
     ["M9", 166.020, 506.000],
+    ["M9", 166.020, 544.000],
+    ["M9", 166.020, 550.000],
+    ["M9", 166.020, 556.000],
     ["M9", 216.020, 44.000],
     ["M9", 216.020, 50.000],
     ["M9", 216.020, 56.000],
@@ -308,6 +335,9 @@ sources.VSS = [
     ["M9", 216.020, 494.000],
     ["M9", 216.020, 500.000],
     ["M9", 216.020, 506.000],
+    ["M9", 216.020, 544.000],
+    ["M9", 216.020, 550.000],
+    ["M9", 216.020, 556.000],
     ["M9", 266.020, 44.000],
     ["M9", 266.020, 50.000],
     ["M9", 266.020, 56.000],
@@ -338,4 +368,7 @@ sources.VSS = [
     ["M9", 266.020, 494.000],
     ["M9", 266.020, 500.000],
     ["M9", 266.020, 506.000],
+    ["M9", 266.020, 544.000],
+    ["M9", 266.020, 550.000],
+    ["M9", 266.020, 556.000],
 ]

@@ -17,10 +17,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 43.2 -offset 4.32
-# The bumps of each rail sit on M9 at a 50 um pitch, VSS half a pitch from
-# VDD in both directions, so each rail's M9 straps are 50 um apart.
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 11.7
+# M8 and M9 carry power alone, at their widest (2 um), each rail every
+# 10.8 um on M8 and every 10 um on M9. The bumps of each rail sit on M9 at a
+# 50 um pitch, VSS half a pitch from VDD in both directions; on a 10 um strap
+# pitch every fifth strap of each rail lies under a bump column.
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 3.4   -pitch 10.8 -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 11.7
 
 # Via arrays above M6 keep the deck's cut spacing only at these pitches.
 add_pdn_connect -grid core -layers {M1 M2}
