@@ -1051,14 +1051,22 @@ limit                                          650 ps
 =============================================  ===========
 
 In shift, a partition's registers take scan_clk at its scan_clk pin, which
-reaches them through a longer path than the core_clk pin (235.8 ps against
-167.7 ps at SS in the partition's final layout). The top delays scan_clk at
-each scan_clk pin so that the partition's core registers see it, against the
-top's registers, as they see core_clk in func. The top's shift scenes time
-the partition with its func view, from the core_clk pin, so that only flat
-timing sees what is left of the difference. The partition's shift view is
-handed off, but the top's timer could not take a second view of one cell in
-other scenes without mixing the two.
+reaches them through a longer path than the core_clk pin. Its registers that
+drive the core_clk outputs see core_clk 168.2 ps and scan_clk 208.7 ps after
+the pin at SS in the partition's final layout, each pin driven by a BUFx8 as
+in the top. The top's flow delays scan_clk at each scan_clk pin in three
+steps. After the clock tree and on global routes the pin is set by that
+difference against the partition's core_clk pin, 30 ps early. On the routed
+and extracted top the delay is finished so that the partition's output
+registers shift with the top's registers that take their outputs, half the
+5 % early and late derates of the two clock paths later, which splits the
+hold margin between the paths out of and into the partition. The top's shift
+scenes time the partition with its func view, from the core_clk pin, because
+the sign-off configuration takes one Liberty view per corner for a hardened
+block. Flat timing of both levels is therefore the check of shift timing
+across the boundary. The partition's shift view is handed off, but the top's
+timer could not take a second view of one cell in other scenes without
+mixing the two.
 
 The top's own leaves are balanced to the partitions' leaves. The SRAM clock
 pins are clocked about 60 ps early on leaf nets of their own. That covers the

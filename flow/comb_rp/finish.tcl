@@ -114,22 +114,6 @@ report_clock_slacks final
 report_flavours final
 report_insertion final {core_clk lane0_clk lane1_clk lane2_clk lane3_clk}
 
-# Insertion of the core registers from the core_clk pin in SS and from the
-# scan_clk pin in shift_SS. The top sets the arrival of scan_clk at the
-# partition by the difference.
-set core_pins {}
-foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
-    if {![string match ICG* [get_property [$pin instance] ref_name]]} {
-        lappend core_pins [get_full_name $pin]
-    }
-}
-set func_insertion [mean_arrival $core_pins core_clk SS]
-set_mode shift
-set shift_insertion [mean_arrival $core_pins scan_clk shift_SS]
-set_mode func
-set stream [open $build/final/$level.clock_offset w]
-puts $stream [format "%.1f %.1f" $func_insertion $shift_insertion]
-close $stream
 report_clock_skew -digits 1 > $build/reports/final.skew.rpt
 foreach scene [scene_names] {
     report_checks -scenes $scene -path_delay max -group_path_count 3 \
@@ -140,3 +124,38 @@ foreach scene [scene_names] {
         > $build/reports/final.$scene.electrical.rpt
 }
 report_design_area > $build/reports/final.area.rpt
+
+# ============================================================================
+# Clock offset for the top
+# ============================================================================
+# Insertion of the registers that drive the core_clk outputs, from the
+# core_clk pin in SS and from the scan_clk pin in shift_SS. The top delays
+# scan_clk at the partition by the difference, and in shift it brings these
+# registers to the top registers that take their outputs. Both pins are
+# driven here as the top drives them, from a BUFx8: the constraints' BUFx4
+# on every input gave the scan_clk pin a slow edge, 10 ps slower than this.
+foreach mode {func shift} {
+    set_mode $mode
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_SL -pin Y [get_ports {core_clk scan_clk}]
+}
+set_mode func
+set output_pins {}
+foreach port [get_ports -filter "direction == output"] {
+    if {[string match scan_out* [get_full_name $port]]} continue
+    foreach pin [get_fanin -to $port -startpoints_only] {
+        if {[string match */CLK [get_full_name $pin]]} {
+            lappend output_pins [get_full_name $pin]
+        }
+    }
+}
+set output_pins [lsort -unique $output_pins]
+if {[llength $output_pins] < 100} {
+    error "finish: [llength $output_pins] registers drive the outputs"
+}
+set func_insertion [mean_arrival $output_pins core_clk SS]
+set_mode shift
+set shift_insertion [mean_arrival $output_pins scan_clk shift_SS]
+set_mode func
+set stream [open $build/final/$level.clock_offset w]
+puts $stream [format "%.1f %.1f" $func_insertion $shift_insertion]
+close $stream

@@ -471,6 +471,67 @@ proc balance_partition_scan {cells tag {begin {}} {finish {estimate_parasitics -
     set_mode func
 }
 
+# Clock pins of the top's registers that take a partition's outputs
+proc port_register_clocks {partition} {
+    set pins {}
+    foreach output [get_pins $partition/* -filter "direction == output"] {
+        foreach endpoint [get_fanout -from $output -endpoints_only] {
+            set name [get_full_name $endpoint]
+            if {[string match "u_rp*" $name] || ![string match "*/D" $name]} continue
+            lappend pins [string range $name 0 end-2]/CLK
+        }
+    }
+    if {![llength $pins]} {
+        error "port_register_clocks: no register of the top takes an output of $partition"
+    }
+    lsort -unique $pins
+}
+
+# The delay chains in front of the partitions' scan_clk pins came out about
+# 50 ps faster on extracted wires than on global routes, and the top's
+# registers that take the partitions' outputs sit on late branches of the
+# core_clk tree; flat timing then missed shift hold by 17 to 25 ps on them.
+# So the balance is finished on the routed top: each partition's output
+# registers are brought to the arrival of those port registers, from the
+# partition's own shift insertion to them, and each batch of delay cells is
+# routed and extracted before the next measurement. Hold takes the launch
+# clock 5% early and the capture clock 5% late below their common point at
+# the scan_clk pin buffer, so the partition's registers are set half of that
+# spread (5% of the port registers' arrival) later, which splits the hold
+# margin between the paths out of the partition and those into it.
+proc balance_partition_scan_routed {cells tag begin finish} {
+    set stream [open $::root/build/comb_rp/final/comb_rp.clock_offset]
+    lassign [read $stream] func_insertion shift_insertion
+    close $stream
+    set_mode shift
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "comb_rp"} continue
+        set partition [$inst getName]
+        set driver [[[[$inst findITerm scan_clk] getNet] getFirstOutput] getInst]
+        set port_arrival [mean_arrival [port_register_clocks $partition] scan_clk shift_SS]
+        set goal [expr {1.05 * $port_arrival - $shift_insertion}]
+        if {[late_arrival $partition/scan_clk scan_clk shift_SS] > $goal - 8.0} continue
+        delay_pins [list [$driver getName]/A] [list $partition/scan_clk] $cells scan_clk shift_SS $goal \
+            ${tag}_$partition $begin $finish
+    }
+    set_mode func
+}
+
+# Nets of the cells that a routed balance step added, for the router to
+# route again
+proc unroute_cells {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+
 # Scan shift scenes of the top: the cells of each corner, and the partition
 # view of that corner with the SRAM's only view
 proc define_top_shift_scenes {} {

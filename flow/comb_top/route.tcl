@@ -104,6 +104,22 @@ repair_routed_timing -setup_margin 5 -hold_margin 8 \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 
+# ============================================================================
+# Scan clock balance on extracted routes
+# ============================================================================
+set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -verbose 1}
+set routed_batch {
+    unroute_cells routed_scan_pin_*
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$route_args -output_drc $build/reports/route.drc.rpt
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+protect_scan_clock 0
+balance_partition_scan_routed $delay_cells routed_scan_pin {global_route -start_incremental} $routed_batch
+protect_scan_clock 1
+
 # ASAP7 has no antenna rules, so the check is expected to find nothing.
 check_antennas -report_file $build/reports/route.antenna.rpt
 
