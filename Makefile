@@ -285,9 +285,14 @@ $(BUILD)/%.png: $(BUILD)/%.odb scripts/picture.tcl
 	$(call flow_env,$(notdir $*)) FLOW_STAGE=$(notdir $(patsubst %/,%,$(dir $*))) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(TOOL_THREADS) \
 	    scripts/picture.tcl > $(BUILD)/$*.picture.log 2>&1
 
-# README picture: the routed partition's wires, committed with this rule;
-# the routed top's cells and macros go to runs/ beside it
-readme-picture: runs/comb_rp_final.png runs/comb_top_final.png
+# README picture: the routed top with the partitions' layout merged in, from
+# its GDS; each level's own picture goes to runs/ beside it. All three are
+# committed with these rules.
+readme-picture: runs/comb_top_layout.png runs/comb_rp_final.png runs/comb_top_final.png
+
+runs/comb_top_layout.png: $(TOP)/final/comb_top.gds scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd output=$@ \
+	    -rd width=300 > $(TOP)/final/layout_picture.log 2>&1
 
 runs/comb_top_final.png: $(TOP)/final/comb_top.def scripts/picture.tcl
 	$(call flow_env,comb_top) FLOW_STAGE=final FLOW_PICTURE=$(ROOT)/$@ FLOW_PICTURE_RESOLUTION=0.5 \
@@ -313,7 +318,7 @@ clean:
 CHECK_STAGE ?= place
 export SIM4 SIM4_NETLIST_OPTIONS
 
-.PHONY: check-fourstate check-vt check-gray check-clocks check-flat check-scan bump-sources
+.PHONY: check-fourstate check-vt check-gray gray-table check-clocks check-flat check-scan bump-sources
 
 check-fourstate:
 	scripts/fourstate_reset.sh $(TOP)/synth/comb_top.v $(RP)/synth/comb_rp.v
@@ -324,6 +329,11 @@ check-vt:
 check-gray:
 	GRAY_DESIGN=$(RP)/$(CHECK_STAGE)/comb_rp.odb GRAY_SPEF=$(RP)/$(CHECK_STAGE)/comb_rp.spef \
 	    $(call timer,scripts/gray_bus_report.tcl)
+
+# The Gray-bus table of the documents, generated from the routed partition
+gray-table:
+	$(MAKE) -s check-gray CHECK_STAGE=final > $(RP)/reports/gray_buses.rpt
+	python3 scripts/gray_table.py $(RP)/reports/gray_buses.rpt doc/gray_buses.rst $$(git rev-parse --short HEAD)
 
 check-clocks:
 	CLOCK_RP_DESIGN=$(RP)/$(CHECK_STAGE)/comb_rp.odb CLOCK_TOP_DESIGN=$(TOP)/$(CHECK_STAGE)/comb_top.odb \
