@@ -152,6 +152,51 @@ flow's area report gives, SRAMs and partitions included at the top.
      - 91,585
      - ``comb_top_signoff``, ``flat_timing``
 
+   * - supply grid trials ir_A and ir_B on the routed top
+     - cf88407
+     - comb_top
+     - drop check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 91,585
+     - ``comb_top_grid``
+   * - repair margins, whole sign-off
+     - b242f22
+     - comb_rp
+     - sign-off (PASS)
+     - +24.1
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 6,359
+     - ``comb_rp_signoff``, section 6
+   * - port stage, muxes at their pins, new grid
+     - b242f22
+     - comb_top
+     - GDS
+     - +26.0
+     - 0
+     - +8.8
+     - n/a
+     - 0
+     - n/a
+     - ``comb_top_closure``, ``flat_timing``, section 5
+   * - scan balance on extracted routes
+     - 7e0182b
+     - comb_top
+     - GDS
+     - +21.1
+     - 0
+     - +14.3
+     - 1 edge by one track
+     - 0
+     - 91,644
+     - ``comb_top_closure``, ``flat_timing``, section 5
+
 The cell counts of the first synthesis at the slow corner are 30,719 for
 comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's
 own logic with its sixteen SRAMs (against the planned 38,000).

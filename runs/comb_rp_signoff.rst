@@ -139,8 +139,37 @@ mutants        n/a                              96.7% caught (control 95.0%)
 The earlier run's only failure, gatesim on an assertion that fired before
 reset, does not recur (24 of 24).
 
-6 Not checked
+6 Whole run with the repair margins
+===================================
+
+The flow then kept 10% of each slew and capacitance limit in hand in every
+electrical repair, buffered the nets of ports under case analysis and
+removed one inverter that setup repair had left without a load
+(rebuffer704), from commit 075dac9 on. The partition was rebuilt from the
+floorplan and run whole at commit b242f22 with ``--record`` on 6 cores in
+24 minutes::
+
+    SIGNOFF PASS comb_rp: 27 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults, record
+
+=============  ===============================  ===============================
+Figure         Before (commit cf88407)          After (commit b242f22)
+=============  ===============================  ===============================
+setup, SS      +24.1 ps                         +24.1 ps
+hold           +13.0 ps                         +12.7 ps
+IR drop        0.69% (worst rail)               VDD 0.54%, VSS 0.50%
+power          14.26 mW                         14.17 mW
+cell area      6,339 um2                        6,359 um2
+slew, SS       met                              worst 0.171 ns (limit 0.32 ns)
+mutants        96.7% caught                     96.7% (control 95.0%)
+=============  ===============================  ===============================
+
+The layout is the one of every later commit: the partition's finish stage
+changed at commit 1597728 only in the clock offset that it writes for the
+top, and its DEF and netlist came out identical (same checksums).
+
+7 Not checked
 =============
 
 Flat timing with the top is in its own record. The IR drop of the worst rail
-leaves 0.31% of the 1% limit, on this workload only.
+leaves 0.46% of the 1% limit, on this workload only.

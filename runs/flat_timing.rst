@@ -104,3 +104,49 @@ paths shortened but the time count's paths to the match table 400 um away
 read -249.3 ps at placement, with ideal clocks. The func setup miss that remains is the frame
 timer's input, in the runs record of the top's sign-off. Func hold passes at every corner (+31.9, +20.6 and
 +13.5 ps at SS, TT and FF); 863 loadless drivers were counted apart.
+
+5 Closing layouts
+=================
+
+Three changes then closed both misses. The frame timer's inputs gained a
+port stage beside the south pins (func setup), the core_clk mux is fixed
+beside its pin before the tree is built and the scan clock's nets are kept
+from repair, and the delay at each partition's scan_clk pin is finished on
+the routed and extracted top. The first two, on the layouts of commit
+b242f22, left shift
+hold at -17.4 ps (SS) and -25.3 ps (FF), on the paths below::
+
+    u_rp0/u_op_pack.op_data[171] CLK   464.2  (scan_clk pin at 290.0)
+    u_core.g_port[0].data_q[171] CLK   586.8
+    slack (VIOLATED)                   -17.4  (shift, SS)
+
+The partition's op registers took scan_clk 122 ps ahead of the top's port
+registers at SS. The delay chains at the scan_clk pins came out about 50 ps
+faster extracted than on the global routes on which they had been set, and
+the port registers sit late on the top's core_clk tree, behind their clock
+gates. The route stage now lengthens each chain after detailed routing, in
+rounds that are routed and extracted again, until the partition's output
+registers take scan_clk with those port registers, half of the 5% early and
+late derates of the two clock paths later. The partition states its own
+insertion to its output registers (168.2 ps from core_clk, 208.7 ps from
+scan_clk at SS), with its clock pins driven by a BUFx8 as in the top.
+
+==========================================  =========  =========  =========  =========
+Layouts                                     func SS    shift SS   shift TT   shift FF
+                                            setup ps   hold ps    hold ps    hold ps
+==========================================  =========  =========  =========  =========
+cf88407                                     -14.4      -51.9      -22.3      -8.5
+b242f22 (port stage, mux at its pin)        +18.2      -17.4      -21.3      -25.3
+trial, routed balance on mean insertion     +18.2      +14.2      +1.8       -7.3
+1597728 (balance on extracted routes)       +18.2      +10.9      +5.9       +0.2
+==========================================  =========  =========  =========  =========
+
+On the layouts of commit 1597728 every mode and corner passes, with func
+hold at +28.3, +20.7 and +12.9 ps at SS, TT and FF and 892 loadless drivers
+counted apart. The trial of the third row set the chains against the mean
+insertion of all the partition's registers (218.9 ps, with the constraints'
+BUFx4 at the pin) and without the derate term. The paths from the top into
+the partitions kept their margin: at the layouts of b242f22 they read +161.1 ps at SS and +73.7 ps at
+FF, and the balance moved the partitions by less than half of that. Shift
+hold at FF passes by 0.2 ps, so a later change of either clock tree must
+run this check again.
