@@ -217,14 +217,20 @@ $(TOP)/final/comb_top.gds: $(TOP)/gds.stamp
 	    -rd macros=$(RP)/final/comb_rp.gds -rd black_boxes=fakeram7_256x256 > $(TOP)/gds.log 2>&1
 
 # The top's own views for the chip, made as the partition's are
-TOP_VIEWS := $(TOP)/views/comb_top.lef $(foreach corner,$(CORNERS),$(TOP)/views/comb_top_$(corner).lib)
+TOP_VIEWS := $(TOP)/views/comb_top.lef $(foreach corner,$(CORNERS),$(TOP)/views/comb_top_$(corner).lib) \
+             $(foreach corner,$(CORNERS),$(TOP)/views/comb_top_shift_$(corner).lib)
 
 .PHONY: views-comb_top
 
 views-comb_top: $(TOP_VIEWS)
 
 $(TOP)/views.stamp: $(TOP)/final/comb_top.odb $(RP_VIEWS) FORCE
-	@$(STAMP) $@ $< $(RP_VIEWS) $(FLOW_COMMON) flow/views.tcl constraints/comb_top.func.sdc "=$(TOOL_VERSIONS)"
+	@$(STAMP) $@ $< $(RP_VIEWS) $(FLOW_COMMON) flow/views.tcl constraints/comb_top.func.sdc \
+	    constraints/comb_top.shift.sdc "=$(TOOL_VERSIONS)"
+
+$(TOP)/views/comb_top_shift_%.lib: $(TOP)/views.stamp
+	@mkdir -p $(TOP)/views
+	FLOW_CORNER=$* FLOW_MODE=shift $(call flow_env,comb_top) $(call layout,flow/views.tcl,$(TOP)/views/shift_$*.log)
 
 $(TOP)/views/comb_top_%.lib: $(TOP)/views.stamp
 	@mkdir -p $(TOP)/views
