@@ -89,3 +89,42 @@ The lane ports are routed straight from the chip's west edge to the partition
 pins beside them, so data and clock see nearly the same wire and the chip's
 lane budget holds unchanged at the partition. Every port is driven by a
 BUFx4_ASAP7_75t_L and loaded with 10 fF.
+
+5 Measured at the closing layouts
+=================================
+
+Flat timing measures how the core clock period is spent on each side of the
+partition pins. For each port group of section 3.2 and each copy, it takes
+the setup path with the least slack through any pin of the group and counts
+the partition's time and the top's time on it. The launching side is counted
+from the launch register's clock pin and the capturing side up to the
+capture register's required time, so the capturing side also carries the
+setup time and the clock skew. The two sides, the slack and the 20 ps of
+uncertainty then add up to the period. The wire that crosses the pin is
+counted to the side that drives it.
+
+The following table puts each share beside the largest time measured on
+that side over the four copies, on the routed levels of commit 7e0182b in
+func mode at SS (times in ps).
+
+=========  =========  =====  ========  =====
+Direction  Side       Share  Measured  Copy
+=========  =========  =====  ========  =====
+out        partition  180    158.9     u_rp2
+out        top        478    432.1     u_rp0
+in         top        200    160.3     u_rp0
+in         partition  458    445.0     u_rp2
+=========  =========  =====  ========  =====
+
+The least slack on these paths is 97.0 ps for the outputs and 62.7 ps for
+the inputs, both in u_rp0. No side takes more than its share. The closest is
+the partition's side of the inputs in u_rp2, which stays 13.0 ps under its
+458 ps. A side that took more than its share would still meet timing as long
+as the other side left that much of its own share unused, but no path at
+these layouts relies on that, and each level keeps within its budget on its
+own. The figures come from the flat timing check in the router's timer, run
+as ``FLAT_BUDGETS=1 FLAT_MODES=func FLAT_CORNERS=SS make check-flat``, which
+prints them in a table after its usual one. Each side is read on that one
+path only; another path through the same group, with more slack, could
+spend more on one side, and no search for the largest time on each side was
+made.

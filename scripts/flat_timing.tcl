@@ -7,6 +7,8 @@
 #                                    parasitics, read for every copy
 #   FLAT_MODES    modes (default func shift), constraints/comb_top.MODE.sdc
 #   FLAT_CORNERS  corners (default SS TT FF)
+#   FLAT_BUDGETS  1 adds the time on each side of the partition pins at
+#                 func SS, beside the port budgets
 # ASAP7 has one set of extraction rules, so each SPEF serves every corner.
 # Each mode and corner is timed in a session of its own, which this script
 # starts again with FLAT_SESSION set.
@@ -30,6 +32,13 @@ proc setting {name default} {
 
 set modes   [setting FLAT_MODES {func shift}]
 set corners [setting FLAT_CORNERS {SS TT FF}]
+set budgets [expr {[setting FLAT_BUDGETS 0] eq "1"}]
+
+# Port groups and partition shares of Partition Port Budgets, section 3.2
+set budget_groups {
+    outputs {output 180 {hdr_req hdr_carrier hdr_slot hdr_cb_index hdr_length_m1 op_* evt_*}}
+    inputs  {input  458 {hdr_ack hdr_accept hdr_entry op_slot cfg_enable core_rst_n}}
+}
 
 # ============================================================================
 # Inputs
@@ -50,6 +59,148 @@ if {[llength $missing] != 0} {
 foreach mode $modes {
     if {![file readable $root/constraints/comb_top.$mode.sdc]} {
         fail "constraints/comb_top.$mode.sdc not found"
+    }
+}
+if {$budgets && ([lsearch -exact $modes func] < 0 || [lsearch -exact $corners SS] < 0)} {
+    fail "FLAT_BUDGETS measures the budgets in func mode at SS, which FLAT_MODES or FLAT_CORNERS leaves out"
+}
+
+# ============================================================================
+# Budgets at the partition pins
+# ============================================================================
+proc instance_of {pin} {
+    return [string range $pin 0 [expr {[string last / $pin] - 1}]]
+}
+
+proc side_of {copy pin} {
+    if {[string match $copy/* $pin]} {
+        return partition
+    }
+    return top
+}
+
+# Paths of the timer's JSON report, times in ps
+proc read_json_paths {file} {
+    set stream [open $file]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    file delete $file
+
+    set paths {}
+    set path {}
+    set section none
+    set pin {}
+    foreach line $lines {
+        set line [string trim $line]
+        if {[regexp {^"(source_clock_path|source_path|target_clock_path)": \[$} $line -> section]} {
+            dict set path $section {}
+            continue
+        }
+        if {[regexp {^"pin": "(.*)",?$} $line -> pin]} {
+            continue
+        }
+        if {[regexp {^"(startpoint|endpoint|(source|target)_clock_edge)": "(.*)",?$} $line -> key - value]} {
+            dict set path $key $value
+            continue
+        }
+        if {[regexp {^"(arrival|crpr|margin|slack)": ([^,]*),?$} $line -> key value]} {
+            if {![string is double -strict $value]} {
+                fail "$key '$value' in the path report is no number"
+            }
+            set value [expr {$value * 1e12}]
+            if {$key eq "arrival"} {
+                dict lappend path $section [list $pin $value]
+            } else {
+                dict set path $key $value
+            }
+            if {$key eq "slack"} {
+                lappend paths $path
+                set path {}
+                set section none
+            }
+        }
+    }
+    return $paths
+}
+
+# Worst core_clk setup path through the pins, split at the copy's boundary.
+# Every arc counts to the side of the pin it leaves, so the wire across the
+# partition pin belongs to the side that drives it. The launching side starts
+# at the launch register's clock pin. The capturing side also carries the
+# setup time and the clock skew less reconvergence pessimism, which makes the
+# two sides, the slack and the uncertainty add up to the period.
+proc budget_split {copy group pins} {
+    set clock [get_clocks core_clk]
+    report_checks -from $clock -through $pins -to $clock -path_delay max -format json > $::report_file
+    set paths [read_json_paths $::report_file]
+    if {[llength $paths] == 0} {
+        fail "no core_clk setup path through the $group of $copy"
+    }
+
+    set worst {}
+    foreach path $paths {
+        if {$worst eq "" || [dict get $path slack] < [dict get $worst slack]} {
+            set worst $path
+        }
+    }
+    foreach key {startpoint endpoint source_clock_edge target_clock_edge source_clock_path source_path
+                 target_clock_path crpr margin slack} {
+        if {![dict exists $worst $key] || [llength [dict get $worst $key]] == 0} {
+            fail "$copy $group: no $key in the path report"
+        }
+    }
+
+    dict with worst {
+        if {$source_clock_edge ne $target_clock_edge} {
+            fail "$copy $group: worst path runs from the $source_clock_edge to the $target_clock_edge edge\
+                  of core_clk, where the budgets split a full cycle"
+        }
+        lassign [lindex $source_clock_path end] launch_pin launch_arrival
+        lassign [lindex $target_clock_path end] capture_pin capture_arrival
+        if {[instance_of $launch_pin] ne [instance_of $startpoint]} {
+            fail "$copy $group: no launch clock pin for $startpoint in the path report"
+        }
+        if {[instance_of $capture_pin] ne [instance_of $endpoint]} {
+            fail "$copy $group: no capture clock pin for $endpoint in the path report"
+        }
+        if {[lindex $source_path 0 0] ne $startpoint || [lindex $source_path end 0] ne $endpoint} {
+            fail "$copy $group: data path from $startpoint to $endpoint not found in the path report"
+        }
+
+        set spent(partition) 0.0
+        set spent(top) 0.0
+        set points [linsert $source_path 0 [list $launch_pin $launch_arrival]]
+        foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+            set side [side_of $copy [lindex $from 0]]
+            set spent($side) [expr {$spent($side) + [lindex $to 1] - [lindex $from 1]}]
+        }
+        set sides [lsort -unique [lmap point $points {side_of $copy [lindex $point 0]}]]
+        if {[llength $sides] != 2} {
+            fail "$copy $group: worst path from $startpoint to $endpoint stays in the $sides"
+        }
+
+        set side [side_of $copy $endpoint]
+        set spent($side) [expr {$spent($side) + $margin - $crpr + $launch_arrival - $capture_arrival}]
+    }
+    return [list $spent(partition) $spent(top) [dict get $worst slack]]
+}
+
+proc measure_budgets {partitions} {
+    set copies [lsort -dictionary [lmap partition $partitions {get_full_name $partition}]]
+    dict for {group spec} $::budget_groups {
+        foreach copy $copies {
+            set direction [lindex $spec 0]
+            set pins {}
+            foreach port [lindex $spec 2] {
+                set matched [get_pins -quiet -filter "direction == $direction" $copy/$port]
+                if {[llength $matched] == 0} {
+                    fail "$copy/$port matches no $direction pin"
+                }
+                lappend pins {*}$matched
+            }
+            lassign [budget_split $copy $group $pins] partition top slack
+            puts "FLATDATA budget $group $copy $partition $top $slack"
+        }
     }
 }
 
@@ -150,6 +301,10 @@ proc run_session {mode corner} {
                                          -endpoint_path_count 1 -slack_max 0]]
     }
     puts "FLATDATA row $mode $corner $slack(max) $failing(max) $slack(min) $failing(min) $unannotated $loadless"
+
+    if {$::budgets && $mode eq "func" && $corner eq "SS"} {
+        measure_budgets $partitions
+    }
 }
 
 set report_file [file join [setting TMPDIR /tmp] flat_timing.[pid].rpt]
@@ -163,6 +318,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
 # Sessions and table
 # ============================================================================
 set rows {}
+set budget_rows {}
 set verdict PASS
 foreach mode $modes {
     foreach corner $corners {
@@ -185,6 +341,19 @@ foreach mode $modes {
         }
         lappend rows [format "%-6s %-6s %10.1f %8d %10.1f %8d %11d %8d  %s" $mode $corner $setup \
                           $setup_failing $hold $hold_failing $unannotated $loadless $result]
+
+        if {$budgets && $mode eq "func" && $corner eq "SS"} {
+            set budget_data [lsearch -all -inline -glob $lines "FLATDATA budget *"]
+            set expected [expr {[dict size $budget_groups] * 4}]
+            if {[llength $budget_data] != $expected} {
+                fail "session func SS gave [llength $budget_data] budget lines, $expected expected"
+            }
+            foreach line $budget_data {
+                lassign [lrange $line 2 end] group copy partition top slack
+                lappend budget_rows [format "%-8s %-6s %10.1f %10.1f %8.1f %8d" $group $copy $partition $top \
+                                         $slack [lindex [dict get $budget_groups $group] 1]]
+            }
+        }
     }
 }
 
@@ -196,6 +365,15 @@ foreach row $rows { puts $row }
 puts ""
 puts "slack in ps, clocks propagated; lane to core_clk crossings bounded at 600 ps as in the partition"
 puts "loadless: drivers whose net has no other pin, which carry no wire and no parasitics"
+if {$budgets} {
+    puts ""
+    puts [format "%-8s %-6s %10s %10s %8s %8s" group copy partition top slack share]
+    foreach row $budget_rows { puts $row }
+    puts ""
+    puts "ps on the worst core_clk setup path through each group of partition pins at func SS"
+    puts "partition and top side, slack and uncertainty add up to the period"
+    puts "share: the partition's side of the split at the pins"
+}
 puts $verdict
 if {$verdict ne "PASS"} {
     exit 1
