@@ -10,75 +10,240 @@ Furka-COMB Integration
 =======
 
 Furka-COMB is one uplink soft combiner, instantiated as comb_top. A chip with
-two uplink pipes places it twice. The block is about 286 × 572 um, twice as
-tall as wide, with the four reception-point links on the west edge, the LDPC
-decoder port on the east edge, the AXI4-Lite port on the north edge and
-clocks, resets, frame timer and scan on the south edge. The pins of each edge
-are counted in the Furka-COMB Specification, section 9.1, and listed with
-their timing budgets in the Furka-COMB Interface document, section 2.
+two uplink pipes places it twice. comb_top holds four hardened comb_rp
+partitions (u_rp0 at the south to u_rp3 at the north, along the west edge),
+sixteen fakeram7_256x256 SRAMs and the logic that joins them. The datapath
+and control registers all run on core_clk.
 
-2 Clocks
+The outline of comb_top is 285.552 × 572.4 um, twice as tall as wide, and that
+of comb_rp is 75.84 × 113.472 um. Both were fixed at RTL freeze (Furka-COMB
+Specification, section 9.2). The pins of comb_top are placed by edge as
+listed below. Their order and pitch are given in the Furka-COMB
+Specification, section 9.1, and their timing budgets in the Furka-COMB
+Interface, section 2.5.
+
+=====  ====  ============================================  ===========
+Edge   Pins  Ports                                         Pin layers
+=====  ====  ============================================  ===========
+west   560   the 16 lanes (clock, reset, valid, data)      M4, M6
+east   156   the decoder port                              M4, M6
+north  108   cfg_clk, cfg_rst_n and the AXI4-Lite slave    M5, M7
+south  94    core_clk, core_rst_n, frame timer and scan    M5, M7
+=====  ====  ============================================  ===========
+
+The block's lane pins for partition p lie on the west edge, directly west of
+the lane pins of u_rp<p>. comb_rp has pins on its west edge (its four
+lanes) and its east edge (everything else), on M4 and M6.
+
+Signals route up to M6 inside the partitions and up to M7 in the top. M8 and
+M9 carry only the top's supply grid. The abstract of each level closes the
+layers it uses over its whole area, pins aside. The chip therefore routes no
+signals across the block.
+
+2 Supply and IR drop
+====================
+
+2.1 Grid and bumps
+------------------
+
+The block has one supply pair (VDD and VSS) and no power domains. For each
+rail the top's grid has straps of 2.0 um every 10.8 um on M8 and every 10 um
+on M9, with the other rail half a pitch away. Its derivation is in the
+Furka-COMB Specification, section 12.1. Each rail is fed by bumps of 16 um on
+a 50 um pitch, placed on the M9 straps as below. The coordinates are in the
+block's frame, with k = 0, 1, 2 and so on within the outline.
+
+====  =====  ======================  ======================
+Rail  Bumps  Columns, x (um)         Rows, y (um)
+====  =====  ======================  ======================
+VDD   55     41.02 + 50k             25 + 50k
+VSS   66     16.02 + 50k             50 + 50k
+====  =====  ======================  ======================
+
+The feed points of the bumps are listed in signoff/comb_top.bumps.toml,
+which ``make bump-sources`` writes from the routed top. The chip's bumps must
+land on these sites, or the drop figures below no longer hold.
+
+2.2 Supply current
+------------------
+
+The power of the logic is taken from the activity of the sustained workload,
+at the typical supply of 0.7 V. The SRAMs have no power model and are counted
+at 3 mW each. The figures below come from the runs named in the table.
+
+================  ========  ==========  ===============================================
+Load              Power     Current     Run
+================  ========  ==========  ===============================================
+block (comb_top)  197.1 mW  281.6 mA    top's sign-off run on the layouts of commit
+                                        cf88407 (estimate, SRAMs counted)
+each comb_rp      14.3 mW   20.4 mA     same run
+each comb_rp      14.17 mW  not given   partition's sign-off run, commit b242f22
+sixteen SRAMs     48 mW     not given   counted, not measured
+================  ========  ==========  ===============================================
+
+2.3 IR drop
+-----------
+
+Static IR drop is limited per rail for the block as a whole. The drops of the
+two levels add, and the limit is therefore split between them. The shares and
+the results are listed below.
+
+========  =====  ===================================  =============================================
+Level     Share  Result                               Run
+========  =====  ===================================  =============================================
+comb_top  2.0 %  VDD 1.27 % (8.9 mV), VSS 1.16 %      grid trial ir_B, the sign-off command's drop
+                 (8.2 mV)                             check on the routed top of commit cf88407
+                                                      with the present grid (estimate, SRAMs
+                                                      counted)
+comb_rp   1.0 %  VDD 0.54 %, VSS 0.50 %               partition's sign-off run, commit b242f22
+total     3 %    not measured as one figure           the two shares add
+========  =====  ===================================  =============================================
+
+3 Clocks
 ========
 
-The block takes the clocks below, each on its own pin.
+3.1 Clock pins
+--------------
 
-=============  ========================  ===================  ====================================
-Pin            Source                    Frequency            Requirement
-=============  ========================  ===================  ====================================
-core_clk       chip PLL, 12 × 122.88     1474.56 MHz          reference for every chip-synchronous
-               MHz                                            port
-cfg_clk        core_clk divided by 2 in  737.28 MHz           rising edges on every second
-               the chip's clock unit                          core_clk edge, same edge origin
-lane<N>_clk    recovered by the PHY of   781.25 MHz ± 100     arrives with its lane's data
-               lane N                    ppm
-scan_clk       test controller           200 MHz              shift mode only
-=============  ========================  ===================  ====================================
+The chip must supply the clocks below, each on a separate pin. The block's
+timing allows for the setup uncertainty given in the table, and for 8 ps of
+hold uncertainty on all clocks.
 
-cfg_clk enters as the divided clock itself, not as a clock enable. The block's
-constraints time paths between cfg_clk and core_clk as synchronous, with both
-clocks arriving at their pins at the same time, so the chip's clock plan must
-balance them at the block boundary. The block's core_clk tree takes at most
-650 ps from the pin to any leaf, across both levels.
+===========  ===============  ==============================================  ===========
+Pin          Frequency        Source and requirement                          Setup
+                                                                              uncertainty
+===========  ===============  ==============================================  ===========
+core_clk     1474.56 MHz      chip PLL (12 × 122.88 MHz), reference for the   20 ps
+                              chip-synchronous ports
+cfg_clk      737.28 MHz       core_clk divided by 2 in the chip's clock       40 ps
+                              unit, rising with every second rising edge
+                              of core_clk at the block's pins
+lane<N>_clk  781.25 MHz       recovered by the PHY of lane N (N = 0 to 15),   40 ps
+             ± 100 ppm        arriving with the lane's data, unrelated to
+                              the other lanes
+scan_clk     200 MHz          test controller, shift mode only                150 ps
+===========  ===============  ==============================================  ===========
+
+cfg_clk enters as the divided clock itself, not as a clock enable. The
+block's constraints give cfg_clk and core_clk the same edge origin at their
+pins and time the paths between them as synchronous. The chip's clock plan
+must therefore place each cfg_clk rising edge on a core_clk rising edge at
+the block boundary. The paths between the two clocks were not reported apart
+from the others, and the phase error that the block tolerates was not
+measured. It must be found at chip level (section 10.2).
 
 Each lane's data and valid change 450 ps after the edge of that lane's clock,
-measured at the block's pins. The block needs nothing else from the PHY, and
-the lane clocks need not be related to each other.
+measured at the block's pins. The block needs nothing else from the PHY.
 
-3 Resets
+3.2 Insertion delay
+-------------------
+
+The clock report on the routed levels of commit 7e0182b
+(``make check-clocks CHECK_STAGE=final``) gives the insertion delays below.
+Each is the latest arrival at the leaves named, measured from the pin named,
+without derates. The limits are those of the Furka-COMB Specification,
+section 10.
+
+=====================  ===================  ==============  =========  ==============  =========  ==========
+From pin               To                   SS insertion    SS skew    FF insertion    FF skew    Limit
+                                            (ps)            (ps)       (ps)            (ps)       (ps)
+=====================  ===================  ==============  =========  ==============  =========  ==========
+comb_top core_clk      top registers        469.4           105.5      320.7           75.2       650, skew
+                                                                                                  120
+comb_top core_clk      core_clk pins of     264.3 to 271.3             176.7 to 186.5             300
+                       the partitions
+comb_rp core_clk       partition registers  166.9           12.8       109.7           12.0       250
+comb_top cfg_clk       top registers        433.1           2.6        258.7           1.9        none given
+comb_rp lane<n>_clk    partition registers  160.0 to 172.2  31.0 to    94.1 to 101.4   14.5 to    380, skew
+                                                            35.9                       17.0       60
+=====================  ===================  ==============  =========  ==============  =========  ==========
+
+Taken flat over both levels, the same report gives the top registers'
+figures as the worst core_clk insertion and skew. The lane clocks reach the
+partitions' lane pins on wires beside their data, and that wire from the
+block's pin was not measured. The insertion of scan_clk from the block's
+scan_clk pin was not measured either. The partition's clock offset report of
+commit 7e0182b shows that its output registers see core_clk 168.2 ps and
+scan_clk 208.7 ps after the respective pin at SS.
+
+4 Resets
 ========
 
-Each clock domain has its own active-low reset pin: core_rst_n, cfg_rst_n and
+4.1 Reset pins
+--------------
+
+Each clock domain has an active-low reset pin: core_rst_n, cfg_rst_n and
 lane0_rst_n to lane15_rst_n. A pin may be asserted and released at any time,
-and each is synchronized inside the block. Every functional register resets
-synchronously, so a clock must run while its reset is low. A lane reset needs
-at least 8 cycles of its lane clock.
+and a two-flop synchronizer brings it into its domain. Every functional
+register resets synchronously, so a clock must run while its reset is low. A
+lane reset needs at least 8 cycles of its lane clock. In shift mode the reset
+synchronizers pass their pins straight through.
 
 The order below is recommended at power-up.
 
-1. Start core_clk and cfg_clk with core_rst_n, cfg_rst_n and every
-   lane<N>_rst_n low.
+1. Start core_clk and cfg_clk with core_rst_n, cfg_rst_n and all lane resets
+   low.
 2. Release core_rst_n and cfg_rst_n, in either order.
-3. Start the frame timer strobes (section 5).
-4. Program every CARRIER_c register that will carry traffic, then set
+3. Start the frame timer strobes (section 6).
+4. Program each CARRIER_c register that will carry traffic, then set
    CTRL.rp_enable for the partitions whose links are used.
 5. Release each lane reset, in any order, once its recovered clock is stable
-   and has run for at least 8 cycles with the reset low.
-6. Let the decoder grant credits only once dec_link_up is 1 (section 4).
+   and has run for the cycles given above with the reset low.
+6. Let the decoder grant credits only once dec_link_up is 1 (section 5).
 
-Any domain can later be reset alone while the others run. The effect of each
-is given in the specification, section 7.2. Assert the lane reset whenever a
-recovered clock is lost, and keep it low until the clock has run again for 8
-cycles, because the lane side of an elastic buffer can leave reset only on its
-own clock. In shift mode the reset pins bypass their synchronizers.
+4.2 Reset of one domain alone
+-----------------------------
 
-4 Decoder port
+Any domain can be reset while the others run, with the effects below
+(Furka-COMB Specification, section 7.2).
+
+=======  ================================================  ===============================================
+Reset    Returned to reset values                          Effect on traffic
+=======  ================================================  ===============================================
+core     the core-domain state of both levels, which       open codeblocks are lost and dec_link_up
+         includes the match table, the combining groups,   falls. The settings are kept.
+         the drain, the credit counter, the counters and
+         the frame-timer count. The elastic buffers are
+         cleared.
+cfg      the AXI4-Lite slave and the register file, with   the counters are kept. Each partition sees
+         rp_enable 0 and all carriers disabled             cfg_enable 0 and discards its link, and an
+                                                           accepted codeblock in progress ends with an
+                                                           abort marker. A header waiting for its answer
+                                                           is dropped as MASK.
+lane N   both sides of that lane's elastic buffer          the partition empties all four of its buffers
+                                                           until its four lanes run again, then searches
+                                                           for alignment. An accepted codeblock in
+                                                           progress ends with an abort marker.
+=======  ================================================  ===============================================
+
+Assert a lane reset whenever its recovered clock is lost, and keep it low
+until the clock has run again as section 4.1 asks, because the lane side of
+an elastic buffer can leave reset only on the lane clock.
+
+4.3 Ports during reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset, as listed
+below. Each port accepts transfers again in the first cycle after that logic
+has left reset.
+
+===========================  =================================================================
+Port                         Behaviour during reset
+===========================  =================================================================
+lane<N>_valid, lane<N>_data  words are dropped while either side of the lane's buffer is in reset
+s_axi_*                      awready, wready and arready are low during cfg reset
+dec_credit                   ignored while dec_link_up is low
+ft_strobe, ft_time           ignored during core reset
+===========================  =================================================================
+
+5 Decoder port
 ==============
 
-The block sends one 128-bit word of 16 scaled values per cycle at most, with
+The block sends at most one 128-bit word of 16 scaled values per cycle, with
 dec_valid, dec_sop, dec_eop, dec_tag and dec_mask. There is no ready signal. A
 word is sent only against a credit, and the decoder must take every word it
-sent a credit for. The decoder must follow these rules, which the
-specification gives in section 5.8:
+granted a credit for. The decoder must follow these rules (Furka-COMB
+Specification, section 5.8):
 
 * it never has more than 31 credits outstanding,
 * while dec_link_up is 0 it discards the words it holds and cancels their
@@ -86,90 +251,234 @@ specification gives in section 5.8:
 * once dec_link_up rises it grants its full depth once, and then one credit
   for each word it frees.
 
-dec_link_up falls with every core reset, so the same rules apply after a core
+dec_link_up falls with each core reset, so the same rules apply after a core
 reset in operation.
 
-5 Frame timer
+6 Frame timer
 =============
 
 The chip's frame timer drives ft_time[13:0] in ticks, with slot s starting at
-tick 64s, so the count wraps every 256 slots. The tick is a sixty-fourth of a
-slot of the cell's numerology (7.8125 us for slots of 0.5 ms). The block loads
-ft_time in every cycle in which ft_strobe is 1 and holds the count between
-strobes, so the strobe must come at least once per tick. Strobing every cycle
-is allowed. A core reset clears the count to 0, and deadlines are judged
-against 0 until the first strobe, so the timer must strobe before traffic
-starts. The carrier budgets in CARRIER_c count in the same ticks.
+tick 64s, and the count wraps every 256 slots. The tick is a sixty-fourth of
+a slot of the cell's numerology (7.8125 us for slots of 0.5 ms). ft_strobe
+and ft_time are registered in a port stage beside their pins, and the count
+loads from that stage in the next cycle. A strobe in cycle c thus sets the
+count from cycle c + 2. The count holds between strobes, and the strobe must
+therefore come at least once per tick. Strobing every cycle is allowed. A
+core reset clears the count to 0, and deadlines are judged against 0 until
+the first strobe. The timer must strobe before traffic starts. The carrier
+budgets in CARRIER_c count in the same ticks.
 
-6 Configuration
+7 Configuration
 ===============
 
 The AXI4-Lite slave on the north edge runs on cfg_clk. The register map is in
-the Furka-COMB Interface document, section 5. A cfg reset disables every
-carrier and every partition. Counters are cleared only by a core reset or by
-a write to them.
+the Furka-COMB Interface, section 5. A cfg reset disables all carriers and
+partitions. Counters are cleared only by a core reset or by a write to
+them.
 
-7 Scan
+8 Scan
 ======
 
-The block has full scan and clock gating, and it has two modes. In func,
-scan_mode and scan_en are 0. In shift, scan_mode is 1, every clock root
-selects scan_clk, and scan_en is a timed input that must reach every scan
-flop. The block has 37 chains, assigned to scan_in and scan_out as below.
+The block has full scan and clock gating, and two modes. In func, scan_mode
+and scan_en are 0 and the constraints take scan_clk and scan_in as held low.
+The chip must hold all four at 0. In shift, scan_mode is 1, each clock root
+selects scan_clk, the functional clocks are held low, and scan_en is a timed
+input that must reach all scan flops.
 
-=========  ======================================================================
-Bits       Chains
-=========  ======================================================================
-[8p+7:8p]  partition u_rp<p>, chains 0 to 3 on core_clk, 4 to 7 on lane clocks
-[35:32]    comb_top core_clk chains
-[36]       comb_top cfg_clk chain
-=========  ======================================================================
+The block has 37 chains, assigned to scan_in and scan_out as below. The
+lengths come from the scan shift check on the routed levels of commit 7e0182b
+(``make check-scan``), in which all chains of both levels pass. Bits
+[8p+7:8p] pass straight to the partition's scan_in[7:0] and scan_out[7:0],
+and chains 0 to 31 therefore have the partition's lengths. The lengths of the
+top's chains 32 to 36 are not among the recorded figures.
 
-scan_out is 0 until the chains are stitched. The chain lengths will be given
-in the runs table once they are.
+===========  ============================  ===============================  ===============
+Bits         Chains                        Clock in func                    Length (flops)
+===========  ============================  ===============================  ===============
+[8p+3:8p]    u_rp<p>, chains 0 to 3        core_clk                         1131 to 1132
+[8p+7:8p+4]  u_rp<p>, chains 4 to 7        lane(4p)_clk to lane(4p+3)_clk   1055
+[35:32]      comb_top                      core_clk                         not recorded
+[36]         comb_top                      cfg_clk                          not recorded
+===========  ============================  ===============================  ===============
 
-8 Power and IR drop
-===================
+In shift, scan_en, scan_in and the functional inputs that the tester holds
+(the resets included) are timed on scan_clk with 1000 ps of the period left
+outside the block, and scan_out and the functional outputs have the same
+budget. In func, each scan_out bit keeps the output budget of the decoder
+port (of the AXI4-Lite slave for chain 36) on the clock of its chain's last
+flop.
 
-The block has one supply pair (VDD and VSS) and no power domains. Its grid is
-on M8 and M9, and each rail is fed at bump sites on a 50 um pitch. Static IR
-drop within the block is limited to 3 % per rail, split as 2.0 % for comb_top
-and 1.0 % for each comb_rp, because the drops of the two levels add. The
-analysis counts 3 mW for each of the 16 SRAMs. The block's power, taken from
-the sustained workload, is given in the runs table.
+9 Clock-domain crossings
+========================
 
-Signals inside the block route up to M7 (M6 in the partitions).
+The lane clocks are asynchronous to core_clk and to each other. cfg_clk is
+synchronous to core_clk. Each crossing is held as listed below.
 
-9 Hand-off views
-================
+=========================  ====================================================================
+Crossing                   How it is held
+=========================  ====================================================================
+elastic buffer pointers,   each 6-bit pointer crosses in Gray code through a two-flop
+lane<N>_clk and core_clk   synchronizer per bit. Each of the 32 buses (four partitions, four
+                           lanes, two directions) is bounded to 600 ps from its launch flop to
+                           its first synchronizer flop, ignoring clock latency and without a
+                           hold check, and its bits must lie within 150 ps of each other.
+elastic buffer words       read only behind the synchronized write pointer that covers them.
+                           The other paths between a lane clock and core_clk are bounded like
+                           the pointers.
+buffer reset handshake     single bits (core ready, lane cleared, overflow toggle) through
+and overflow               two-flop synchronizers
+core_rst_n, cfg_rst_n      two-flop reset synchronizer in the top, the path from the pin
+                           bounded like the pointers
+lane<N>_rst_n              wired through the top to the partition's lane reset pin, bounded
+                           like the pointers, synchronized inside the partition and brought
+                           into core_clk by a second reset synchronizer of the buffer. The
+                           buffer thus resets as one unit.
+cfg_clk and core_clk       synchronous 2:1, timed as ordinary paths. Settings reach the core
+                           domain through a register stage on core_clk.
+=========================  ====================================================================
 
-The hand-off consists of the views below. ``make handoff`` builds them for
-both levels and gathers them in ``build/handoff/comb_top`` and
-``build/handoff/comb_rp``, with a SHA256SUMS file.
+The Gray-bus check on the routed partition of commit 7e0182b
+(``make check-gray``) gives the slowest bit as 220.3 ps and the worst spread
+as 42.8 ps at SS, and 102.3 ps and 17.6 ps at FF. All buses pass, and the
+figures of each bus are listed in the Furka-COMB Gray Buses document. In shift
+mode the reset synchronizers are bypassed and the tester holds the reset
+pins.
 
-===========  ================================  ==================================================
-View         One for each                      Content
-===========  ================================  ==================================================
-GDS          level                             comb_top with the partitions merged; comb_rp alone
-LEF          level                             abstract with pins, obstructions and power pins
-Liberty      corner (SS, TT, FF)               timing at the pins in func, each corner written in
-                                               a session of its own
-Liberty      corner, comb_rp only              the partition's timing in shift, from scan_clk,
-                                               for a chip-level shift analysis
-netlist      level                             routed Verilog netlist
-SPEF         level                             parasitics of the routed level, one set of
-                                               extraction rules for every corner
-SDC          mode (func, shift)                the level's constraints
-===========  ================================  ==================================================
+10 Timing at chip level
+=======================
 
-The SRAMs have no layout in the platform and stay empty cells in the GDS. The
-Liberty views are written from the constraints without their port drivers,
-because the parent's own drivers stand at the pins.
+10.1 Block timing
+-----------------
 
-10 Status
-=========
+The worst slacks of the closing layouts (commit 7e0182b) are listed below.
+The figures of the top and the flat figures rest on the typical-only SRAM
+model and are estimates (section 12). An empty cell marks a figure that the
+run does not report.
 
-The block is not signed off. The README gives what is closed and what is open,
-and the runs table gives the stage that each level has reached with its
-figures. Views handed off before sign-off come from the best routed database
-and are not signed off.
+=================================================  =====  ======  ==========  =========
+Run                                                Mode   Corner  Setup (ps)  Hold (ps)
+=================================================  =====  ======  ==========  =========
+flow final report, comb_top                        func   SS      +21.1       +28.3
+flow final report, comb_top                        func   FF      +146.0      +14.3
+flow final report, comb_top                        shift  SS      +2594.3     +28.3
+flow final report, comb_top                        shift  FF                  +14.3
+flow final report, comb_rp                         func   SS      +17.4
+flow final report, comb_rp                         func   FF                  +12.9
+partition's sign-off run, comb_rp                                 +24.1       +12.7
+flat timing of both levels (``make check-flat``)   func   SS      +18.2       +28.3
+flat timing of both levels                         func   TT      +114.9      +20.7
+flat timing of both levels                         func   FF      +146.0      +12.9
+flat timing of both levels                         shift  SS                  +10.9
+flat timing of both levels                         shift  TT                  +5.9
+flat timing of both levels                         shift  FF                  +0.2
+=================================================  =====  ======  ==========  =========
+
+10.2 What must be timed again
+-----------------------------
+
+The block's constraints stand in for the chip in several places. The items
+below must be timed again with the chip's real clocks and wires, using the
+hand-off views of section 11.
+
+===========================  =================================  ===============================
+Item                         Assumed by the block               To be timed at chip level
+===========================  =================================  ===============================
+dec_*, dec_credit, ft_*      budgets on core_clk (Furka-COMB    the chip's paths against the
+                             Interface, section 2.5), counted   real arrival of core_clk at the
+                             from the mean arrival of the       block's registers, through the
+                             clock at the block's registers     block's Liberty views
+s_axi_*                      budgets on cfg_clk, counted in     the same, against cfg_clk
+                             the same way
+cfg_clk phase                rising edges on core_clk rising    the paths between the two
+                             edges at the pins, with no phase   clocks with the phase that the
+                             error                              chip's clock unit delivers
+lane<N>_valid,               the lane budget of section 3.1     the PHY's data against the
+lane<N>_data                                                    lane's recovered clock, up to
+                                                                the pins
+shift across the boundary    the top's shift scenes read the    shift timing of the block with
+                             partition's func view, and flat    the top's netlist and SPEF and
+                             timing of both levels stands in    the partition's shift views, or
+                             (section 12)                       flat from both levels, because
+                                                                the top's shift views time the
+                                                                partitions from their core_clk
+                                                                pins
+scan ports in shift          the scan budget of section 8       the tester's paths to the pins
+===========================  =================================  ===============================
+
+The reset pins are asynchronous in func, and the block bounds their paths to
+the synchronizers itself (section 9). In shift they are timed like the scan
+inputs (section 8).
+
+11 Hand-off views
+=================
+
+``make handoff`` builds the views of both levels, gathers them in
+build/handoff/comb_top and build/handoff/comb_rp and writes a SHA256SUMS file
+beside them. It rebuilds only what is out of date, through the targets
+gds-comb_rp, views-comb_rp, gds-comb_top and views-comb_top. The timing and
+clock figures of this document hold for views built from commit 7e0182b. The
+views are listed below, with the run that makes each. A view marked as an
+estimate rests on the typical-only SRAM model.
+
+===============  =====================================  =================================  ==============================
+View             Files                                  Made by                            Use
+===============  =====================================  =================================  ==============================
+GDS              comb_top.gds, comb_rp.gds              the GDS merge of each level's      chip layout. The top has the
+                                                        final layout (gds-<level>)         partitions merged in, and the
+                                                                                           SRAMs stay empty cells.
+LEF abstract     comb_top.lef, comb_rp.lef              the slow func view session of      chip floorplan and routing,
+                                                        each level (views-<level>)         with pins, obstructions and
+                                                                                           power pins
+Liberty, func    comb_top_SS.lib, comb_top_TT.lib,      one view session per corner of     chip timing in func. The top's
+                 comb_top_FF.lib, comb_rp_SS.lib,       each level, from the final         three views are estimates.
+                 comb_rp_TT.lib, comb_rp_FF.lib         database and its SPEF
+                                                        (views-<level>)
+Liberty, shift   comb_top_shift_SS.lib,                 one view session per corner of     chip timing in shift. The
+                 comb_top_shift_TT.lib,                 each level, from the final         top's three views are
+                 comb_top_shift_FF.lib,                 database and its SPEF              estimates, and they time each
+                 comb_rp_shift_SS.lib,                  (views-<level>)                    partition from its func view.
+                 comb_rp_shift_TT.lib,
+                 comb_rp_shift_FF.lib
+netlist          comb_top.v, comb_rp.v                  the final stage of each level's    chip netlist, layout versus
+                                                        layout flow                        schematic, flat timing
+SPEF             comb_top.spef, comb_rp.spef            extraction in the final stage of   flat timing with the netlist
+                                                        each level's layout flow, one set
+                                                        of rules for all corners
+SDC              comb_top.func.sdc, comb_top.shift.sdc  the committed constraints,         the block's clocks, modes and
+                 comb_rp.func.sdc, comb_rp.shift.sdc    copied unchanged                   port budgets
+===============  =====================================  =================================  ==============================
+
+The Liberty views are written with the clocks propagated, from the level's
+constraints without their port drivers, because the parent's drivers stand at
+the pins. The SPEF of the top
+covers the top alone, and the partition's SPEF completes it for flat timing.
+
+12 Limits of the checks
+=======================
+
+The runs on the closing layouts of commit 7e0182b are named with their
+figures in sections 2, 3, 8, 9 and 10. Besides those, equivalence checking
+found the top's final netlist equivalent to its RTL, and the Vt-mix report
+gives 22.5 % SLVT cells in comb_top, 8.8 % in comb_rp and 13.7 % over the
+block with its four partitions, against a limit of 25 %. The partition passed
+its whole sign-off run (27 checks). No result of the top's whole sign-off run
+on these layouts is recorded here, and the block is not signed off.
+
+The following were not checked:
+
+* The SRAM model (fakeram7_256x256) has a typical view only, derated by 10 %
+  at all corners. The top's Liberty views, its timing figures and the flat
+  timing figures are therefore estimates. The same holds for the top's power
+  and IR drop, which count the SRAMs as in section 2.2.
+* The SRAMs have no layout in the platform and stay empty cells in the GDS.
+  No layout check covers their contents, and the chip must supply their
+  layout.
+* The top's shift scenes read the partition's func view and so do not time
+  the partition's registers in shift, a miss listed in signoff/pending. Flat
+  timing of both levels in shift stands in for them (section 10.1).
+* The top's power and IR drop were measured on the layouts of commit cf88407,
+  not on the closing layouts.
+* The figures that sections 3 and 8 give as not measured or not recorded
+  were not taken. The clock report uses no derates.
+* The block has not been timed, powered or analysed for IR drop inside a
+  chip, and there is no silicon.

@@ -423,3 +423,30 @@ address or resource in one cycle, or states that the order is free.
 | A lane word and a reset of       | The word is dropped.                                           |
 | either side of its buffer.       |                                                                |
 +----------------------------------+----------------------------------------------------------------+
+
+7 Verification runs
+===================
+
+The testbench runs below hold the behaviour that chip integration relies on
+at the clock and reset boundaries. Each checks every decoder word against
+the reference model, so a value lost or duplicated fails the run. All four
+passed in the bench of both levels' whole sign-off runs (comb_rp at commit
+b242f22, comb_top at commit 7e0182b), and the review table names them
+against findings R5, R6 and R7.
+
+============  ==========================================================================
+Run           What it drives and checks
+============  ==========================================================================
+deskew        a start in mid-traffic with up to 16 words of lane-to-lane skew and every
+              lane clock offset between -100 and +100 ppm, short codeblocks among them
+reset_lane    each lane reset alone in mid-traffic, one lane held in reset for sixteen
+              codeblocks, and lane resets while the deskew holds a backlog. Traffic on
+              the other partitions goes on, and the reset lane's group rejoins at the
+              next common header.
+reset_core    core reset alone, while the decoder holds unread words and while a
+              codeblock streams out, and pulses of one to three cycles. It checks
+              dec_link_up, the first credit after it rises, and the counters and status
+              right after reset.
+reset_cfg     cfg reset alone in mid-traffic. An AXI write held during the reset is
+              accepted in the first cycle after it ends.
+============  ==========================================================================
