@@ -289,16 +289,15 @@ The block has 37 chains, assigned to scan_in and scan_out as below. The
 lengths come from the scan shift check on the routed levels of commit 7e0182b
 (``make check-scan``), in which all chains of both levels pass. Bits
 [8p+7:8p] pass straight to the partition's scan_in[7:0] and scan_out[7:0],
-and chains 0 to 31 therefore have the partition's lengths. The lengths of the
-top's chains 32 to 36 are not among the recorded figures.
+and chains 0 to 31 therefore have the partition's lengths.
 
 ===========  ============================  ===============================  ===============
 Bits         Chains                        Clock in func                    Length (flops)
 ===========  ============================  ===============================  ===============
 [8p+3:8p]    u_rp<p>, chains 0 to 3        core_clk                         1131 to 1132
 [8p+7:8p+4]  u_rp<p>, chains 4 to 7        lane(4p)_clk to lane(4p+3)_clk   1055
-[35:32]      comb_top                      core_clk                         not recorded
-[36]         comb_top                      cfg_clk                          not recorded
+[35:32]      comb_top                      core_clk                         3249 to 3250
+[36]         comb_top                      cfg_clk                          341
 ===========  ============================  ===============================  ===============
 
 In shift, scan_en, scan_in and the functional inputs that the tester holds

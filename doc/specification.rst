@@ -1124,7 +1124,9 @@ SRAMs                                   four columns of four, unrotated (R0 or M
                                         groups 2 and 3 the eastern one, each group a 2 × 2 block.
 drain and decoder port                  east strip
 AXI registers                           north end of the spine, beside the AXI pins
-frame timer, clock root, resets, scan   south end
+frame timer, clock root, resets, scan   south end: the frame timer's port stage and the clock muxes
+                                        fixed beside their pins, the time count placed near the
+                                        match table that reads it
 ======================================  ==========================================================
 
 12.1 Supply grid of the top
