@@ -197,6 +197,18 @@ flow's area report gives, SRAMs and partitions included at the top.
      - 91,644
      - ``comb_top_closure``, ``flat_timing``, section 5
 
+   * - whole sign-off on the closing layouts
+     - 7e0182b
+     - comb_top
+     - sign-off (PASS)
+     - +24.4
+     - 0
+     - +13.5
+     - 1 edge by one track
+     - 0
+     - 91,644
+     - ``comb_top_signoff``, section 5
+
 The cell counts of the first synthesis at the slow corner are 30,719 for
 comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's
 own logic with its sixteen SRAMs (against the planned 38,000).

@@ -62,5 +62,7 @@ plus the local budgets of section 12.1. The denser M7 of ir_A gained only
 0.12 %, so M7 keeps its pitch and its tracks for the top's signals, and
 ir_B's grid went into flow/comb_top/pdn.tcl. The trials were run on a
 routed top whose signal wires predate the new straps, so they judge the
-drop only; routing, DRC and the drop of the rebuilt top are judged by the
-whole sign-off run of the closing layouts (comb_top_signoff.rst).
+drop only. The whole sign-off run of the rebuilt top at commit 7e0182b
+passed routing, DRC and the drop check, at VDD 1.51 % (10.6 mV at u_rp2)
+and VSS 1.58 % (11.1 mV at u_rp0), within the 2.0 % share
+(comb_top_signoff.rst, section 5).

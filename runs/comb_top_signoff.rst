@@ -131,3 +131,44 @@ share of comb_top                          2.0%      2.0%
 About half of the drop lies in M9 between the bumps, and the rest below it,
 in the M8 and M7 straps and their vias down to the partitions' M6 pins, so
 both need strengthening. The trial's configuration was not kept.
+
+5 Whole run on the closing layouts
+==================================
+
+After the fixes of comb_top_closure.rst and the grid of
+comb_top_grid.rst, the top was rebuilt from synthesis and run whole at
+commit 7e0182b with ``--record`` on 6 cores in 2 hours 15 minutes. Every
+check passed::
+
+    SIGNOFF PASS comb_top: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+The figures that had failed and a few others are compared below.
+
+==============  ==================================  ==================================
+Figure          Before (commit cf88407)             After (commit 7e0182b)
+==============  ==================================  ==================================
+setup, SS       -30.2 ps (14 endpoints, ft_strobe)  +24.4 ps (drain scaling multiplier)
+hold            +13.2 ps                            +13.5 ps
+slew, SS        0.376 ns on the scan_mode net       worst 0.299 ns (limit 0.32 ns)
+IR drop, VDD    6.21%, 43.5 mV at u_rp0             1.51%, 10.6 mV at u_rp2
+IR drop, VSS    4.77%, 33.4 mV at u_rp1             1.58%, 11.1 mV at u_rp0
+power           197.1 mW                            197.7 mW
+router          0 violations                        0 violations, 0 of 90,317 nets open
+mutants         pass                                90.0% caught (control 85.0%)
+==============  ==================================  ==================================
+
+The drop is now worst at the middle of the partitions again, at 10.6 and
+11.1 mV, where the grid trial of the cf88407 top (ir_B) had read 0.1 to
+0.3 mV there and its worst points in the east strip. The trial kept the
+older routed top and put the new straps over it, and the run here is on the
+rebuilt top; the difference was not traced further. Both rails stay within
+the top's 2.0% share, with 0.42% of it left on VSS. The port-skew check
+names the frame timer's port stage as the earliest of the 185 core_clk port registers (19.2 ps before their mean, at
+most 33.9 ps).
+
+The longest checks were the timing audits (exceptions, constrained, clocks
+and sdc, 7,088 s from the start), the drop (7,698 s) and routing (8,075 s).
+A CI run started on a fresh clone during the last hour was stopped after
+memory ran short, so that it could not disturb this run; it was repeated
+afterwards.

@@ -18,16 +18,16 @@ comb_rp,wire_length_um,170264
 comb_top,bench_backlog_gvalues,23.593
 comb_top,bench_latency_cycles,19
 comb_top,bench_link_gvalues,12.4999
-comb_top,cell_area_um2,12110
+comb_top,cell_area_um2,12168.7
 comb_top,core_area_um2,156112
 comb_top,die_area_um2,163450
 comb_top,excepted_endpoints,40
 comb_top,exceptions,9
-comb_top,hold_slack_ns,0.013211
+comb_top,hold_slack_ns,0.013465
 comb_top,max_delays_ns,0.6
 comb_top,period_ns,0.678168
-comb_top,power_mw,197.094
-comb_top,setup_slack_ns,-0.030182
-comb_top,synth_cells,57341
-comb_top,timed_endpoints,76289
-comb_top,wire_length_um,1.65009e+06
+comb_top,power_mw,197.655
+comb_top,setup_slack_ns,0.024419
+comb_top,synth_cells,57349
+comb_top,timed_endpoints,76364
+comb_top,wire_length_um,1.62958e+06
