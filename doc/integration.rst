@@ -74,10 +74,9 @@ at 3 mW each. The figures below come from the runs named in the table.
 ================  ========  ==========  ===============================================
 Load              Power     Current     Run
 ================  ========  ==========  ===============================================
-block (comb_top)  197.1 mW  281.6 mA    top's sign-off run on the layouts of commit
-                                        cf88407 (estimate, SRAMs counted)
-each comb_rp      14.3 mW   20.4 mA     same run
-each comb_rp      14.17 mW  not given   partition's sign-off run, commit b242f22
+block (comb_top)  197.7 mW  282.4 mA    top's sign-off run, commit 7e0182b
+                                        (estimate, SRAMs counted)
+each comb_rp      14.17 mW  20.2 mA     partition's sign-off run, commit b242f22
 sixteen SRAMs     48 mW     not given   counted, not measured
 ================  ========  ==========  ===============================================
 
@@ -91,10 +90,8 @@ the results are listed below.
 ========  =====  ===================================  =============================================
 Level     Share  Result                               Run
 ========  =====  ===================================  =============================================
-comb_top  2.0 %  VDD 1.27 % (8.9 mV), VSS 1.16 %      grid trial ir_B, the sign-off command's drop
-                 (8.2 mV)                             check on the routed top of commit cf88407
-                                                      with the present grid (estimate, SRAMs
-                                                      counted)
+comb_top  2.0 %  VDD 1.51 % (10.6 mV), VSS 1.58 %     top's sign-off run, commit 7e0182b
+                 (11.1 mV)                            (estimate, SRAMs counted)
 comb_rp   1.0 %  VDD 0.54 %, VSS 0.50 %               partition's sign-off run, commit b242f22
 total     3 %    not measured as one figure           the two shares add
 ========  =====  ===================================  =============================================
@@ -364,6 +361,7 @@ flow final report, comb_top                        shift  FF                  +1
 flow final report, comb_rp                         func   SS      +17.4
 flow final report, comb_rp                         func   FF                  +12.9
 partition's sign-off run, comb_rp                                 +24.1       +12.7
+top's sign-off run, comb_top                                      +24.4       +13.5
 flat timing of both levels (``make check-flat``)   func   SS      +18.2       +28.3
 flat timing of both levels                         func   TT      +114.9      +20.7
 flat timing of both levels                         func   FF      +146.0      +12.9
@@ -460,8 +458,9 @@ figures in sections 2, 3, 8, 9 and 10. Besides those, equivalence checking
 found the top's final netlist equivalent to its RTL, and the Vt-mix report
 gives 22.5 % SLVT cells in comb_top, 8.8 % in comb_rp and 13.7 % over the
 block with its four partitions, against a limit of 25 %. The partition passed
-its whole sign-off run (27 checks). No result of the top's whole sign-off run
-on these layouts is recorded here, and the block is not signed off.
+its whole sign-off run (27 checks) at commit b242f22, on the same layout,
+and the top passed its whole sign-off run (29 checks) at commit 7e0182b,
+with setup +24.4 ps and hold +13.5 ps.
 
 The following were not checked:
 
@@ -475,8 +474,6 @@ The following were not checked:
 * The top's shift scenes read the partition's func view and so do not time
   the partition's registers in shift, a miss listed in signoff/pending. Flat
   timing of both levels in shift stands in for them (section 10.1).
-* The top's power and IR drop were measured on the layouts of commit cf88407,
-  not on the closing layouts.
 * The figures that sections 3 and 8 give as not measured or not recorded
   were not taken. The clock report uses no derates.
 * The block has not been timed, powered or analysed for IR drop inside a

@@ -1192,7 +1192,9 @@ VDD 1.27 % (8.9 mV, at a clock buffer of the east strip) and VSS 1.16 %
 (8.2 mV, at an SRAM clock buffer). The partitions' supply pins then drop
 0.1 to 0.3 mV, against 43.5 mV before. M7 straps every 10.8 um lowered
 the drop only to VDD 1.15 % and VSS 1.01 % in a second trial (ir_A), so M7
-keeps its tracks for signals.
+keeps its tracks for signals. The whole sign-off run of the rebuilt top at
+commit 7e0182b read VDD 1.51 % (10.6 mV) and VSS 1.58 % (11.1 mV), worst at
+the middle of two partitions, within the 2.0 % share.
 
 13 Verification
 ===============
