@@ -393,10 +393,10 @@ model:
 
 # bench, coverage and mutants on the RTL, with the level's locked limits
 function-comb_top:
-	signoff run signoff/comb_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_comb_top
+	signoff run signoff/comb_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function_comb_top
 
 function-comb_rp:
-	signoff run signoff/comb_rp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_comb_rp
+	signoff run signoff/comb_rp.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function_comb_rp
 
 flow-comb_rp: gds-comb_rp views-comb_rp pictures-comb_rp $(RP)/final/comb_rp.png
 
