@@ -170,5 +170,10 @@ most 33.9 ps).
 The longest checks were the timing audits (exceptions, constrained, clocks
 and sdc, 7,088 s from the start), the drop (7,698 s) and routing (8,075 s).
 A CI run started on a fresh clone during the last hour was stopped after
-memory ran short, so that it could not disturb this run; it was repeated
-afterwards.
+memory ran short, so that it could not disturb this run. It was repeated
+afterwards at commit 9cb3cf0 (59 minutes, empty HOME): 13 of 14 steps
+passed. The top's mutant step, left to take every core, lost one rerun of
+the reset_lane test while memory was full and took the bench for unstable;
+with 6 cores (commit 58083f9) the same step passed on a fresh clone. That
+clean build gave final DEF files of both levels byte for byte equal to the
+ones signed off here.
