@@ -392,10 +392,20 @@ model:
 	$(MAKE) -C model/murphi
 
 # bench, coverage and mutants on the RTL, with the level's locked limits
+#
+# The mutant step starts two proofs on the flattened top at once, each of
+# which grows past 25 GB, so together they fill the machine's 47 GB and stall
+# the bench runs beside them. Every process of these steps is held to 16 GB
+# of address space, so such a proof stops at once, and its survivors count
+# as survivors.
+FUNCTION_VMEM_KB := 16777216
+
 function-comb_top:
+	ulimit -v $(FUNCTION_VMEM_KB) && \
 	signoff run signoff/comb_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function_comb_top
 
 function-comb_rp:
+	ulimit -v $(FUNCTION_VMEM_KB) && \
 	signoff run signoff/comb_rp.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function_comb_rp
 
 flow-comb_rp: gds-comb_rp views-comb_rp pictures-comb_rp $(RP)/final/comb_rp.png
@@ -410,13 +420,17 @@ flow-comb_top: gds-comb_top pictures-comb_top
 # checks. The partition runs first, because the top reads its views.
 .PHONY: signoff signoff-comb_rp signoff-comb_top signoff-checks
 
+# A release run adds SIGNOFF_ARGS="--release --record", which renews
+# runs/signoff.csv from the same run.
+SIGNOFF_ARGS ?=
+
 signoff: signoff-comb_rp signoff-comb_top signoff-checks
 
 signoff-comb_rp: gds-comb_rp views-comb_rp
-	signoff run signoff/comb_rp.toml -j 6 --out $(BUILD)/signoff/comb_rp
+	signoff run signoff/comb_rp.toml -j 6 --out $(BUILD)/signoff/comb_rp $(SIGNOFF_ARGS)
 
 signoff-comb_top: gds-comb_top
-	signoff run signoff/comb_top.toml -j 6 --out $(BUILD)/signoff/comb_top
+	signoff run signoff/comb_top.toml -j 6 --out $(BUILD)/signoff/comb_top $(SIGNOFF_ARGS)
 
 signoff-checks:
 	$(MAKE) -k CHECK_STAGE=final check-fourstate check-vt check-gray check-clocks check-flat check-scan

@@ -208,6 +208,17 @@ flow's area report gives, SRAMs and partitions included at the top.
      - 0
      - 91,644
      - ``comb_top_signoff``, section 5
+   * - CI function steps on a clean checkout (failed)
+     - 90acc23
+     - both
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``ci_function_memory``
 
 The cell counts of the first synthesis at the slow corner are 30,719 for
 comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's
