@@ -1209,7 +1209,7 @@ workload       all 16 lanes at full rate, every output against the model
 latency        lengths 1 to 4 and an isolated codeblock at the worst slot phase
 deskew         start in mid-traffic, 16 words of skew, lane clocks offset by 100 ppm
 contention     four partitions in lockstep, pairs one slot apart, four headers for
-               one new key in one cycle
+               one new key in one cycle, contributors far behind on every entry
 arith          weighting, descrambling and scaling corners, including −128 with
                sequence bit 1 and weight 255
 errors         bad headers, every drop reason, duplicates and late contributors after

@@ -1665,6 +1665,16 @@ module comb_tb;
         wait_outputs(1);
         keys++;
       end
+
+      // partitions in turn, ten columns apart, so later ops add to words that only the bank still holds
+      for (int turn = 0; turn < 2; turn++) begin
+        e = make_key(0, $urandom_range(8, 4), 4'b1111);
+        for (int part = 0; part < 4; part++) send(e.contrib[part], 10 * ((part - entry - turn) & 3), 4);
+        wait_links_idle();
+        wait_outputs(1);
+        keys++;
+      end
+
       e = make_key(5, 1, 4'b0001);
       send(e.contrib[0], 0, 4);
       wait_links_idle();
