@@ -1213,7 +1213,8 @@ contention     four partitions in lockstep, pairs one slot apart, four headers f
 arith          weighting, descrambling and scaling corners, including −128 with
                sequence bit 1 and weight 255
 errors         bad headers, every drop reason, duplicates and late contributors after
-               many closed keys, slot-number wrap
+               many closed keys, a duplicate still streaming when its entry is
+               reused, slot-number wrap
 reset_lane     each lane reset alone in mid-traffic, with an access in the first cycle
                after it
 reset_core     core reset alone in mid-traffic, credits around dec_link_up

@@ -16,6 +16,7 @@ module comb_tb;
   localparam int  DECODER_DEPTH = 16;
   localparam int  BURST_TRIES   = 12;
   localparam int  OVERFLOW_BURST = 12;
+  localparam int  DUP_CLOSE_CYCLES = 24;
 
   localparam int KIND_H0   = 1;
   localparam int KIND_H1   = 2;
@@ -1816,6 +1817,7 @@ module comb_tb;
     expectation keep [$];
     codeblock   cb;
     codeblock   copy;
+    expectation following;
     int         drops_old;
     enable_partitions(4'b1111);
     set_carrier(0, 4'b0011, 3000, 7, 6);
@@ -1848,6 +1850,28 @@ module comb_tb;
     core_cycles(100);
     send(e.contrib[1], 0, 6);
     wait_links_idle();
+    wait_outputs(0);
+    check_counters(0, 0, 0, 1, 0, 0);
+    clear_counters();
+
+    // A duplicate that arrives while its key waits for partition 1 is dropped whole. The key then closes by its
+    // deadline, and its entry is free again for partition 0's next key while the duplicate still streams: none
+    // of the duplicate's ops may reach that key. The lanes fill while core_clk stands, so that the deskew reads
+    // the duplicate well ahead of its ops.
+    set_carrier(4, 4'b0001, 4000, 7, 6);
+    e = make_key(1, 2, 4'b0011);
+    e.contrib[1] = null;
+    following = make_key(4, 2, 4'b0001);
+    copy = new_codeblock(0, 1, e.contrib[0].slot, e.contrib[0].cb_index, 22, 31'($urandom()), 21'd11, 1, 0);
+    core_pause = 1;
+    send(e.contrib[0]);
+    send(copy);
+    send(following.contrib[0]);
+    while (!links_idle()) @(posedge lane_clk[0]);
+    repeat (4) @(posedge lane_clk[0]);
+    core_pause = 0;
+    core_cycles(DUP_CLOSE_CYCLES);
+    ft_load(e.deadline);
     wait_outputs(0);
     check_counters(0, 0, 0, 1, 0, 0);
     clear_counters();
