@@ -1207,7 +1207,8 @@ Run            Checks
 =============  ========================================================================
 workload       all 16 lanes at full rate, every output against the model
 latency        lengths 1 to 4 and an isolated codeblock at the worst slot phase
-deskew         start in mid-traffic, 16 words of skew, lane clocks offset by 100 ppm
+deskew         start in mid-traffic, 16 words of skew, lane clocks offset by 100 ppm,
+               an overflow at each step of reading a bad header
 contention     four partitions in lockstep, pairs one slot apart, four headers for
                one new key in one cycle, contributors far behind on every entry
 arith          weighting, descrambling and scaling corners, including −128 with

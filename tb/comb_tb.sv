@@ -17,6 +17,7 @@ module comb_tb;
   localparam int  BURST_TRIES   = 12;
   localparam int  OVERFLOW_BURST = 12;
   localparam int  DUP_CLOSE_CYCLES = 24;
+  localparam int  OVERFLOW_TRIES = 10;
 
   localparam int KIND_H0   = 1;
   localparam int KIND_H1   = 2;
@@ -1563,6 +1564,53 @@ module comb_tb;
     end
     for (int part = 0; part < 4; part++) check_events(part, 0, 0, 0, 0, 0);
     for (logic [11:0] address = 12'h0A0; address <= 12'h0B0; address += 4) reg_check(address, 32'h0, "drops after disabled links");
+
+    // An overflow discards the group whatever the deskew is doing, also while a bad header is being checked.
+    // Partition 1's buffers fill to the last word with a bad header and a good codeblock while core_clk stands.
+    // One more word on lane 4 is dropped one to three and a quarter core cycles after the first edge on
+    // resuming, a quarter cycle later on each try, so that the overflow meets each step of the header read.
+    // The good codeblock is in the buffers at the overflow, so it never reaches the decoder.
+    for (int lane = 4; lane < 8; lane++) lane_skew[lane] = 0;
+    for (int trial = 0; trial < OVERFLOW_TRIES; trial++) begin
+      codeblock   bad;
+      lane_word_t extra;
+      real        resume_delay;
+      wait_links_idle();
+      core_cycles(40);
+      core_pause = 1;
+      bad = new_codeblock(1, 5, 8'd0, 8'd0, 8, 31'($urandom()), 21'($urandom()), 1, 0);
+      bad.fault = FAULT_CHECK;
+      send(bad);
+      e = make_key(5, 20, 4'b0010);
+      send(e.contrib[1]);
+      e.done = 1;
+      while (!links_idle()) @(posedge lane_clk[4]);
+      repeat (4) @(posedge lane_clk[4]);
+
+      // a word pushed at a falling edge is sampled two rising edges later
+      @(negedge lane_clk[4]);
+      resume_delay = 7.0 * lane_half[4] - core_half - core_period * (1.0 + real'(trial) / 4.0);
+      extra = '0;
+      extra.valid = 1'b1;
+      extra.data = sync_free($urandom());
+      fork
+        begin
+          #(resume_delay);
+          core_pause = 0;
+        end
+        begin
+          repeat (2) @(negedge lane_clk[4]);
+          lane_queue[4].push_back(extra);
+        end
+      join
+      core_cycles(80);
+    end
+    e = make_key(5, 5, 4'b0010);
+    send(e.contrib[1], 0, 6);
+    wait_links_idle();
+    wait_outputs(0);
+    check_events(1, OVERFLOW_TRIES, OVERFLOW_TRIES, OVERFLOW_TRIES, 0, 0);
+    check_events_least(1, OVERFLOW_TRIES, 0, 0, 0);
     check_quiet_status();
   endtask
 
