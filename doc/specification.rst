@@ -1217,7 +1217,7 @@ errors         bad headers, every drop reason, duplicates and late contributors 
                many closed keys, a duplicate still streaming when its entry is
                reused, slot-number wrap
 reset_lane     each lane reset alone in mid-traffic, with an access in the first cycle
-               after it
+               after it, and each lane reset cutting an accepted codeblock
 reset_core     core reset alone in mid-traffic, credits around dec_link_up
 reset_cfg      cfg reset alone in mid-traffic
 axi            register map, access rules and collisions

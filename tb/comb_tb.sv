@@ -2164,6 +2164,24 @@ module comb_tb;
     check_events(0, BURST_TRIES, 0, 0, 0, BURST_TRIES);
     check_events_least(0, 0, 0, 0, 1);
     for (int part = 1; part < 4; part++) check_events(part, 0, 0, 0, 0, 0);
+
+    // each lane reset pin alone cuts an accepted codeblock of its partition, which ends with one abort marker
+    for (int part = 0; part < 4; part++) begin
+      reg_write(12'h080 + 12'(4 * part), 32'h0);
+      set_carrier(4 + part, 4'b0001 << part, 3000, 6, 6);
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      e = make_key(4 + lane / 4, 40, 4'b0001 << (lane / 4));
+      send(e.contrib[lane / 4], 0, 6);
+      while (e.contrib[lane / 4].words_sampled < 4 * 20) @(negedge core_clk);
+      lane_reset(lane, 9);
+      core_cycles(60);
+      e = make_key(4 + lane / 4, 3, 4'b0001 << (lane / 4));
+      send(e.contrib[lane / 4], 0, 6);
+      wait_links_idle();
+      wait_outputs(1);
+      check_events(lane / 4, 0, 0, 0, lane % 4 + 1, lane % 4 + 1);
+    end
     check_quiet_status();
     note($sformatf("%0d keys of background traffic", traffic_keys));
   endtask
