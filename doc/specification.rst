@@ -1222,6 +1222,8 @@ reset_core     core reset alone in mid-traffic, credits around dec_link_up
 reset_cfg      cfg reset alone in mid-traffic
 axi            register map, access rules and collisions
 backpressure   decoder credits withheld and granted
+scan           combining and resets on scan_clk in shift, with the functional clock
+               pins running
 =============  ========================================================================
 
 The combining protocol is model-checked by two Murphi models in model/murphi.

@@ -27,6 +27,7 @@ module comb_tb;
   string  test_name;
   real    core_period;
   real    core_half;
+  real    free_half;
   int     seed;
   real    watchdog_ns;
   int     errors = 0;
@@ -82,21 +83,24 @@ module comb_tb;
   // ==========================================================================
   // Clock pins
   // ==========================================================================
-  // The scan run holds every functional clock pin low and runs the design and
-  // the bench from scan_clk, so lanes and core share one clock there.
+  // The scan run runs the design and the bench from scan_clk, so lanes and
+  // core share one clock there. The functional clock pins keep toggling at
+  // their own rates, and every clock root must ignore them in shift.
   bit           scan_run = 0;
   logic         core_clk_pin;
   logic         cfg_clk_pin;
   logic         scan_clk_pin;
   logic         lane_clk_pin [16];
   logic         lane_tx_clk  [16];
+  logic         free_core_clk;
+  logic         free_cfg_clk;
 
-  assign core_clk_pin = scan_run ? 1'b0 : core_clk;
-  assign cfg_clk_pin  = scan_run ? 1'b0 : cfg_clk;
+  assign core_clk_pin = scan_run ? free_core_clk : core_clk;
+  assign cfg_clk_pin  = scan_run ? free_cfg_clk : cfg_clk;
   assign scan_clk_pin = scan_run ? core_clk : scan_clk;
 
   for (genvar n = 0; n < 16; n++) begin : g_lane_pin
-    assign lane_clk_pin[n] = scan_run ? 1'b0 : lane_clk[n];
+    assign lane_clk_pin[n] = lane_clk[n];
     assign lane_tx_clk[n]  = scan_run ? core_clk : lane_clk[n];
   end
 
@@ -258,6 +262,21 @@ module comb_tb;
     scan_clk = 1'b0;
     wait (clocks_go);
     forever #2.5 scan_clk = ~scan_clk;
+  end
+
+  // functional core and cfg pins of the scan run, with edges away from scan_clk's
+  initial begin
+    free_core_clk = 1'b0;
+    free_cfg_clk = 1'b0;
+    wait (clocks_go);
+    if (scan_run) begin
+      #0.213;
+      forever begin
+        #(free_half);
+        free_core_clk = ~free_core_clk;
+        if (free_core_clk) free_cfg_clk = ~free_cfg_clk;
+      end
+    end
   end
 
   function automatic void set_lane_ppm(int lane, real ppm);
@@ -2565,7 +2584,7 @@ module comb_tb;
   // Run: scan
   // ==========================================================================
   // scan_mode 1 and scan_en 0: every clock root takes scan_clk and every reset pin acts without its
-  // synchronizer. Lanes, registers and decoder all run on scan_clk, and the functional clock pins stay low.
+  // synchronizer. Lanes, registers and decoder all run on scan_clk, while the functional clock pins run free.
   // A lane word arrives in every core cycle, so each codeblock is followed by SCAN_IDLE idle columns.
   localparam int SCAN_IDLE = 10;
 
@@ -2635,6 +2654,7 @@ module comb_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period)) period = 0.678168;
     scan_run = test_name == "scan";
+    free_half = period / 2.0;
     if (scan_run) period = 5.0;
     core_period = period;
     core_half = period / 2.0;
