@@ -420,8 +420,9 @@ flow-comb_top: gds-comb_top pictures-comb_top
 # checks. The partition runs first, because the top reads its views.
 .PHONY: signoff signoff-comb_rp signoff-comb_top signoff-checks
 
-# A release run adds SIGNOFF_ARGS="--release --record", which renews
-# runs/signoff.csv from the same run.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. A release run
+# takes SIGNOFF_ARGS=--release in a run of its own, after the record, since it
+# compares every figure with that record.
 SIGNOFF_ARGS ?=
 
 signoff: signoff-comb_rp signoff-comb_top signoff-checks
