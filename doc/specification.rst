@@ -1187,7 +1187,7 @@ one rail and drops 0.6 mV. On a 10 um M9 pitch every fifth strap of a rail
 lies under a bump column, so the bump plan is the same as before.
 
 A trial of this grid on the routed top of commit cf88407, judged by the
-sign-off command's drop check (run ir_B in runs/comb_top_grid.rst), gave
+sign-off command's drop check (run ir_B in the run record comb_top Supply Grid), gave
 VDD 1.27 % (8.9 mV, at a clock buffer of the east strip) and VSS 1.16 %
 (8.2 mV, at an SRAM clock buffer). The partitions' supply pins then drop
 0.1 to 0.3 mV, against 43.5 mV before. M7 straps every 10.8 um lowered

@@ -35,7 +35,7 @@ The causes found in the layout were these.
   late against the partitions'.
 * Setup repair had left one inverter (rebuffer704) with no load in each
   partition.
-* The supply mesh of M8 and M9 was too thin (comb_top_grid.rst).
+* The supply mesh of M8 and M9 was too thin (comb_top Supply Grid).
 
 2 Fix
 =====
@@ -58,7 +58,7 @@ both levels.
   before the tree is built, and the scan clock's nets carry a don't-touch
   mark, lifted only while the balance steps add delay cells.
 * Scan balance (commit 1597728): the delay at each partition's scan_clk pin
-  is finished on the routed and extracted top (flat_timing.rst, section 5).
+  is finished on the routed and extracted top (Flat Timing Across Both Levels, section 5).
 * Grid (commit b242f22): M8 and M9 straps of 2 um every 10.8 and 10 um.
 
 One rebuild of the top, with the M7 straps of trial ir_A, lost the frame
@@ -94,4 +94,4 @@ SLVT share, overall                       13.8%                   13.7%
 
 With the mux at its pin the tree is 11 ps later at SS and its skew 2.7 ps
 wider, within the 650 ps and 120 ps limits. The sign-off command's verdict
-on these layouts is in comb_top_signoff.rst.
+on these layouts is in comb_top Sign-off of the Layout.

@@ -65,4 +65,4 @@ routed top whose signal wires predate the new straps, so they judge the
 drop only. The whole sign-off run of the rebuilt top at commit 7e0182b
 passed routing, DRC and the drop check, at VDD 1.51 % (10.6 mV at u_rp2)
 and VSS 1.58 % (11.1 mV at u_rp0), within the 2.0 % share
-(comb_top_signoff.rst, section 5).
+(comb_top Sign-off of the Layout, section 5).

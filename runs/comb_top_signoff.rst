@@ -135,8 +135,8 @@ both need strengthening. The trial's configuration was not kept.
 5 Whole run on the closing layouts
 ==================================
 
-After the fixes of comb_top_closure.rst and the grid of
-comb_top_grid.rst, the top was rebuilt from synthesis and run whole at
+After the fixes of comb_top Closure Fixes and the grid of comb_top
+Supply Grid, the top was rebuilt from synthesis and run whole at
 commit 7e0182b with ``--record`` on 6 cores in 2 hours 15 minutes. Every
 check passed::
 
