@@ -132,6 +132,13 @@ measured. It must be found at chip level (section 10.2).
 Each lane's data and valid change 450 ps after the edge of that lane's clock,
 measured at the block's pins. The block needs nothing else from the PHY.
 
+core_clk must run whenever a lane delivers valid words. An overflow of an
+elastic buffer is passed to the core side as a toggle, so with core_clk
+stopped an even number of overflows cancel. A bench probe with core_clk held
+while 34 words arrived on each lane lost those words and the next codeblock
+with no evt_overflow pulse. The specification states no case with core_clk
+stopped, and the bench does not run one.
+
 3.2 Insertion delay
 -------------------
 
@@ -413,9 +420,11 @@ inputs (section 8).
 build/handoff/comb_top and build/handoff/comb_rp and writes a SHA256SUMS file
 beside them. It rebuilds only what is out of date, through the targets
 gds-comb_rp, views-comb_rp, gds-comb_top and views-comb_top. The timing and
-clock figures of this document hold for views built from commit 7e0182b. The
-views are listed below, with the run that makes each. A view marked as an
-estimate rests on the typical-only SRAM model.
+clock figures of this document hold for the views of release 1.0, which a
+fresh clone of commit 66269e3 built from an empty build folder. Its layouts
+give the same figures as those of commit 7e0182b. The views are listed
+below, with the run that makes each. A view marked as an estimate rests on
+the typical-only SRAM model.
 
 ===============  =====================================  =================================  ==============================
 View             Files                                  Made by                            Use
@@ -460,7 +469,10 @@ gives 22.5 % SLVT cells in comb_top, 8.8 % in comb_rp and 13.7 % over the
 block with its four partitions, against a limit of 25 %. The partition passed
 its whole sign-off run (27 checks) at commit b242f22, on the same layout,
 and the top passed its whole sign-off run (29 checks) at commit 7e0182b,
-with setup +24.4 ps and hold +13.5 ps.
+with setup +24.4 ps and hold +13.5 ps. A fresh clone of commit 66269e3
+rebuilt both layouts from an empty build folder, and both levels passed
+their release runs of the sign-off command, with the same figures, and the
+project's own checks.
 
 The following were not checked:
 

@@ -430,8 +430,8 @@ address or resource in one cycle, or states that the order is free.
 The testbench runs below hold the behaviour that chip integration relies on
 at the clock and reset boundaries. Each checks every decoder word against
 the reference model, so a value lost or duplicated fails the run. All four
-passed in the bench of both levels' whole sign-off runs (comb_rp at commit
-b242f22, comb_top at commit 7e0182b), and the review table names them
+passed in the bench of both levels' release runs of the sign-off command
+from a fresh clone of commit 66269e3, and the review table names them
 against findings R5, R6 and R7.
 
 ============  ==========================================================================

@@ -219,6 +219,28 @@ flow's area report gives, SRAMs and partitions included at the top.
      - n/a
      - n/a
      - ``ci_function_memory``
+   * - CI and recording runs from a fresh clone (top's run cut off)
+     - da36883
+     - both
+     - CI, comb_rp sign-off (PASS)
+     - +24.1
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 6,359
+     - ``clean_checkout_signoff``, section 1
+   * - release runs from a fresh clone
+     - 66269e3
+     - both
+     - sign-off (PASS) at both levels
+     - +24.4
+     - 0
+     - +13.5
+     - 1 edge by one track
+     - 0
+     - 91,644
+     - ``clean_checkout_signoff``
 
 The cell counts of the first synthesis at the slow corner are 30,719 for
 comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's
