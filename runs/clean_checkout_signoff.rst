@@ -37,10 +37,10 @@ figures as the earlier record, so ``runs/signoff.csv`` was unchanged. Its
 final DEF, netlist and SPEF, and the top's, were byte for byte equal to
 those of the signed-off layouts of commits b242f22 (comb_rp) and 7e0182b
 (comb_top), and the GDS files differed only in their time stamps. The top's
-recording run was cut off after 29 minutes, when the machine was shut down.
-By then size, structure, design, equiv, bench, rtl, placement, coverage,
-lvs, crossings and gatesim had passed, and the clone's build folder was
-lost with the machine.
+recording run was cut off when the machine was shut down. In its first 29
+minutes size, structure, design, equiv, bench, rtl, placement, coverage,
+lvs, crossings and gatesim had passed, and its last lines and the clone's
+build folder were lost with the machine.
 
 The second clone, of commit 66269e3, ran the release runs. The commits
 after da36883 add bench checks and documents only, so the layout's inputs
