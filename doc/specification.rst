@@ -324,7 +324,10 @@ enable mux on every bit.
 
 A valid word that arrives while the buffer is full is dropped. The overflow is
 reported as an evt_overflow pulse in the core domain, and it makes the deskew
-discard the group (section 4.2). The reset behaviour is in section 7.3.
+discard the group (section 4.2). From release 1.1, evt_overflow pulses once
+for each overflow that finds no overflow discard pending, so that words
+dropped while a discard still empties the buffers add no pulse. The reset
+behaviour is in section 7.3.
 
 4.2 Deskew
 ----------
@@ -1034,6 +1037,17 @@ timing. The second adds the frame timer's port stage (section 6.4), on the
 top's sign-off report at the layouts of commit cf88407, where setup at SS
 missed by 30.2 ps on the ft_* inputs, registered 400 um from their pins.
 
+Release 1.1 changes the partition once more, after hand-off, by a functional
+ECO on the routed partition of release 1.0. In release 1.0 evt_overflow
+pulsed for every word dropped at a full buffer, while the Furka-COMB
+Interface, section 3.5, gives one pulse for each overflow that makes the
+deskew discard the group. Software that counts discards read too many. The
+RTL change is kept as a patch beside the release 1.0 sources, which stay as
+they were, so that release 1.0 still builds. The pulse now comes from an
+overflow while no overflow discard is pending (section 4.2). The ECO adds
+one gate, moves no cell and keeps the partition's pins, outline and clock
+tree (run record Release 1.1 ECO).
+
 10 Clocking
 ===========
 
@@ -1215,9 +1229,13 @@ arith          weighting, descrambling and scaling corners, including −128 wit
                sequence bit 1 and weight 255
 errors         bad headers, every drop reason, duplicates and late contributors after
                many closed keys, a duplicate still streaming when its entry is
-               reused, slot-number wrap
+               reused, slot-number wrap. From release 1.1 also the exact number of
+               evt_overflow pulses for a long overfill of one lane, overflows of four
+               lanes in one cycle and a second overflow during a discard
 reset_lane     each lane reset alone in mid-traffic, with an access in the first cycle
-               after it, and each lane reset cutting an accepted codeblock
+               after it, and each lane reset cutting an accepted codeblock. From
+               release 1.1 also an overflow in the first cycle after a lane reset
+               ends, counted exactly
 reset_core     core reset alone in mid-traffic, credits around dec_link_up
 reset_cfg      cfg reset alone in mid-traffic
 axi            register map, access rules and collisions

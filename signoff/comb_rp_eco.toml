@@ -10,6 +10,17 @@ def   = "build/eco/comb_rp/final/comb_rp.def"
 gds   = "build/eco/comb_rp/final/comb_rp.gds"
 
 # ============================================================================
+# Testbench at the partition's pins
+# ============================================================================
+# The top feeds scan_clk to the partition's core_clk pin in shift, so only a
+# bench at the partition's own pins sees the partition's clock mux select.
+[[extra_bench]]
+top       = "comb_rp_pins_tb"
+files     = ["build/eco/src/tb/comb_tb_pkg.sv", "build/eco/src/tb/comb_rp_pins_tb.sv"]
+timescale = "1ns/1fs"
+plusargs  = ["+test=func", "+test=scan"]
+
+# ============================================================================
 # ECO against release 1.0
 # ============================================================================
 # The patch adds gates beside the logic that it joins, in sites freed from
