@@ -510,7 +510,7 @@ $(ECO_RP)/route/comb_rp.odb: $(ECO_RP)/eco.stamp
 	    $(ECO_RP)/patch.tcl $(ECO_RP)/reports/patch.rpt
 	cp $(RP)/reports/scan_chains.order $(ECO_RP)/reports/
 	ECO_START=$(ROOT)/$(RP)/final/comb_rp.odb ECO_PATCH=$(ROOT)/$(ECO_RP)/patch.tcl $(ECO_RP_ENV) \
-	    $(call layout,flow/comb_rp/eco.tcl,$(ECO_RP)/eco.log)
+	    $(call layout,flow/comb_rp/eco.tcl,$(ECO_RP)/route.log)
 
 $(ECO_RP)/final.stamp: $(ECO_RP)/route/comb_rp.odb FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) $(RP_MODES) flow/comb_rp/finish.tcl "=$(TOOL_VERSIONS)"
@@ -618,7 +618,7 @@ handoff-eco: eco
 # Release 1.1: sign-off, equivalence and continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: signoff-eco-comb_rp signoff-eco-comb_top signoff-checks-eco check-eco-top equiv-eco-comb_rp \
-        function-eco-comb_rp function-eco-comb_top
+        check-route-eco-comb_rp function-eco-comb_rp function-eco-comb_top
 
 signoff-eco-comb_rp: gds-eco-comb_rp views-eco-comb_rp
 	signoff run signoff/comb_rp_eco.toml -j 6 --out $(BUILD)/signoff/comb_rp_eco $(SIGNOFF_ARGS)
@@ -635,6 +635,9 @@ signoff-checks-eco: check-eco-top
 check-eco-top: $(ECO_TOP)/final/comb_top.def
 	cmp $(TOP)/final/comb_top.def $(ECO_TOP)/final/comb_top.def
 	@echo "check-eco-top: the top's own layout of release 1.1 equals release 1.0's"
+
+check-route-eco-comb_rp:
+	python3 scripts/check_route.py comb_rp --build $(ECO)
 
 equiv-eco-comb_rp: $(ECO_RP)/final/comb_rp.odb
 	tools/equiv.sh comb_rp $(ECO_RP)/final/comb_rp.v $(ECO_RP)/synth/stages $(EQUIV)/eco_comb_rp \
