@@ -259,6 +259,7 @@ handoff: gds-comb_rp views-comb_rp gds-comb_top views-comb_top
 	$(call handoff_level,comb_top,$(TOP))
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF)/*/ | grep -c '\.') files in $(HANDOFF)"
+	$(MAKE) handoff-eco
 
 # ============================================================================
 # Checks and pictures
@@ -612,7 +613,7 @@ handoff-eco: eco
 	cp $(ECO_TOP)/final/comb_top.gds $(TOP)/final/comb_top.v $(TOP)/final/comb_top.spef $(ECO_TOP_VIEWS) \
 	    constraints/comb_top.func.sdc constraints/comb_top.shift.sdc $(HANDOFF_ECO)/comb_top/
 	cd $(HANDOFF_ECO) && sha256sum */* > SHA256SUMS
-	@echo "handoff-eco: $$(ls $(HANDOFF_ECO)/*/ | grep -c '\.') files in $(HANDOFF_ECO)"
+	@echo "handoff-eco: $$(find $(HANDOFF_ECO) -mindepth 2 -type f | wc -l) files in $(HANDOFF_ECO)"
 
 # ----------------------------------------------------------------------------
 # Release 1.1: sign-off, equivalence and continuous integration

@@ -459,6 +459,31 @@ constraints without their port drivers, because the parent's drivers stand at
 the pins. The SPEF of the top
 covers the top alone, and the partition's SPEF completes it for flat timing.
 
+Release 1.1 changes the partition by a functional ECO (evt_overflow pulses
+once for each overflow discard, Furka-COMB Interface, section 3.5). Its pins,
+pin order, outline, abstract and clock tree are those of release 1.0, and so
+is the top's own layout. ``make handoff`` also gathers the views of release
+1.1 in build/handoff-1.1 (target handoff-eco), made from the ECO's final
+database and from the top of release 1.0 with the patched partition. The
+table below says which views change for the chip.
+
+==========================================  ===============  ===========================================
+View                                        Release 1.1      Made by
+==========================================  ===============  ===========================================
+comb_rp.gds, comb_rp.v, comb_rp.spef        changed          the ECO of the routed partition, then the
+                                                             release 1.0 fill, extraction and GDS merge
+comb_rp Liberty, func and shift, SS/TT/FF   changed          one view session per corner and mode from
+                                                             the ECO's final database
+comb_rp.lef                                 unchanged        the same session; equal to release 1.0
+comb_top.gds                                changed          the GDS merge of the release 1.0 top with
+                                                             the patched partition
+comb_top Liberty, func and shift, SS/TT/FF  changed          one view session per corner and mode from
+                                                             the release 1.0 top with the partition's
+                                                             release 1.1 views
+comb_top.lef, comb_top.v, comb_top.spef     unchanged        release 1.0
+SDC of both levels                          unchanged        the committed constraints
+==========================================  ===============  ===========================================
+
 12 Limits of the checks
 =======================
 
