@@ -600,6 +600,11 @@ $(ECO_TOP)/views/comb_top.lef: $(ECO_TOP)/views/comb_top_SS.lib
 
 eco: gds-eco-comb_rp views-eco-comb_rp gds-eco-comb_top views-eco-comb_top
 
+# close-up of the ECO's cells for runs/, committed with this rule
+runs/comb_rp_eco.png: $(ECO_RP)/final/comb_rp.def scripts/eco_picture.tcl
+	ECO_DEF=$< ECO_PICTURE=$(ROOT)/$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(TOOL_THREADS) \
+	    scripts/eco_picture.tcl > $(ECO_RP)/final/eco_picture.log 2>&1 < /dev/null
+
 # hand-off views of release 1.1: the partition's from the ECO, the top's own
 # netlist, SPEF and LEF from release 1.0, its GDS and Liberty with the
 # patched partition
