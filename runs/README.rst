@@ -241,6 +241,28 @@ flow's area report gives, SRAMs and partitions included at the top.
      - 0
      - 91,644
      - ``clean_checkout_signoff``
+   * - release 1.1: ECO of the routed partition (one AND3 added)
+     - 5c93be1
+     - comb_rp
+     - GDS
+     - +24.1
+     - 0
+     - +12.7
+     - n/a
+     - 0
+     - 6,359
+     - ``release_1_1_eco``
+   * - release 1.1: recording runs from a fresh clone
+     - 5c93be1
+     - both
+     - sign-off (PASS) at both levels
+     - +24.4
+     - 0
+     - +13.5
+     - n/a
+     - 0
+     - 91,644
+     - ``release_1_1_eco``, section 5
 
 The cell counts of the first synthesis at the slow corner are 30,719 for
 comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's

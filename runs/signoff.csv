@@ -15,6 +15,22 @@ comb_rp,setup_slack_ns,0.024079
 comb_rp,synth_cells,30862
 comb_rp,timed_endpoints,44727
 comb_rp,wire_length_um,170264
+comb_rp_eco,bench_backlog_gvalues,23.593
+comb_rp_eco,bench_latency_cycles,19
+comb_rp_eco,bench_link_gvalues,12.4999
+comb_rp_eco,cell_area_um2,6359.34
+comb_rp_eco,core_area_um2,8394.35
+comb_rp_eco,die_area_um2,8583.93
+comb_rp_eco,excepted_endpoints,504
+comb_rp_eco,exceptions,13
+comb_rp_eco,hold_slack_ns,0.012692
+comb_rp_eco,max_delays_ns,0.6
+comb_rp_eco,period_ns,0.678168
+comb_rp_eco,power_mw,14.1743
+comb_rp_eco,setup_slack_ns,0.024079
+comb_rp_eco,synth_cells,30813
+comb_rp_eco,timed_endpoints,44727
+comb_rp_eco,wire_length_um,170308
 comb_top,bench_backlog_gvalues,23.593
 comb_top,bench_latency_cycles,19
 comb_top,bench_link_gvalues,12.4999
@@ -31,3 +47,19 @@ comb_top,setup_slack_ns,0.024419
 comb_top,synth_cells,57349
 comb_top,timed_endpoints,76364
 comb_top,wire_length_um,1.62958e+06
+comb_top_eco,bench_backlog_gvalues,23.593
+comb_top_eco,bench_latency_cycles,19
+comb_top_eco,bench_link_gvalues,12.4999
+comb_top_eco,cell_area_um2,12168.7
+comb_top_eco,core_area_um2,156112
+comb_top_eco,die_area_um2,163450
+comb_top_eco,excepted_endpoints,40
+comb_top_eco,exceptions,9
+comb_top_eco,hold_slack_ns,0.013465
+comb_top_eco,max_delays_ns,0.6
+comb_top_eco,period_ns,0.678168
+comb_top_eco,power_mw,197.656
+comb_top_eco,setup_slack_ns,0.024419
+comb_top_eco,synth_cells,57349
+comb_top_eco,timed_endpoints,76364
+comb_top_eco,wire_length_um,1.62958e+06

@@ -1,0 +1,143 @@
+.. ----------------------------------------------------------------------------
+.. release_1_1_eco.rst : functional ECO of comb_rp for release 1.1
+.. ----------------------------------------------------------------------------
+
+==================
+Release 1.1 ECO
+==================
+
+1 Change
+========
+
+In release 1.0 the partition pulsed evt_overflow for every word dropped at a
+full lane buffer (``evt_overflow <= |overflow``). The Furka-COMB Interface,
+section 3.5, gives one pulse for each overflow that makes the deskew discard
+the group, and none for words dropped before the discard has emptied the four
+buffers. Release 1.1 follows the interface. The deskew already holds
+overflow_pending from the first overflow until every buffer has been seen
+empty, so the pulse is taken from an overflow while overflow_pending is low::
+
+    assign discard_overflow = (|overflow) & ~overflow_pending;
+    evt_overflow <= discard_overflow;
+
+The change stands in ``eco/rtl.patch``. The bench changes stand in
+``eco/bench.patch`` (exact evt_overflow counts) and
+``eco/bench_partition.patch`` (a bench at the partition's pins). ``make
+eco-sources`` applies them to a copy under ``build/eco/src``, so the
+release 1.0 sources, constraints and flow scripts are unchanged, and ``make
+signoff`` still rebuilds release 1.0.
+
+2 Patch on the routed partition
+===============================
+
+The ECO starts from the final database of release 1.0, which a build of this
+commit rebuilt byte for byte (the SHA-256 sums of its DEF, netlist and SPEF
+equal those in the run record Sign-off from a Clean Checkout). The patched
+RTL is synthesized with the release 1.0 synthesis script. ``eco/patch_cones.py``
+then compares the routed netlist with the new one. It simulates both with
+2048 random values on every register output and input port, matched by
+name, and compares every register input and output port. Only one differed::
+
+    register pins and outputs compared: 9176 (2048 random patterns)
+    changed: 1
+      evt_overflow$_SDFF_PP0_ D net eco_net_0
+    cells to add: 1
+      eco_cell_0 AND3x1_ASAP7_75t_R
+
+The new cone is walked back from that pin, and each of its nets whose value
+already exists in the routed netlist is taken from there. The patch is one
+AND3 of three existing nets: the output of ``u_deskew.overflow_pending``
+(its QN, the inverted flag), net1097, which the old gate of the D pin read as
+well, and _25856_, a net of the deskew whose value the comparison found equal
+to the remaining term of the new function. The script stops
+with an error when a register is missing or new, when an output port would
+change, or when nothing differs. It was seen to stop on the release 1.0
+netlist compared with its own synthesis ("nothing to patch") and on a new
+netlist with the register renamed.
+
+``flow/comb_rp/eco.tcl`` applies the patch to the database. It creates the
+cell and net, moves the register's D pin to the new net and removes the gates
+that fed only the old D net (none: the old net still has another load). It
+takes the fill out of a window of 2 x 0.2 um around the middle of the cells
+that the new gate joins, locks every other cell, legalizes the new cell,
+removes the wires of the five changed nets and routes them incrementally.
+The release 1.0 finishing script then fills the gaps, traces the scan
+chains, extracts and writes the reports.
+
+=============================  =========================================
+Item                           Result
+=============================  =========================================
+cells added                    1 (eco_cell_0, AND3x1_ASAP7_75t_R at
+                               29.592, 62.910 um)
+cells removed                  0
+start cells moved              0
+fill cells taken out, put in   16 out, 13 in
+nets rewired and rerouted      5 (_08606_, _25856_, _31330_, net1097,
+                               eco_net_0)
+router violations              0
+antenna violations             0
+scan chains traced             8 of 8, order unchanged
+ECO stage, finishing stage     6.8 s, 5.2 s
+=============================  =========================================
+
+3 Timing before and after
+=========================
+
+The flow's extracted timing of the partition is unchanged to 0.1 ps. The
+table gives it with the sign-off figures of both levels, release 1.0 from
+the release runs of commit 66269e3 and release 1.1 from the recording runs
+of commit 5c93be1 (section 5).
+
+=====================================  ==================  ==================
+Figure                                 Release 1.0         Release 1.1
+=====================================  ==================  ==================
+comb_rp flow, setup SS / hold FF       +17.4 / +12.9 ps    +17.4 / +12.9 ps
+comb_rp sign-off, setup SS             +24.1 ps            +24.1 ps
+comb_rp sign-off, hold                 +12.7 ps            +12.7 ps
+comb_rp power, IR drop VDD / VSS       14.17 mW, 0.54 /    14.17 mW, 0.54 /
+                                       0.50 %              0.50 %
+comb_top sign-off, setup SS            +24.4 ps            +24.4 ps
+comb_top sign-off, hold                +13.5 ps            +13.5 ps
+comb_top power, IR drop VDD / VSS      197.66 mW, 1.51 /   197.66 mW, 1.51 /
+                                       1.58 %              1.58 %
+flat timing, func setup SS / hold FF   +18.2 / +12.9 ps    +18.2 / +12.9 ps
+flat timing, shift hold FF             +0.2 ps             -0.4 ps (miss)
+=====================================  ==================  ==================
+
+Flat timing in shift at FF misses hold by 0.4 ps at the top's output
+dec_data[113]. The path itself is unchanged. Its budget counts from the
+register nearest the mean scan_clk arrival, and with the patched
+partition's extraction that is a lane buffer register of u_rp0 whose clock
+arrives 0.6 ps later than the one chosen in release 1.0::
+
+    release 1.0   u_rp0/g_lane[1].u_lane_rx.g_word[0].word[6]   388.9 ps   slack +0.2 ps
+    release 1.1   u_rp0/g_lane[2].u_lane_rx.g_word[1].word[4]   389.5 ps   slack -0.4 ps
+
+The top is not changed in release 1.1, so the miss is listed in
+``signoff/pending`` (flat_shift_hold_release_1_1). It needs hold margin on
+the top's output paths in shift, a change of the top.
+
+4 Equivalence and function
+==========================
+
+Equivalence checking proved the ECO's final netlist equal to the patched RTL
+(``make equiv-eco-comb_rp``, 7 s). The release 1.0 netlist against the
+patched RTL gave NOT-EQUIVALENT, so the proof sees the change.
+
+The new bench checks count evt_overflow exactly in four cases, inside the
+errors and reset_lane runs: a long overfill of lane 9, overflows of lanes 12
+to 15 in one cycle, a second overflow while a discard empties the buffers,
+and an overflow in the first cycle after a lane reset ends. Each case expects
+one pulse. With the bench patch applied to the release 1.0 RTL, the bench of
+comb_top failed those two runs (31 of 33 items)::
+
+    RP_EVENTS_2 after a long overfill of lane 9: overflow 3 realign 0 hdr_bad 0 abort 0; expected overflow 1, nothing else
+    RP_EVENTS_2 after a second overflow while the discard of partition 2 empties its buffers: overflow 3 ...
+    RP_EVENTS_1 after a reset of lane 5: overflow 5 realign 0 hdr_bad 0 abort 1
+    RP_EVENTS_1 after an overflow as the reset of lane 5 ends: overflow 2 ...; expected overflow 1, nothing else
+
+With the RTL patch as well, every run passes at both levels. The case of
+four lanes in one cycle passes on release 1.0 too, because that RTL also
+merges overflows of one cycle into one pulse. The case counts an overflow
+in the first cycle after a lane reset as one pulse, because the reset's own
+discard is not an overflow discard.
