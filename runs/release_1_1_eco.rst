@@ -141,3 +141,100 @@ four lanes in one cycle passes on release 1.0 too, because that RTL also
 merges overflows of one cycle into one pulse. The case counts an overflow
 in the first cycle after a lane reset as one pulse, because the reset's own
 discard is not an overflow discard.
+
+5 Runs from a fresh clone
+=========================
+
+A fresh clone of commit 5c93be1, with an empty ``build/`` (a link to an
+empty folder) and an empty home folder, ran the steps below on the 15 cores
+of the project's machine. The fresh clone rebuilt the layouts of release 1.0
+byte for byte before the ECO, and the ECO's final DEF, netlist and SPEF
+equal those of the working copy's build.
+
+============================================  ===============  ==========================================
+Step                                          Time             Result
+============================================  ===============  ==========================================
+``make eco`` (release 1.0 and the ECO)        15 min 44 s      both levels to GDS, ECO, views of both
+                                                               levels of release 1.1
+comb_rp_eco whole run with ``--record``       20 min 42 s      SIGNOFF PASS (28 pass, 6 N/A)
+comb_top_eco whole run with ``--record``      1 h 50 min       SIGNOFF PASS (30 pass, 4 N/A)
+``make ci``                                   stopped          15 of 17 steps passed, see below
+============================================  ===============  ==========================================
+
+The partition's run ended with::
+
+    PASS  mutants      2 of 2 items passed, 1222 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS comb_rp_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+and the top's with::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS comb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The frozen checks gave the figures below, against the goals of each ECO
+configuration.
+
+=========================  ====================  ====================
+Figure                     comb_rp_eco (goal)    comb_top_eco (goal)
+=========================  ====================  ====================
+cells added                1 (at most 4)         0 (at most 0)
+cells removed              0 (at most 4)         0 (at most 0)
+cells resized              0                     0 (at most 0)
+cells moved                0 (at most 0)         not measured
+nets rerouted              5 (at most 10)        not measured
+=========================  ====================  ====================
+
+The partition's frozen table keeps ports, pins, pin order, outline,
+placement and the clock tree against the release 1.0 DEF, and every item
+found no change. Fill is not counted as cells. The top's table starts from
+the release 1.0 netlist and keeps ports, netlist, clock tree and logic,
+because the check refuses a start DEF equal to the final DEF ("frozen.start
+is the final layout itself"), which the unchanged top is. ``make
+check-eco-top`` compares the two DEFs instead, and it was seen to fail on a
+DEF with one line added. This is listed in ``signoff/pending`` as a limit of
+the command.
+
+An earlier recording run of the top in the same clone was stopped after
+8 minutes, because ``make ci`` ran beside it and the kernel stopped one of
+the top's mutant proofs for lack of memory. The recording run above ran
+without CI beside it during its mutant check. Even so, one of its two proofs
+(about 19 GB) was stopped by the kernel, and the check counted that proof's
+survivors as survivors. The check passed with them (100% and 90%).
+
+``make ci`` was then started beside the top's run, after its mutant check,
+and stopped again when its own mutant proofs and the top's run filled the
+memory. Its first 15 steps had passed (documents, model, function of both
+release 1.0 configurations, the flow and floorplan checks, the route
+checks, the early checks, equivalence of both levels, the ECO build, its
+route check and its equivalence). The function steps of the two ECO
+configurations were not completed there; the bench, coverage and mutant
+checks of both configurations passed in the recording runs.
+
+6 Mutants
+=========
+
+The partition's configuration runs its bench at the top (four copies) and
+the bench at the partition's pins as an extra bench. Its mutants gave 100%
+and 95% (control); the design's own bench alone gives 96.7% and 95%, which
+is what a release run counts. Mutant 11 (the partition's clock mux select
+stuck) is caught only by the extra bench, in its scan run. Mutant 107 (the
+descrambler's busy[4] stuck at 1) survives, and the README gives the
+argument why no input sequence can show it.
+
+At the top, two control mutants survive: 93 (a lane buffer of u_rp3 writes
+when full) and 107 (overflow_pending inverted in the ECO's new term in
+u_rp0). The bench counts evt_overflow exactly only in partitions 1 to 3,
+and no run overfills a lane of partition 0, so the second one is a gap of
+the new checks. Neither has a test yet.
+
+7 Not run or not met
+====================
+
+* The release runs (``--release``) of both ECO configurations, and a
+  complete ``make ci`` on the fresh clone, are not recorded here.
+* Flat timing in shift at FF misses hold by 0.4 ps (section 3).
+* The new bench checks rely on core_clk stopped in the bench to fill a
+  buffer, as the README describes.
