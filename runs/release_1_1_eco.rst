@@ -158,6 +158,8 @@ Step                                          Time             Result
                                                                levels of release 1.1
 comb_rp_eco whole run with ``--record``       20 min 42 s      SIGNOFF PASS (28 pass, 6 N/A)
 comb_top_eco whole run with ``--record``      1 h 50 min       SIGNOFF PASS (30 pass, 4 N/A)
+comb_rp_eco release run (``--release``)       16 min 52 s      SIGNOFF PASS (29 pass, 5 N/A), record
+                                                               18 of 18
 ``make ci``                                   stopped          15 of 17 steps passed, see below
 ============================================  ===============  ==========================================
 
@@ -173,6 +175,13 @@ and the top's with::
     PASS  goals        6 of 6 items passed, 0 s
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS comb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The partition's release run compares its main figures with the record of
+its recording run, and all 18 were equal. At a release run only the
+design's own bench counts, so mutant 11 shows as a survivor there::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS comb_rp_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
 
 The frozen checks gave the figures below, against the goals of each ECO
 configuration.
@@ -233,8 +242,8 @@ the new checks. Neither has a test yet.
 7 Not run or not met
 ====================
 
-* The release runs (``--release``) of both ECO configurations, and a
-  complete ``make ci`` on the fresh clone, are not recorded here.
+* The release run (``--release``) of comb_top_eco, and a complete ``make
+  ci`` on the fresh clone, are not recorded here.
 * Flat timing in shift at FF misses hold by 0.4 ps (section 3).
 * The new bench checks rely on core_clk stopped in the bench to fill a
   buffer, as the README describes.
