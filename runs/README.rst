@@ -252,7 +252,7 @@ flow's area report gives, SRAMs and partitions included at the top.
      - 0
      - 6,359
      - ``release_1_1_eco``
-   * - release 1.1: recording runs from a fresh clone
+   * - release 1.1: recording and release runs from a fresh clone
      - 5c93be1
      - both
      - sign-off (PASS) at both levels

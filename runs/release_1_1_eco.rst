@@ -160,7 +160,9 @@ comb_rp_eco whole run with ``--record``       20 min 42 s      SIGNOFF PASS (28 
 comb_top_eco whole run with ``--record``      1 h 50 min       SIGNOFF PASS (30 pass, 4 N/A)
 comb_rp_eco release run (``--release``)       16 min 52 s      SIGNOFF PASS (29 pass, 5 N/A), record
                                                                18 of 18
-``make ci``                                   stopped          15 of 17 steps passed, see below
+comb_top_eco release run (``--release``)      1 h 20 min       SIGNOFF PASS (31 pass, 3 N/A), record
+                                                               18 of 18
+``make handoff``                              30 s             24 views of each release
 ============================================  ===============  ==========================================
 
 The partition's run ended with::
@@ -176,12 +178,20 @@ and the top's with::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS comb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The partition's release run compares its main figures with the record of
-its recording run, and all 18 were equal. At a release run only the
-design's own bench counts, so mutant 11 shows as a survivor there::
+Each release run compares its main figures with the record of the
+recording run, and all 18 were equal at both levels. At a release run only
+the design's own bench counts, so mutant 11 shows as a survivor in the
+partition's::
 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS comb_rp_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS comb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The 24 views of release 1.1 that ``make handoff`` gathered in the clone
+equal those of the working copy's build, except the two GDS files, whose
+headers carry the time they were written.
 
 The frozen checks gave the figures below, against the goals of each ECO
 configuration.
@@ -219,8 +229,9 @@ memory. Its first 15 steps had passed (documents, model, function of both
 release 1.0 configurations, the flow and floorplan checks, the route
 checks, the early checks, equivalence of both levels, the ECO build, its
 route check and its equivalence). The function steps of the two ECO
-configurations were not completed there; the bench, coverage and mutant
-checks of both configurations passed in the recording runs.
+configurations were then run alone in the clone: function-eco-comb_rp
+passed in 348 s, and function-eco-comb_top in 345 s. The bench, coverage and
+mutant checks of both configurations also passed in the sign-off runs.
 
 6 Mutants
 =========
@@ -242,8 +253,8 @@ the new checks. Neither has a test yet.
 7 Not run or not met
 ====================
 
-* The release run (``--release``) of comb_top_eco, and a complete ``make
-  ci`` on the fresh clone, are not recorded here.
+* ``make ci`` did not run whole on the fresh clone. Its 17 steps ran, 15 in
+  one call and the last two alone, as section 5 says.
 * Flat timing in shift at FF misses hold by 0.4 ps (section 3).
 * The new bench checks rely on core_clk stopped in the bench to fill a
   buffer, as the README describes.
