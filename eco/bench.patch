@@ -1,5 +1,5 @@
 diff --git a/tb/comb_tb.sv b/tb/comb_tb.sv
-index 8a11ee2..5d5a31d 100644
+index 8a11ee2..78090a0 100644
 --- a/tb/comb_tb.sv
 +++ b/tb/comb_tb.sv
 @@ -15,7 +15,6 @@ module comb_tb;
@@ -77,7 +77,7 @@ index 8a11ee2..5d5a31d 100644
    // ==========================================================================
    // Run: workload
    // ==========================================================================
-@@ -2065,6 +2110,53 @@ module comb_tb;
+@@ -2065,6 +2110,77 @@ module comb_tb;
        wait_outputs(1);
      end
      check_counters(0, 0, 0, 0, 0, 0);
@@ -128,10 +128,34 @@ index 8a11ee2..5d5a31d 100644
 +    wait_outputs(0);
 +    check_counters(0, 0, 0, 0, 0, 0);
 +    for (int part = 2; part < 4; part++) check_overflow(part, 1, "a codeblock after the discards");
++
++    // Lane 2 drops three words while core_clk stands and lane 13 drops 65, so both toggles move. On lane 13
++    // a write pointer that went on past a full buffer would have lapped the read pointer twice by then.
++    reg_write(12'h080, 32'h0);
++    reg_write(12'h08C, 32'h0);
++    core_pause = 1;
++    push_filler(2, 35);
++    push_filler(13, 97);
++    wait_lanes_sampled(13);
++    core_pause = 0;
++    core_cycles(100);
++    check_overflow(0, 1, "an overfill of lane 2");
++    check_overflow(3, 1, "65 words dropped on lane 13");
++
++    // partitions 0 and 3 combine again
++    set_carrier(4, 4'b1001, 3000, 7, 6);
++    e = make_key(4, 6, 4'b1001);
++    send(e.contrib[0], 0, 8);
++    send(e.contrib[3], 0, 8);
++    wait_links_idle();
++    wait_outputs(0);
++    check_counters(0, 0, 0, 0, 0, 0);
++    check_overflow(0, 1, "a codeblock after the overfill of lane 2");
++    check_overflow(3, 1, "a codeblock after the overfill of lane 13");
      check_quiet_status();
    endtask
  
-@@ -2097,8 +2189,8 @@ module comb_tb;
+@@ -2097,8 +2213,8 @@ module comb_tb;
  
      // Each lane alone, in the middle of traffic. The reset lane may restart behind a header that the others
      // hold, and they then overflow once; the discard that follows starts all four lanes together, so there is
@@ -142,7 +166,7 @@ index 8a11ee2..5d5a31d 100644
      core_cycles(300);
      for (int lane = 0; lane < 16; lane++) begin
        core_cycles($urandom_range(300, 150));
-@@ -2109,7 +2201,7 @@ module comb_tb;
+@@ -2109,7 +2225,7 @@ module comb_tb;
        core_cycles(120);
        read_events(lane / 4, overflow, realign, hdr_bad, aborts);
        aborts_seen[lane / 4] += aborts;
@@ -151,7 +175,7 @@ index 8a11ee2..5d5a31d 100644
          fail($sformatf("RP_EVENTS_%0d after a reset of lane %0d: overflow %0d realign %0d hdr_bad %0d abort %0d",
                         lane / 4, lane, overflow, realign, hdr_bad, aborts));
      end
-@@ -2118,7 +2210,7 @@ module comb_tb;
+@@ -2118,7 +2234,7 @@ module comb_tb;
      wait_links_idle();
      core_cycles(100);
      for (int part = 0; part < 4; part++) begin
@@ -160,7 +184,7 @@ index 8a11ee2..5d5a31d 100644
        if (aborts_seen[part] == 0) fail($sformatf("no abort marker from partition %0d over four lane resets", part));
      end
      for (int part = 0; part < 4; part++) reg_write(12'h080 + 12'(4 * part), 32'h0);
-@@ -2201,6 +2293,32 @@ module comb_tb;
+@@ -2201,6 +2317,32 @@ module comb_tb;
        wait_outputs(1);
        check_events(lane / 4, 0, 0, 0, lane % 4 + 1, lane % 4 + 1);
      end
@@ -193,7 +217,7 @@ index 8a11ee2..5d5a31d 100644
      check_quiet_status();
      note($sformatf("%0d keys of background traffic", traffic_keys));
    endtask
-@@ -2308,7 +2426,7 @@ module comb_tb;
+@@ -2308,7 +2450,7 @@ module comb_tb;
    task automatic restart_events(string what);
      for (int part = 0; part < 4; part++) begin
        show_events(part, what);

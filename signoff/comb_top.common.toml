@@ -80,14 +80,3 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
-
-# ============================================================================
-# Modes
-# ============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/comb_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/comb_top.shift.sdc"]

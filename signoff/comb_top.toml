@@ -15,3 +15,14 @@ name = "comb_rp"
 lef  = "build/comb_rp/views/comb_rp.lef"
 gds  = "build/comb_rp/final/comb_rp.gds"
 lib  = { slow = "build/comb_rp/views/comb_rp_SS.lib", typical = "build/comb_rp/views/comb_rp_TT.lib", fast = "build/comb_rp/views/comb_rp_FF.lib" }
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/comb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/comb_top.shift.sdc"]
