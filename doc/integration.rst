@@ -377,6 +377,18 @@ flat timing of both levels                         shift  TT                  +5
 flat timing of both levels                         shift  FF                  +0.2
 =================================================  =====  ======  ==========  =========
 
+Release 1.1 changes two of these figures. Flat timing in shift at FF gives
+-0.4 ps at dec_data[113], because the register nearest the mean scan_clk
+arrival changed with the patched partition's extraction. The top's sign-off
+run of release 1.1 reads the partition's shift views in shift, and gives
+-10.1 ps of hold at FF on 16 lane data inputs into u_rp3, whose budget
+counts from the top's own registers. Flat timing passes those inputs by
+0.25 ps. The tester holds the functional inputs steady in shift (section 8),
+so the inputs' miss does not affect a shift that keeps to that rule, and the
+output's matters only where the chip samples dec_data in shift. The block
+has no hold margin on these ports in shift at FF (run record Release 1.1
+ECO, section 8).
+
 10.2 What must be timed again
 -----------------------------
 
@@ -399,12 +411,12 @@ cfg_clk phase                rising edges on core_clk rising    the paths betwee
 lane<N>_valid,               the lane budget of section 3.1     the PHY's data against the
 lane<N>_data                                                    lane's recovered clock, up to
                                                                 the pins
-shift across the boundary    the top's shift scenes read the    shift timing of the block with
-                             partition's func view, and flat    the top's netlist and SPEF and
-                             timing of both levels stands in    the partition's shift views, or
-                             (section 12)                       flat from both levels, because
-                                                                the top's shift views time the
-                                                                partitions from their core_clk
+shift across the boundary    release 1.0: the top's shift       shift timing of the block with
+                             scenes read the partition's func   the top's netlist and SPEF and
+                             view, and flat timing of both      the partition's shift views, or
+                             levels stands in; release 1.1:     flat from both levels, because
+                             the top's sign-off reads the       the top's shift views time the
+                             shift views (section 12)           partitions from their core_clk
                                                                 pins
 scan ports in shift          the scan budget of section 8       the tester's paths to the pins
 ===========================  =================================  ===============================
@@ -508,9 +520,12 @@ The following were not checked:
 * The SRAMs have no layout in the platform and stay empty cells in the GDS.
   No layout check covers their contents, and the chip must supply their
   layout.
-* The top's shift scenes read the partition's func view and so do not time
-  the partition's registers in shift, a miss listed in signoff/pending. Flat
-  timing of both levels in shift stands in for them (section 10.1).
+* In release 1.0 the top's shift scenes read the partition's func view and
+  so do not time the partition's registers in shift. Flat timing of both
+  levels in shift stands in for them (section 10.1). The top's sign-off
+  configuration of release 1.1 reads the shift views and misses hold in
+  shift at FF on held lane inputs, as section 10.1 states. Both are listed
+  in signoff/pending.
 * The figures that sections 3 and 8 give as not measured or not recorded
   were not taken. The clock report uses no derates.
 * The block has not been timed, powered or analysed for IR drop inside a

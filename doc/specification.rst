@@ -1074,13 +1074,18 @@ difference against the partition's core_clk pin, 30 ps early. On the routed
 and extracted top the delay is finished so that the partition's output
 registers shift with the top's registers that take their outputs, half the
 5 % early and late derates of the two clock paths later, which splits the
-hold margin between the paths out of and into the partition. The top's shift
-scenes time the partition with its func view, from the core_clk pin, because
-the sign-off configuration takes one Liberty view per corner for a hardened
-block. Flat timing of both levels is therefore the check of shift timing
-across the boundary. The partition's shift view is handed off, but the top's
-timer could not take a second view of one cell in other scenes without
-mixing the two.
+hold margin between the paths out of and into the partition. The flow's
+shift scenes time the partition with its func view, from the core_clk pin,
+because the flow's timer could not take a second view of one cell in other
+scenes without mixing the two. The sign-off command also takes one Liberty
+view of a hardened block for each corner. Release 1.0's configuration of
+the top therefore timed shift with the func view, and flat timing of both
+levels was the check of shift timing across the boundary. From release 1.1
+the top's configuration gives the shift mode corners of its own, whose view
+of the partition is the shift view. It then finds the lane inputs that the
+tester holds in shift 10.1 ps short of hold at FF, against a budget that
+counts from the top's own registers, while flat timing of both levels
+passes them by 0.25 ps (run record Release 1.1 ECO, section 8).
 
 The top's own leaves are balanced to the partitions' leaves. The SRAM clock
 pins are clocked about 60 ps early on leaf nets of their own. That covers the
@@ -1231,7 +1236,9 @@ errors         bad headers, every drop reason, duplicates and late contributors 
                many closed keys, a duplicate still streaming when its entry is
                reused, slot-number wrap. From release 1.1 also the exact number of
                evt_overflow pulses for a long overfill of one lane, overflows of four
-               lanes in one cycle and a second overflow during a discard
+               lanes in one cycle, a second overflow during a discard, and an
+               overfill in partitions 0 and 3 at once, with 65 words dropped on one
+               lane
 reset_lane     each lane reset alone in mid-traffic, with an access in the first cycle
                after it, and each lane reset cutting an accepted codeblock. From
                release 1.1 also an overflow in the first cycle after a lane reset

@@ -263,6 +263,19 @@ flow's area report gives, SRAMs and partitions included at the top.
      - 0
      - 91,644
      - ``release_1_1_eco``, section 5
+   * - release 1.1: overfill case for two mutants, the top timed in shift
+       with the partition's shift views
+     - 085059e
+     - both
+     - sign-off: comb_rp PASS (release run), comb_top OPEN (shift hold at
+       FF)
+     - +24.4
+     - 0
+     - -10.1
+     - n/a
+     - 0
+     - 91,644
+     - ``release_1_1_eco``, section 9
 
 The cell counts of the first synthesis at the slow corner are 30,719 for
 comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's

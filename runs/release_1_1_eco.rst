@@ -244,17 +244,140 @@ stuck) is caught only by the extra bench, in its scan run. Mutant 107 (the
 descrambler's busy[4] stuck at 1) survives, and the README gives the
 argument why no input sequence can show it.
 
-At the top, two control mutants survive: 93 (a lane buffer of u_rp3 writes
-when full) and 107 (overflow_pending inverted in the ECO's new term in
-u_rp0). The bench counts evt_overflow exactly only in partitions 1 to 3,
-and no run overfills a lane of partition 0, so the second one is a gap of
-the new checks. Neither has a test yet.
+At the top, two control mutants survived the bench of commit 5c93be1: 93
+(a lane buffer of u_rp3 writes when full) and 107 (overflow_pending inverted
+in the ECO's new term in u_rp0). The bench counted evt_overflow exactly only
+in partitions 1 to 3, and no run overfilled a lane of partition 0, so the
+second one was a gap of the new checks. Section 8 gives the tests that kill
+both.
 
 7 Not run or not met
 ====================
 
-* ``make ci`` did not run whole on the fresh clone. Its 17 steps ran, 15 in
-  one call and the last two alone, as section 5 says.
+* ``make ci`` did not run whole on the fresh clone of 5c93be1. Its 17 steps
+  ran, 15 in one call and the last two alone, as section 5 says.
 * Flat timing in shift at FF misses hold by 0.4 ps (section 3).
 * The new bench checks rely on core_clk stopped in the bench to fill a
   buffer, as the README describes.
+* With the partition's shift views, the top misses hold in shift at FF by
+  10.1 ps (sections 8 and 9).
+
+8 Mutant tests and the partition's shift views
+==============================================
+
+Commit 085059e adds one case to the errors run of the bench patch. While
+core_clk stands, lane 2 takes 35 words and lane 13 takes 97, so they drop 3
+and 65 words into full buffers, and both overflow toggles move. Partitions 0
+and 3 must each count exactly one evt_overflow pulse, and then combine a
+codeblock again. With a buffer written past full (mutant 93), lane 13's
+write pointer laps the read pointer twice: its toggle moves only at the two
+writes that find the buffer exactly full, so the core sees no overflow and
+reads 33 words of mixed age as data. With overflow_pending inverted in
+partition 0 (mutant 107), the single overflow of lane 2 raises no pulse.
+
+The new case passes on the patched RTL, and also on the RTL of release 1.0,
+where each partition sees one overflow toggle move. Each mutant was then forced into the
+RTL in a four-state simulation of the errors run (a probe with a force on
+the mutated net, not kept in the project), and the run failed::
+
+    mutant 93:  RP_EVENTS_3 after 65 words dropped on lane 13: overflow 0 realign 0 hdr_bad 0 abort 0; expected overflow 1, nothing else
+    mutant 107: RP_EVENTS_0 after an overfill of lane 2: overflow 0 realign 0 hdr_bad 0 abort 0; expected overflow 1, nothing else
+
+The mutant check of the top's ECO configuration (``make
+function-eco-comb_top``) then caught 30 of 30 mutants and 20 of 20 control
+mutants, against 18 of 20 before. The partition's figures stay at 96.7%
+and 95%, with mutants 11 and 107 of section 6.
+
+The same commit lets the top's ECO configuration read the partition's shift
+views. The command takes one Liberty view of a hardened block for each
+corner, not for each mode, so the shift mode now has corners of its own
+(SS_shift, TT_shift and FF_shift, with the kit's libraries of SS, TT and FF)
+whose view of comb_rp is the shift view. Until then the top's shift scenes
+read the func view, which times the partition's registers from its core_clk
+pin, and ``signoff/pending`` listed that as a limit of the command. A trial
+run of the timing checks with the shift views found hold in shift at FF
+short by 10.1 ps::
+
+    FAIL  slack        35 of 36 items passed, 1326 s
+            fail hold/shift/FF_shift: -0.010148 ns (at least 0), lane12_data[15] to u_rp3/lane0_data[15]; 16 of 44956 endpoints miss, by 0.0601 ns in all
+
+The failing endpoints are lane data inputs, which the tester holds in
+shift, captured in the partitions. Their budget counts from the top
+register nearest the mean scan_clk arrival of the top's own registers,
+while the partitions' registers, which the command leaves out of that mean,
+take scan_clk later. A flat session of both levels in shift at FF (the
+flat timing script's session, with the mean and the nearest registers
+printed) gave the figures below.
+
+=============================================  =============  ================
+Figure, shift at FF, flat session              Release 1.0    Release 1.1
+=============================================  =============  ================
+registers counted, top and partitions          13,355 and     13,355 and
+                                               34,980         34,980
+mean mid arrival, top registers                353.229 ps     353.229 ps
+mean mid arrival, partition registers          366.756 ps     366.757 ps
+mean mid arrival, both levels                  363.0186 ps    363.0189 ps
+hold, lane12_data[15] (worst in the top run)                  +4.3 ps
+hold, worst lane input                                        +0.25 ps
+hold, dec_data[113]                            +0.2 ps        -0.4 ps
+=============================================  =============  ================
+
+The flat reference is the mean of both levels, and against it the lane
+inputs pass by 0.25 ps at worst. The output dec_data[113] changes sign only
+because the register nearest the mean changed: the ECO's extraction moved
+the mean by 0.0003 ps, and the two registers nearest to it lie 0.0011 ps
+apart in mid arrival (u_rp0 g_lane[1] word[6] at 363.0181 ps, g_lane[2]
+word[4] at 363.0192 ps). Their late arrivals, which the hold check uses,
+differ by 0.6 ps. In both releases the held inputs and outputs have no hold
+margin to speak of in shift at FF, whichever reference is taken. The top's
+flow times shift with the partition's func view as well, so its hold repair
+did not see these paths as they are. The margin needs a change of the top,
+which release 1.1 does not make, and the miss is listed in
+``signoff/pending`` under the top's timing check.
+
+9 Runs of commit 085059e
+========================
+
+Commit 085059e changes the bench patch and the sign-off configurations
+only, so the runs below used the working copy's build, whose release 1.0
+and ECO databases equal those of the fresh clone of 5c93be1 (section 5).
+The function steps of both ECO configurations ran first, then the
+partition's release run and the top's recording run, one at a time.
+
+============================================  ===============  ==========================================
+Step                                          Time             Result
+============================================  ===============  ==========================================
+``make function-eco-comb_top``                about 7 min      bench 33 of 33, mutants 30 of 30 and 20
+                                                               of 20 (control)
+``make function-eco-comb_rp``                 about 7 min      bench 20 of 20, mutants 96.7% and 95%
+comb_rp_eco release run (``--release``)       about 24 min     SIGNOFF PASS (29 pass, 5 N/A), record
+                                                               18 of 18
+comb_top_eco whole run with ``--record``      about 90 min     SIGNOFF OPEN (29 pass, slack open, 4 N/A)
+============================================  ===============  ==========================================
+
+The top's run ended with::
+
+    OPEN  slack        35 of 36 items passed, 2473 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN comb_top_eco (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, faults, record
+
+Its hold slack by mode and corner is given below. Func mode and setup in
+shift equal release 1.0's figures. The shift figures are the first with the
+partition's shift views.
+
+========  =============  =============  =============
+Mode      SS             TT             FF
+========  =============  =============  =============
+func      +29.6 ps       +20.5 ps       +13.5 ps
+shift     +12.3 ps       +0.9 ps        -10.1 ps
+========  =============  =============  =============
+
+The worst endpoints in shift are the same lane data inputs at every corner
+(lane8_data[12] into u_rp2 at SS, lane12_data[15] into u_rp3 at TT and FF).
+The output hold in shift at FF is +56.1 ps at dec_data[113] in this run,
+against the top's own registers. The timed endpoints rose from 76,364 to
+76,960 with the shift views, and the record was renewed from this run. No
+release run of the top was made, because an open item fails a release run.
+

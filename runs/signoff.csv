@@ -55,11 +55,11 @@ comb_top_eco,core_area_um2,156112
 comb_top_eco,die_area_um2,163450
 comb_top_eco,excepted_endpoints,40
 comb_top_eco,exceptions,9
-comb_top_eco,hold_slack_ns,0.013465
+comb_top_eco,hold_slack_ns,-0.010148
 comb_top_eco,max_delays_ns,0.6
 comb_top_eco,period_ns,0.678168
 comb_top_eco,power_mw,197.656
 comb_top_eco,setup_slack_ns,0.024419
 comb_top_eco,synth_cells,57349
-comb_top_eco,timed_endpoints,76364
+comb_top_eco,timed_endpoints,76960
 comb_top_eco,wire_length_um,1.62958e+06
