@@ -342,7 +342,8 @@ Commit 085059e changes the bench patch and the sign-off configurations
 only, so the runs below used the working copy's build, whose release 1.0
 and ECO databases equal those of the fresh clone of 5c93be1 (section 5).
 The function steps of both ECO configurations ran first, then the
-partition's release run and the top's recording run, one at a time.
+partition's release run and the top's recording run, one at a time. CI
+then ran whole on a fresh clone of the commit that recorded them.
 
 ============================================  ===============  ==========================================
 Step                                          Time             Result
@@ -353,6 +354,8 @@ Step                                          Time             Result
 comb_rp_eco release run (``--release``)       about 24 min     SIGNOFF PASS (29 pass, 5 N/A), record
                                                                18 of 18
 comb_top_eco whole run with ``--record``      about 90 min     SIGNOFF OPEN (29 pass, slack open, 4 N/A)
+``.ci/run`` on a fresh clone of dd607be       50 min           19 of 19 steps pass (``make ci``), empty
+                                                               home folder
 ============================================  ===============  ==========================================
 
 The top's run ended with::
