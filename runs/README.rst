@@ -267,8 +267,8 @@ flow's area report gives, SRAMs and partitions included at the top.
        with the partition's shift views
      - 085059e
      - both
-     - sign-off: comb_rp PASS (release run), comb_top OPEN (shift hold at
-       FF)
+     - sign-off: comb_rp PASS (release run), comb_top OPEN (recording run)
+       and FAIL (release run) on shift hold at FF
      - +24.4
      - 0
      - -10.1

@@ -356,6 +356,8 @@ comb_rp_eco release run (``--release``)       about 24 min     SIGNOFF PASS (29 
 comb_top_eco whole run with ``--record``      about 90 min     SIGNOFF OPEN (29 pass, slack open, 4 N/A)
 ``.ci/run`` on a fresh clone of dd607be       50 min           19 of 19 steps pass (``make ci``), empty
                                                                home folder
+comb_top_eco release run (``--release``)      about 90 min     SIGNOFF FAIL (30 pass, slack fails, 3
+                                                               N/A), record 18 of 18
 ============================================  ===============  ==========================================
 
 The top's run ended with::
@@ -381,6 +383,12 @@ The worst endpoints in shift are the same lane data inputs at every corner
 (lane8_data[12] into u_rp2 at SS, lane12_data[15] into u_rp3 at TT and FF).
 The output hold in shift at FF is +56.1 ps at dec_data[113] in this run,
 against the top's own registers. The timed endpoints rose from 76,364 to
-76,960 with the shift views, and the record was renewed from this run. No
-release run of the top was made, because an open item fails a release run.
+76,960 with the shift views, and the record was renewed from this run.
+
+The top's release run, after CI, failed on the same item and on nothing
+else, since a release run admits no open item::
+
+    FAIL  slack        35 of 36 items passed, 2093 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL comb_top_eco (not signed off): 30 passed; failed: slack; not applicable: antenna, rebuilt, faults
 
