@@ -656,3 +656,41 @@ function-eco-comb_top: $(ECO_SRC)/patched
 function-eco-comb_rp: $(ECO_SRC)/patched
 	ulimit -v $(FUNCTION_VMEM_KB) && \
 	signoff run signoff/comb_rp_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function_eco_comb_rp
+
+# ============================================================================
+# Hold margin of the held ports in shift
+# ============================================================================
+# The router's extractor gave the top's shift hold paths on the held lane
+# inputs 6.8 ps more slack than the sign-off command's extraction of the same
+# DEF (lane12_data[15] at FF: -3.4 against -10.2 ps), so these checks read
+# parasitics extracted by OpenROAD from each level's DEF. The report gives
+# each port's slack at the top, with the partition's func and shift views,
+# and flat across both levels.
+HOLD        := $(BUILD)/hold
+MACRO_LEFS  := $(SRAM_LEF) $(abspath $(ECO_RP)/views/comb_rp.lef)
+
+.PHONY: check-held-1.1
+
+$(HOLD)/extract/comb_top_1.1.stamp: $(TOP)/final/comb_top.def $(ECO_RP)/views/comb_rp.lef FORCE
+	@mkdir -p $(HOLD)/extract
+	@$(STAMP) $@ $(TOP)/final/comb_top.def $(ECO_RP)/views/comb_rp.lef flow/extract.tcl "=$(shell openroad -version 2>/dev/null)"
+
+$(HOLD)/extract/comb_top_1.1.spef: $(HOLD)/extract/comb_top_1.1.stamp
+	EXTRACT_DEF=$(TOP)/final/comb_top.def EXTRACT_MACRO_LEFS="$(MACRO_LEFS)" EXTRACT_SPEF=$@ \
+	    openroad -exit -no_splash -threads $(TOOL_THREADS) flow/extract.tcl > $(HOLD)/extract/comb_top_1.1.log 2>&1
+
+$(HOLD)/extract/comb_rp_1.1.stamp: $(ECO_RP)/final/comb_rp.def FORCE
+	@mkdir -p $(HOLD)/extract
+	@$(STAMP) $@ $(ECO_RP)/final/comb_rp.def flow/extract.tcl "=$(shell openroad -version 2>/dev/null)"
+
+$(HOLD)/extract/comb_rp_1.1.spef: $(HOLD)/extract/comb_rp_1.1.stamp
+	EXTRACT_DEF=$(ECO_RP)/final/comb_rp.def EXTRACT_MACRO_LEFS="" EXTRACT_SPEF=$@ \
+	    openroad -exit -no_splash -threads $(TOOL_THREADS) flow/extract.tcl > $(HOLD)/extract/comb_rp_1.1.log 2>&1
+
+# the held ports of release 1.1, before the hold ECO
+check-held-1.1: $(HOLD)/extract/comb_top_1.1.spef $(HOLD)/extract/comb_rp_1.1.spef
+	HELD_TOP_DESIGN=$(TOP)/final/comb_top.odb HELD_TOP_SPEF=$(HOLD)/extract/comb_top_1.1.spef \
+	    HELD_RP_VIEWS=$(ECO_RP)/views HELD_TOP_NETLIST=$(TOP)/final/comb_top.v \
+	    HELD_RP_NETLIST=$(ECO_RP)/final/comb_rp.v HELD_RP_SPEF=$(HOLD)/extract/comb_rp_1.1.spef \
+	    HELD_OUTPUT=$(HOLD)/held_1.1 $(call timer,scripts/held_ports.tcl) > $(HOLD)/held_1.1.rpt; \
+	    status=$$?; grep -v "^\[" $(HOLD)/held_1.1.rpt | grep -v "^read \|generated-by"; exit $$status
