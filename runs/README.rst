@@ -276,6 +276,18 @@ flow's area report gives, SRAMs and partitions included at the top.
      - 0
      - 91,644
      - ``release_1_1_eco``, section 9
+   * - release 1.1: hold slack of the held ports in shift, top view and
+       flat, OpenROAD's extraction
+     - f89759a
+     - both
+     - own check (FAIL, 53 misses of the 5 ps margin)
+     - n/a
+     - n/a
+     - -10.2
+     - n/a
+     - n/a
+     - n/a
+     - ``held_ports_shift``
 
 The cell counts of the first synthesis at the slow corner are 30,719 for
 comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's
