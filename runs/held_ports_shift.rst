@@ -103,7 +103,20 @@ budget, so delay on them costs nothing there. The decoder outputs have
 38.7 ps of setup at SS against their 270 ps budget, which bounds the delay
 that they can take.
 
-4 Not yet done
+4 Room for the delay
+====================
+
+Each failing lane input and lane reset passes the top through one BUFx2 in
+the lane pin strip, 4 to 11 um from the west edge, whose output runs
+straight to the partition's pin. A query of the routed top of release 1.1
+found 34 to 65 um of fill rows within 3 um of each such buffer (lane12_data[15]
+34 um, lane8_data[17] 37 um, lane12_rst_n 57 um, lane15_data[0] 65 um), so a
+few delay cells for each port fit beside its buffer without moving a cell.
+The decoder output dec_data[113] leaves through one BUFx2 at the east edge
+(280.85, 447.93 um) with 18 um of fill rows within 3 um. Delay in the top's
+strips leaves the partition and its views unchanged.
+
+5 Not yet done
 ==============
 
 The hold ECO itself, its sign-off configuration and the runs of release 1.2
