@@ -123,3 +123,6 @@ The hold ECO itself, its sign-off configuration and the runs of release 1.2
 are not made. The cells needed follow from the table: about 15 ps at FF on
 the lane inputs of partitions 2 and 3 and on two lane resets, and a few ps
 at TT on the decoder outputs, within their setup slack.
+
+CI (``.ci/run``) on a fresh clone of commit 6058e5f, with an empty home
+folder, passed 19 of 19 steps in 48 minutes.
