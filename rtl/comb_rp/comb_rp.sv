@@ -175,6 +175,7 @@ module comb_rp
   logic                   data_last;
   logic                   abort_token;
   logic                   realign;
+  logic                   discard_overflow;
 
   deskew #(
     .CREDITS (FIFO_DEPTH)
@@ -201,7 +202,8 @@ module comb_rp
     .data_index     (data_index),
     .data_last      (data_last),
     .abort_token    (abort_token),
-    .realign        (realign)
+    .realign        (realign),
+    .discard_overflow (discard_overflow)
   );
 
   logic [LENGTH_BITS-1:0] length_m1;
@@ -355,7 +357,7 @@ module comb_rp
       evt_hdr_bad  <= 1'b0;
       evt_abort    <= 1'b0;
     end else begin
-      evt_overflow <= |overflow;
+      evt_overflow <= discard_overflow;
       evt_realign  <= realign;
       evt_hdr_bad  <= sync_error | header_bad;
       evt_abort    <= op_valid & op_abort;

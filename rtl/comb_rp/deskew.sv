@@ -34,7 +34,8 @@ module deskew
   output logic [INDEX_BITS-1:0]             data_index,
   output logic                              data_last,
   output logic                              abort_token,
-  output logic                              realign
+  output logic                              realign,
+  output logic                              discard_overflow
 );
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
@@ -74,6 +75,10 @@ module deskew
   assign all_sync  = &head_sync;
   assign credit_ok = (credits != '0);
   assign cut       = ~cfg_enable | ~(&running) | (|overflow);
+
+  // Words dropped while an overflow discard is still emptying the buffers
+  // belong to that discard and raise no event of their own.
+  assign discard_overflow = (|overflow) & ~overflow_pending;
 
   always_comb begin
     seq_equal = 1'b1;
