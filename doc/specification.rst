@@ -298,13 +298,22 @@ The 32-word buffer must hold the words below at the same time.
 Item                                                                          Words
 ============================================================================  =====
 lane-to-lane skew                                                             16
+longer wait for the latest lane after a search (section 4.2)                  3
 words arriving during the longest pause of the read side (10 cycles / R)      6
 words written but not yet visible to the core side (3 core cycles / R)        2
 words already read but still counted by the write side (3 lane cycles)        3
-total                                                                         27
+total                                                                         30
 ============================================================================  =====
 
-This leaves 5 words of the 32 unused.
+This leaves 2 words of the 32 unused.
+
+In search, the earliest lane holds a header until the latest lane shows its
+copy, which takes the 16 words of skew unless the latest lane must first drop
+the rest of a codeblock whose header was stale. It drops one word per core
+cycle, R words per word time. A stale header is dropped at most 37 cycles
+(19.6 words) after it was first held, and in the worst case the latest lane's
+copy then follows after 18.9 word times in place of 16. A lane that holds a
+stale header holds at most 23 words (19.6 + 1 + 2).
 
 4 Partition pipeline
 ====================
@@ -332,12 +341,28 @@ behaviour is in section 7.3.
 4.2 Deskew
 ----------
 
-In search, each lane drops words until its head word has SYNC in [31:20]. When
-all four head words show SYNC and their seq values are equal, the group is
-aligned. Otherwise the latest count is the value c for which
-(c − seq_i) mod 16 < 8 holds for every lane i. Each lane whose seq differs
-from c drops its head word and searches on. If no such c exists, all four
-lanes drop their head words.
+In search, each lane drops words until its head word has SYNC in [31:20], and
+then holds that header for the other lanes. When all four head words show SYNC
+and their seq values are equal, the group is aligned. A held header is dropped
+in the two cases below, and its lane searches on.
+
+* Another lane holds a later header. The latest count is the value c for
+  which (c − seq_i) mod 16 < 8 holds for every lane i that holds a header.
+  Each held header whose seq differs from c is dropped. If no such c exists,
+  every held header is dropped.
+* The held header is stale. When a lane has held its header for 34 core
+  cycles, each lane marks the words written to its buffer so far. If a lane
+  then has none of its marked words left and holds no header, every held
+  header is dropped. The marks are removed when any held header is dropped
+  and when the search ends.
+
+The copies of one header reach the four buffers within the 16 words of skew,
+which take 30.2 core cycles at the slowest lane clock, and the synchronizers
+add at most 2 cycles of spread. After 34 cycles every copy still to come is
+therefore among the marked words. A lane can pass its marked words without
+holding the header only if its copy was discarded earlier, by a flush or an
+overflow discard, so the group can no longer align on that header. Its lanes
+then search on and align at the next header that all four lanes still hold.
 
 Aligned, the deskew reads one column per cycle when all four lanes have a word
 and op_pack has room for every column in flight. It counts H0, H1, length data

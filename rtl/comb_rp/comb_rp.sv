@@ -126,6 +126,9 @@ module comb_rp
   logic [LANES-1:0][SEQ_BITS-1:0]   head_seq;
   logic [LANES-1:0]                 running;
   logic [LANES-1:0]                 overflow;
+  logic                             mark;
+  logic                             mark_clear;
+  logic [LANES-1:0]                 passed;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     lane_rx u_lane_rx (
@@ -137,11 +140,14 @@ module comb_rp
       .clk        (clk),
       .rst        (rst),
       .pop        (pop[l]),
+      .mark       (mark),
+      .mark_clear (mark_clear),
       .head_valid (head_valid[l]),
       .head_data  (head_word[l]),
       .head_sync  (head_sync[l]),
       .running    (running[l]),
-      .overflow   (overflow[l])
+      .overflow   (overflow[l]),
+      .passed     (passed[l])
     );
 
     assign head_seq[l] = head_word[l][19:16];
@@ -189,7 +195,10 @@ module comb_rp
     .head_length_m1 (head_word[0][15:8]),
     .running        (running),
     .overflow       (overflow),
+    .passed         (passed),
     .pop            (pop),
+    .mark           (mark),
+    .mark_clear     (mark_clear),
     .header_free    (header_free),
     .header_bad     (header_bad),
     .h0_read        (h0_read),

@@ -17,7 +17,10 @@ module deskew
   input  logic [LENGTH_BITS-1:0]            head_length_m1,
   input  logic [LANES-1:0]                  running,
   input  logic [LANES-1:0]                  overflow,
+  input  logic [LANES-1:0]                  passed,
   output logic [LANES-1:0]                  pop,
+  output logic                              mark,
+  output logic                              mark_clear,
 
   // header parser
   input  logic                              header_free,
@@ -39,6 +42,12 @@ module deskew
 );
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
+
+  // A header's copies become visible on all four lanes within 16 words of
+  // skew at the slowest lane clock (30.2 cycles) and 2 cycles of
+  // synchronizer spread, so a header held this long has no copy still to come.
+  localparam int HOLD_LIMIT = 34;
+  localparam int AGE_BITS   = $clog2(HOLD_LIMIT + 1);
 
   typedef enum logic [2:0] {
     FLUSH,
@@ -67,12 +76,14 @@ module deskew
   logic             all_valid;
   logic             all_sync;
   logic             seq_equal;
+  logic [LANES-1:0] sync_head;
   logic [LANES-1:0] latest;
   logic             credit_ok;
   logic             cut;
 
   assign all_valid = &head_valid;
   assign all_sync  = &head_sync;
+  assign sync_head = head_valid & head_sync;
   assign credit_ok = (credits != '0);
   assign cut       = ~cfg_enable | ~(&running) | (|overflow);
 
@@ -89,19 +100,39 @@ module deskew
     end
   end
 
-  // latest count: no other lane is ahead of it by less than half the range
+  // latest count: no other sync head is ahead of it by less than half the range
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       latest[i] = 1'b1;
       for (int j = 0; j < LANES; j++) begin
         logic [SEQ_BITS-1:0] distance;
         distance = head_seq[i] - head_seq[j];
-        if (distance[SEQ_BITS-1]) begin
+        if (sync_head[j] && distance[SEQ_BITS-1]) begin
           latest[i] = 1'b0;
         end
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Held headers
+  // --------------------------------------------------------------------------
+  // Once a held header is old enough, every lane's words so far are marked.
+  // A lane that then empties its marked words without showing the header has
+  // passed its copy, so the held header can no longer be aligned on.
+  logic [LANES-1:0][AGE_BITS-1:0] age;
+  logic [LANES-1:0]               held;
+  logic [LANES-1:0]               held_long;
+  logic                           marked;
+  logic                           stale;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      held_long[i] = (age[i] == AGE_BITS'(HOLD_LIMIT));
+    end
+  end
+
+  assign stale = marked & (|passed);
 
   // --------------------------------------------------------------------------
   // Framing
@@ -138,17 +169,14 @@ module deskew
           end
         end
 
+        // heads older than another lane's, and stale heads, are dropped
         SEARCH: begin
-          if (all_valid && all_sync) begin
-            if (seq_equal) begin
-              next_state = HEADER0;
-            end else if (|latest) begin
-              pop = ~latest;
-            end else begin
-              pop = '1;
-            end
+          if (all_valid && all_sync && seq_equal) begin
+            next_state = HEADER0;
+          end else if (stale || !(|(sync_head & latest))) begin
+            pop = head_valid;
           end else begin
-            pop = head_valid & ~head_sync;
+            pop = head_valid & ~(sync_head & latest);
           end
         end
 
@@ -195,6 +223,10 @@ module deskew
     end
   end
 
+  assign held       = (state == SEARCH) ? (sync_head & ~pop) : '0;
+  assign mark_clear = (state != SEARCH) | (|(sync_head & pop));
+  assign mark       = ~mark_clear & ~marked & (|(held & held_long));
+
   assign data_index = index;
   assign data_last  = (remaining == '0);
 
@@ -222,6 +254,8 @@ module deskew
       credits          <= CREDIT_BITS'(CREDITS);
       overflow_pending <= 1'b0;
       drained          <= '0;
+      age              <= '0;
+      marked           <= 1'b0;
     end else begin
       state <= next_state;
 
@@ -249,6 +283,20 @@ module deskew
       end
 
       credits <= credits - CREDIT_BITS'(data_read | token_paid) + CREDIT_BITS'(credit_return);
+
+      for (int i = 0; i < LANES; i++) begin
+        if (!held[i]) begin
+          age[i] <= '0;
+        end else if (!held_long[i]) begin
+          age[i] <= age[i] + 1'b1;
+        end
+      end
+
+      if (mark_clear) begin
+        marked <= 1'b0;
+      end else if (mark) begin
+        marked <= 1'b1;
+      end
 
       // overflow: wait until every buffer has been seen empty
       if (|overflow) begin

@@ -15,11 +15,14 @@ module lane_rx
   input  logic        clk,
   input  logic        rst,
   input  logic        pop,
+  input  logic        mark,
+  input  logic        mark_clear,
   output logic        head_valid,
   output logic [31:0] head_data,
   output logic        head_sync,
   output logic        running,
-  output logic        overflow
+  output logic        overflow,
+  output logic        passed
 );
 
   localparam int ADDRESS_BITS = POINTER_BITS - 1;
@@ -198,6 +201,32 @@ module lane_rx
     if (load) begin
       head_data <= read_word;
       head_sync <= (read_word[31:20] == SYNC_PATTERN);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Search mark
+  // --------------------------------------------------------------------------
+  // mark notes the words written so far; passed rises once all of them have
+  // left the buffer.
+  logic [POINTER_BITS-1:0] mark_gray;
+  logic                    marked;
+
+  always_ff @(posedge clk) begin
+    if (read_clear | mark_clear) begin
+      marked <= 1'b0;
+      passed <= 1'b0;
+    end else if (mark) begin
+      marked <= 1'b1;
+      passed <= 1'b0;
+    end else if (marked && (read_gray == mark_gray) && (!head_valid || pop)) begin
+      passed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark) begin
+      mark_gray <= write_gray_core;
     end
   end
 
