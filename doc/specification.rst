@@ -863,8 +863,12 @@ runs for at least 8 cycles while its reset is low. In shift mode a reset_sync
 passes its pin straight through.
 
 comb_rp's core_rst_n is driven by a register in comb_top, which re-registers
-the top's synchronized core reset once for each partition. A partition thus
-enters and leaves core reset one cycle after the top.
+the top's synchronized core reset once for each partition, and the partition
+synchronizes it again with its own reset_sync. The top's core logic takes the
+synchronized core reset through a second reset_sync and one register. Both
+levels therefore enter and leave core reset in the same cycles, five cycles
+after the pin, for a pulse of any width. In shift mode both reset_syncs pass
+their input through, and both levels follow the pin one cycle later.
 
 7.2 Reset of one domain alone
 -----------------------------

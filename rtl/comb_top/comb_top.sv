@@ -237,13 +237,27 @@ module comb_top
     .rst_out   (cfg_reset)
   );
 
-  // The top's core logic and every partition take the synchronized reset
-  // through one more register each, so both levels leave reset in the same
-  // cycle. Each partition has its own copy to be placed beside it, so
-  // synthesis must keep the four equal registers.
+  // Each partition takes the synchronized reset through one register here
+  // and its own reset_sync, and the top's core logic through a second
+  // reset_sync and one register, so both levels are in core reset in exactly
+  // the same cycles for a pulse of any width, in either mode. Each partition
+  // has its own copy of the register to be placed beside it, so synthesis
+  // must keep the four equal registers.
+  logic core_reset_synced_n;
+  logic core_reset_aligned;
+
+  assign core_reset_synced_n = ~core_reset_synced;
+
+  reset_sync u_core_reset_align (
+    .clk       (core_clock),
+    .scan_mode (scan_mode),
+    .rst_n_in  (core_reset_synced_n),
+    .rst_out   (core_reset_aligned)
+  );
+
   always_ff @(posedge core_clock) begin
-    core_reset    <= core_reset_synced;
-    rp_core_rst_n <= {PARTITIONS{~core_reset_synced}};
+    core_reset    <= core_reset_aligned;
+    rp_core_rst_n <= {PARTITIONS{core_reset_synced_n}};
   end
 
   // ==========================================================================
