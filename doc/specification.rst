@@ -762,7 +762,9 @@ Order  Reason  Condition                                                 Counter
                mask (CARRIER_c)
 2      OLD     the carrier's last-closed key is valid and the key is     DROP_OLD
                not newer, ((last − key) mod 2^16) < 2^15
-3      LATE    the key's deadline has passed at the lookup               DROP_LATE
+3      LATE    the key's deadline has passed at the lookup. A hit is     DROP_LATE
+               judged by its entry's own deadline, a miss by the
+               deadline that allocation would give it (section 6.4)
 4      DUP     hit, and p is already a contributor                       DROP_DUP
 5      FULL    miss, and no entry is FREE                                DROP_FULL
 =====  ======  ========================================================  ============

@@ -242,6 +242,12 @@ module match_table (
                          key_not_newer(h2_key, pending_key_q));
   assign full         = ~hit & ~|free_vector;
 
+  // A hit is late by its entry's own deadline, a miss by the deadline that
+  // the carrier's current budget would give it.
+  logic late;
+
+  assign late = |(hit_vector & passed_q) | (~hit & h2_late);
+
   always_comb begin
     dup = 1'b0;
     for (int e = 0; e < 16; e++) begin
@@ -249,7 +255,7 @@ module match_table (
     end
   end
 
-  assign accept       = h2_valid & ~h2_mask & ~old & ~h2_late & ~dup & ~full;
+  assign accept       = h2_valid & ~h2_mask & ~old & ~late & ~dup & ~full;
   assign join_entry   = accept & hit;
   assign alloc_entry  = accept & ~hit;
   assign answer_entry = hit ? encode16(hit_vector) : encode16(alloc_vector);
@@ -296,9 +302,9 @@ module match_table (
     end else begin
       drop_mask <= h2_valid & h2_mask;
       drop_old  <= h2_valid & ~h2_mask & old;
-      drop_late <= h2_valid & ~h2_mask & ~old & h2_late;
-      drop_dup  <= h2_valid & ~h2_mask & ~old & ~h2_late & dup;
-      drop_full <= h2_valid & ~h2_mask & ~old & ~h2_late & ~dup & full;
+      drop_late <= h2_valid & ~h2_mask & ~old & late;
+      drop_dup  <= h2_valid & ~h2_mask & ~old & ~late & dup;
+      drop_full <= h2_valid & ~h2_mask & ~old & ~late & ~dup & full;
     end
   end
 
