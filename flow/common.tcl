@@ -22,7 +22,98 @@ proc read_macro_lefs {} {
 proc read_macro_libraries {corner} {
     if {$::level ne "comb_top"} return
     read_liberty $::platform/lib/NLDM/fakeram7_256x256.lib
-    read_liberty $::root/build/comb_rp/views/comb_rp_$corner.lib
+    if {[info exists ::env(FLOW_MODE)]} {
+        set view [expr {$::env(FLOW_MODE) eq "func" ? "comb_rp_$corner" : "comb_rp_$::env(FLOW_MODE)_$corner"}]
+        read_liberty $::root/build/comb_rp/views/$view.lib
+    } else {
+        read_liberty [write_partition_modes $corner]
+    }
+}
+
+# ============================================================================
+# Partition view of both modes
+# ============================================================================
+# The timer takes a cell's arcs from the first library that holds the cell,
+# and a scene's own library only lends tables to those arcs. The func view
+# times the partition from core_clk and the lane clocks, the shift view from
+# scan_clk alone, so a shift scene that names the shift view still had no
+# scan_clk arc. Sessions with both modes therefore read one library of both:
+# the func view with the shift view's timing groups added to each pin and its
+# templates renamed. Each mode's constraints leave the other's clock pins
+# without a clock, apart from core_clk in shift (see corners.tcl).
+proc file_lines {file} {
+    set stream [open $file]
+    set lines [split [read $stream] \n]
+    close $stream
+    return $lines
+}
+
+proc write_partition_modes {corner} {
+    set views $::root/build/comb_rp/views
+    set templates {}
+    set groups [dict create]
+    set clocks {}
+    set pin ""
+    set block {}
+    foreach line [file_lines $views/comb_rp_shift_$corner.lib] {
+        regsub -all {\mtemplate_([0-9]+)\M} $line {shift_template_\1} line
+        if {[regexp {^  lu_table_template\(} $line]} {
+            set block [list $line]
+            continue
+        }
+        if {[llength $block]} {
+            lappend block $line
+            if {$line eq "  \}" && $pin eq ""} {
+                lappend templates {*}$block
+                set block {}
+            } elseif {$line eq "      \}" && $pin ne ""} {
+                dict lappend groups $pin {*}$block
+                set block {}
+            }
+            continue
+        }
+        if {[regexp {^    pin\("(.*)"\) \{$} $line -> pin]} continue
+        if {$line eq "    \}"} {
+            set pin ""
+        } elseif {$pin ne "" && $line eq "      timing() \{"} {
+            set block [list $line]
+        } elseif {$pin ne "" && $line eq "      clock : true;"} {
+            lappend clocks $pin
+        }
+    }
+
+    set output {}
+    set pin ""
+    foreach line [file_lines $views/comb_rp_$corner.lib] {
+        if {[regexp {^library \(comb_rp_} $line]} {
+            set line "library (comb_rp_modes_$corner) \{"
+        } elseif {[regexp {^  cell \(} $line]} {
+            lappend output {*}$templates
+        } elseif {[regexp {^    pin\("(.*)"\) \{$} $line -> pin]} {
+        } elseif {$line eq "    \}" && $pin ne ""} {
+            if {[dict exists $groups $pin]} {
+                lappend output {*}[dict get $groups $pin]
+                dict unset groups $pin
+            }
+            set pin ""
+        } elseif {$line eq "      direction : input;" && $pin in $clocks} {
+            lappend output $line "      clock : true;"
+            continue
+        } elseif {$line eq "      clock : true;" && $pin in $clocks} {
+            continue
+        }
+        lappend output $line
+    }
+    if {[dict size $groups]} {
+        error "write_partition_modes: shift pins missing from the func view: [dict keys $groups]"
+    }
+
+    file mkdir $::build/liberty
+    set file $::build/liberty/comb_rp_modes_$corner.lib
+    set stream [open $file w]
+    puts -nonewline $stream [join $output \n]
+    close $stream
+    return $file
 }
 
 # ============================================================================

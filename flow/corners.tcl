@@ -38,9 +38,29 @@ proc define_shift_scenes {} {
 }
 
 proc read_mode_constraints {} {
-    foreach mode {func shift} {
-        read_sdc -mode $mode $::root/constraints/$::level.$mode.sdc
-    }
+    read_sdc -mode func $::root/constraints/$::level.func.sdc
+    read_shift_constraints
+}
+
+proc read_shift_constraints {} {
+    read_sdc -mode shift $::root/constraints/$::level.shift.sdc
+    set_partition_shift_timing
+}
+
+# ============================================================================
+# Partitions in shift
+# ============================================================================
+# In shift the top's core_clk tree carries scan_clk to the partitions'
+# core_clk pins, which the partitions leave unused in that mode. The func
+# arcs from those pins are cut in the shift scenes, so that the shift view's
+# scan_clk arcs alone time the partitions there, as in sign-off.
+
+proc set_partition_shift_timing {} {
+    set partitions [get_cells -quiet -filter "ref_name == comb_rp" *]
+    if {![llength $partitions]} return
+    set_mode shift
+    set_disable_timing -from core_clk $partitions
+    set_mode func
 }
 
 proc scene_names {} {

@@ -532,14 +532,14 @@ proc unroute_cells {pattern} {
     }
 }
 
-# Scan shift scenes of the top: the cells of each corner, and the partition
-# view of that corner with the SRAM's only view
+# Scan shift scenes of the top: the cells of each corner, the partition's
+# library of both modes for that corner and the SRAM's only view
 proc define_top_shift_scenes {} {
     set_mode func
     set_mode shift
     foreach corner $::scene_corners {
         set libraries [lmap library [get_libs *_${corner}_*] { get_name $library }]
-        lappend libraries comb_rp_$corner $::sram_master
+        lappend libraries comb_rp_modes_$corner $::sram_master
         define_scene shift_$corner -mode shift -liberty [lsort -unique $libraries]
     }
     set_mode func

@@ -174,7 +174,7 @@ detailed_placement
 # Delay cells in front of the mux whose flops see scan_clk first balance
 # the two trees for shift.
 define_top_shift_scenes
-read_sdc -mode shift $root/constraints/comb_top.shift.sdc
+read_shift_constraints
 set_mode shift
 set_propagated_clock [get_clocks scan_clk]
 set_mode func
