@@ -54,12 +54,20 @@ proc read_shift_constraints {} {
 # core_clk pins, which the partitions leave unused in that mode. The func
 # arcs from those pins are cut in the shift scenes, so that the shift view's
 # scan_clk arcs alone time the partitions there, as in sign-off.
+#
+# Hold checks at the partitions' scan_clk pins take 8 ps more than the
+# constraints' 8 ps of uncertainty. The router's extraction gave the held
+# lane inputs about 7 ps more hold slack than the sign-off command's
+# extraction of the same layout.
+set partition_shift_hold_uncertainty 16.0
 
 proc set_partition_shift_timing {} {
     set partitions [get_cells -quiet -filter "ref_name == comb_rp" *]
     if {![llength $partitions]} return
     set_mode shift
     set_disable_timing -from core_clk $partitions
+    set_clock_uncertainty -hold $::partition_shift_hold_uncertainty \
+        [get_pins -of_objects $partitions -filter "name == scan_clk"]
     set_mode func
 }
 
