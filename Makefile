@@ -669,7 +669,31 @@ function-eco-comb_rp: $(ECO_SRC)/patched
 HOLD        := $(BUILD)/hold
 MACRO_LEFS  := $(SRAM_LEF) $(abspath $(ECO_RP)/views/comb_rp.lef)
 
-.PHONY: check-held-1.1
+.PHONY: check-held check-held-1.1
+
+# the held ports of the current build
+$(HOLD)/extract/comb_top.stamp: $(TOP)/final/comb_top.def $(RP)/views/comb_rp.lef FORCE
+	@mkdir -p $(HOLD)/extract
+	@$(STAMP) $@ $(TOP)/final/comb_top.def $(RP)/views/comb_rp.lef flow/extract.tcl "=$(shell openroad -version 2>/dev/null)"
+
+$(HOLD)/extract/comb_top.spef: $(HOLD)/extract/comb_top.stamp
+	EXTRACT_DEF=$(TOP)/final/comb_top.def EXTRACT_MACRO_LEFS="$(SRAM_LEF) $(abspath $(RP)/views/comb_rp.lef)" \
+	    EXTRACT_SPEF=$@ openroad -exit -no_splash -threads $(TOOL_THREADS) flow/extract.tcl > $(HOLD)/extract/comb_top.log 2>&1
+
+$(HOLD)/extract/comb_rp.stamp: $(RP)/final/comb_rp.def FORCE
+	@mkdir -p $(HOLD)/extract
+	@$(STAMP) $@ $(RP)/final/comb_rp.def flow/extract.tcl "=$(shell openroad -version 2>/dev/null)"
+
+$(HOLD)/extract/comb_rp.spef: $(HOLD)/extract/comb_rp.stamp
+	EXTRACT_DEF=$(RP)/final/comb_rp.def EXTRACT_MACRO_LEFS="" EXTRACT_SPEF=$@ \
+	    openroad -exit -no_splash -threads $(TOOL_THREADS) flow/extract.tcl > $(HOLD)/extract/comb_rp.log 2>&1
+
+check-held: $(HOLD)/extract/comb_top.spef $(HOLD)/extract/comb_rp.spef $(RP_VIEWS)
+	HELD_TOP_DESIGN=$(TOP)/final/comb_top.odb HELD_TOP_SPEF=$(HOLD)/extract/comb_top.spef \
+	    HELD_RP_VIEWS=$(RP)/views HELD_TOP_NETLIST=$(TOP)/final/comb_top.v \
+	    HELD_RP_NETLIST=$(RP)/final/comb_rp.v HELD_RP_SPEF=$(HOLD)/extract/comb_rp.spef \
+	    HELD_OUTPUT=$(HOLD)/held $(call timer,scripts/held_ports.tcl) > $(HOLD)/held.rpt; \
+	    status=$$?; grep -v "^\[" $(HOLD)/held.rpt | grep -v "^read \|generated-by"; exit $$status
 
 $(HOLD)/extract/comb_top_1.1.stamp: $(TOP)/final/comb_top.def $(ECO_RP)/views/comb_rp.lef FORCE
 	@mkdir -p $(HOLD)/extract
