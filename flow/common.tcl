@@ -19,14 +19,17 @@ proc read_macro_lefs {} {
     read_lef $::root/build/comb_rp/views/comb_rp.lef
 }
 
+# The partition's view of each session: that of its one mode, or the library
+# of both modes where scan shift scenes are timed too (corners.tcl)
+set partition_view [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
+
 proc read_macro_libraries {corner} {
     if {$::level ne "comb_top"} return
     read_liberty $::platform/lib/NLDM/fakeram7_256x256.lib
-    if {[info exists ::env(FLOW_MODE)]} {
-        set view [expr {$::env(FLOW_MODE) eq "func" ? "comb_rp_$corner" : "comb_rp_$::env(FLOW_MODE)_$corner"}]
-        read_liberty $::root/build/comb_rp/views/$view.lib
-    } else {
-        read_liberty [write_partition_modes $corner]
+    switch $::partition_view {
+        func    { read_liberty $::root/build/comb_rp/views/comb_rp_$corner.lib }
+        modes   { read_liberty [write_partition_modes $corner] }
+        default { read_liberty $::root/build/comb_rp/views/comb_rp_${::partition_view}_$corner.lib }
     }
 }
 

@@ -20,6 +20,7 @@ proc read_corner_libraries {corner} {
     }
 }
 
+set partition_view modes
 foreach corner $scene_corners {
     read_corner_libraries $corner
 }
