@@ -8,7 +8,6 @@ source $root/flow/comb_top/clocks.tcl
 read_db [stage_file route odb]
 set ::clock_tree_built 1
 define_top_shift_scenes
-read_mode_constraints
 set_top_wire_parasitics
 
 set block [ord::get_db_block]
@@ -170,6 +169,12 @@ save_stage final
 # ============================================================================
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final/$level.spef
+
+# The reference registers of the port delays are picked on the extracted
+# wires, as in sign-off. The constraints' output loads take effect only on
+# parasitics read after them, so the SPEF is read again.
+read_spef $build/final/$level.spef
+read_mode_constraints
 read_spef $build/final/$level.spef
 
 report_scene_slacks final
@@ -186,3 +191,12 @@ foreach scene [scene_names] {
         > $build/reports/final.$scene.electrical.rpt
 }
 report_design_area > $build/reports/final.area.rpt
+
+# Hold into the partitions in shift, the held lane inputs among them
+set partition_inputs [get_pins -of_objects [get_cells -filter "ref_name == comb_rp" *] -filter "direction == input"]
+set_mode shift
+foreach corner $scene_corners {
+    report_checks -scenes shift_$corner -path_delay min -to $partition_inputs -group_path_count 8 \
+        -endpoint_path_count 1 -format full_clock_expanded > $build/reports/final.shift_$corner.partitions.rpt
+}
+set_mode func

@@ -8,9 +8,15 @@ source $root/flow/comb_top/clocks.tcl
 read_db [stage_file cts odb]
 set ::clock_tree_built 1
 define_top_shift_scenes
-read_mode_constraints
 set_top_wire_parasitics
 bar_cells
+
+# Port delays count from the register nearest the mean clock arrival, which
+# is picked as the constraints are read. On bare wires the pick missed the
+# mean by up to 20 ps, so the constraints are read on the placement
+# estimates.
+estimate_parasitics -placement
+read_mode_constraints
 
 # ============================================================================
 # Global route
