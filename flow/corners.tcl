@@ -62,6 +62,15 @@ proc read_shift_constraints {} {
 # extraction of the same layout.
 set partition_shift_hold_uncertainty 16.0
 
+# Flat timing across both levels takes the held decoder outputs' hold
+# against a partition register, whose clock path shares only the scan_clk
+# pin buffer with the decoder's registers, so the 5% derates on both clock
+# paths count in full there. At the top the reference shares the core_clk
+# tree and most of that is credited back, and flat hold came out 29 ps
+# below the top's at FF. The decoder outputs are asked for that much more
+# hold in shift, which their func setup slack (over 100 ps at SS) covers.
+set decoder_shift_hold_margin 30.0
+
 proc set_partition_shift_timing {} {
     set partitions [get_cells -quiet -filter "ref_name == comb_rp" *]
     if {![llength $partitions]} return
@@ -69,6 +78,8 @@ proc set_partition_shift_timing {} {
     set_disable_timing -from core_clk $partitions
     set_clock_uncertainty -hold $::partition_shift_hold_uncertainty \
         [get_pins -of_objects $partitions -filter "name == scan_clk"]
+    set_output_delay {*}[at_mean_arrival scan_clk] -min -$::decoder_shift_hold_margin \
+        [get_ports {dec_valid dec_data* dec_sop dec_eop dec_tag* dec_mask* dec_link_up}]
     set_mode func
 }
 
