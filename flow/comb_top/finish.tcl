@@ -173,8 +173,16 @@ write_spef $build/final/$level.spef
 # The reference registers of the port delays are picked on the extracted
 # wires, as in sign-off. The constraints' output loads take effect only on
 # parasitics read after them, so the SPEF is read again.
+#
+# The final timing is that of the constraints alone, without the hold
+# margins that the repair stages add in shift (corners.tcl). The partitions'
+# func arcs are cut in shift, as there.
 read_spef $build/final/$level.spef
-read_mode_constraints
+read_sdc -mode func $root/constraints/$level.func.sdc
+read_sdc -mode shift $root/constraints/$level.shift.sdc
+set_mode shift
+set_disable_timing -from core_clk [get_cells -filter "ref_name == comb_rp" *]
+set_mode func
 read_spef $build/final/$level.spef
 
 report_scene_slacks final
