@@ -20,6 +20,7 @@ proc read_corner_libraries {corner} {
     }
 }
 
+set partition_view modes
 foreach corner $scene_corners {
     read_corner_libraries $corner
 }
@@ -38,9 +39,48 @@ proc define_shift_scenes {} {
 }
 
 proc read_mode_constraints {} {
-    foreach mode {func shift} {
-        read_sdc -mode $mode $::root/constraints/$::level.$mode.sdc
-    }
+    read_sdc -mode func $::root/constraints/$::level.func.sdc
+    read_shift_constraints
+}
+
+proc read_shift_constraints {} {
+    read_sdc -mode shift $::root/constraints/$::level.shift.sdc
+    set_partition_shift_timing
+}
+
+# ============================================================================
+# Partitions in shift
+# ============================================================================
+# In shift the top's core_clk tree carries scan_clk to the partitions'
+# core_clk pins, which the partitions leave unused in that mode. The func
+# arcs from those pins are cut in the shift scenes, so that the shift view's
+# scan_clk arcs alone time the partitions there, as in sign-off.
+#
+# Hold checks at the partitions' scan_clk pins take 8 ps more than the
+# constraints' 8 ps of uncertainty. The router's extraction gave the held
+# lane inputs about 7 ps more hold slack than the sign-off command's
+# extraction of the same layout.
+set partition_shift_hold_uncertainty 16.0
+
+# Flat timing across both levels takes the held decoder outputs' hold
+# against a partition register, whose clock path shares only the scan_clk
+# pin buffer with the decoder's registers, so the 5% derates on both clock
+# paths count in full there. At the top the reference shares the core_clk
+# tree and most of that is credited back, and flat hold came out 29 ps
+# below the top's at FF. The decoder outputs are asked for that much more
+# hold in shift, which their func setup slack (over 100 ps at SS) covers.
+set decoder_shift_hold_margin 30.0
+
+proc set_partition_shift_timing {} {
+    set partitions [get_cells -quiet -filter "ref_name == comb_rp" *]
+    if {![llength $partitions]} return
+    set_mode shift
+    set_disable_timing -from core_clk $partitions
+    set_clock_uncertainty -hold $::partition_shift_hold_uncertainty \
+        [get_pins -of_objects $partitions -filter "name == scan_clk"]
+    set_output_delay {*}[at_mean_arrival scan_clk] -min -$::decoder_shift_hold_margin \
+        [get_ports {dec_valid dec_data* dec_sop dec_eop dec_tag* dec_mask* dec_link_up}]
+    set_mode func
 }
 
 proc scene_names {} {
