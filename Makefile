@@ -259,7 +259,6 @@ handoff: gds-comb_rp views-comb_rp gds-comb_top views-comb_top
 	$(call handoff_level,comb_top,$(TOP))
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF)/*/ | grep -c '\.') files in $(HANDOFF)"
-	$(MAKE) handoff-eco
 
 # ============================================================================
 # Checks and pictures
@@ -426,7 +425,7 @@ flow-comb_top: gds-comb_top pictures-comb_top
 # compares every figure with that record.
 SIGNOFF_ARGS ?=
 
-signoff: signoff-comb_rp signoff-comb_top signoff-checks signoff-eco-comb_rp signoff-eco-comb_top signoff-checks-eco
+signoff: signoff-comb_rp signoff-comb_top signoff-checks
 
 signoff-comb_rp: gds-comb_rp views-comb_rp
 	signoff run signoff/comb_rp.toml -j 6 --out $(BUILD)/signoff/comb_rp $(SIGNOFF_ARGS)
@@ -435,7 +434,7 @@ signoff-comb_top: gds-comb_top
 	signoff run signoff/comb_top.toml -j 6 --out $(BUILD)/signoff/comb_top $(SIGNOFF_ARGS)
 
 signoff-checks:
-	$(MAKE) -k CHECK_STAGE=final check-fourstate check-vt check-gray check-clocks check-flat check-scan
+	$(MAKE) -k CHECK_STAGE=final check-fourstate check-vt check-gray check-clocks check-flat check-scan check-held
 
 # ============================================================================
 # Equivalence of each level's last netlist with its RTL
@@ -458,220 +457,17 @@ equiv-comb_top: $(TOP_LAST).odb
 	    $(addprefix clock=,$(TOP_CLOCKS)) blackbox=comb_rp macro_lib=$(SRAM_LIB) -- $(TOP_RTL)
 
 # ============================================================================
-# Release 1.1: functional ECO of comb_rp
-# ============================================================================
-# The RTL and bench changes stand in eco/ as patches, which are applied to a
-# copy of the sources. The ECO is a script on the routed partition of
-# release 1.0, which the rules above rebuild where it is absent. The top's
-# own layout is that of release 1.0; only the partition inside it changes.
-ECO         := $(BUILD)/eco
-ECO_SRC     := $(ECO)/src
-ECO_RP      := $(ECO)/comb_rp
-ECO_TOP     := $(ECO)/comb_top
-ECO_ROOT    := $(ECO)/root
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED  := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv))
-ECO_RP_RTL  := $(addprefix $(ECO_SRC)/,$(RP_RTL))
-ECO_RP_ENV  := FLOW_ROOT=$(ROOT) FLOW_BUILD=$(ROOT)/$(ECO_RP) FLOW_LEVEL=comb_rp
-
-.PHONY: eco-sources eco-comb_rp gds-eco-comb_rp views-eco-comb_rp gds-eco-comb_top views-eco-comb_top \
-        eco handoff-eco
-
-eco-sources: $(ECO_SRC)/patched
-
-$(ECO)/sources.stamp: FORCE
-	@$(STAMP) $@ $(ECO_COPIED) $(ECO_PATCHES)
-
-$(ECO_SRC)/patched: $(ECO)/sources.stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-
-# synthesis of the patched RTL, as in release 1.0
-$(ECO_RP)/synth.stamp: $(ECO_SRC)/patched FORCE
-	@$(STAMP) $@ $(ECO_RP_RTL) tools/synth.tcl constraints/comb_rp.func.sdc "=$(TOOL_VERSIONS)"
-
-$(ECO_RP)/synth/comb_rp.v: $(ECO_RP)/synth.stamp
-	@mkdir -p $(ECO_RP)/synth
-	printf '%s\n' $(abspath $(ECO_RP_RTL)) > $(ECO_RP)/synth/files.txt
-	$(call synthesize,comb_rp,$(ECO_RP)/synth,$(ECO_RP)/synth/files.txt,constraints/comb_rp.func.sdc)
-
-# the patch on the routed database, then fill, extraction and GDS
-eco-comb_rp: $(ECO_RP)/final/comb_rp.odb
-
-$(ECO_RP)/eco.stamp: $(ECO_RP)/synth/comb_rp.v $(RP)/final/comb_rp.odb FORCE
-	@$(STAMP) $@ $(ECO_RP)/synth/comb_rp.v $(RP)/final/comb_rp.odb $(RP)/final/comb_rp.v eco/patch_cones.py \
-	    $(FLOW_COMMON) $(RP_MODES) flow/comb_rp/eco.tcl "=$(TOOL_VERSIONS)"
-
-$(ECO_RP)/route/comb_rp.odb: $(ECO_RP)/eco.stamp
-	@mkdir -p $(ECO_RP)/reports
-	python3 eco/patch_cones.py $(RP)/final/comb_rp.v $(ECO_RP)/synth/comb_rp.v $(FLOW_HOME)/platforms/asap7/lib/NLDM \
-	    $(ECO_RP)/patch.tcl $(ECO_RP)/reports/patch.rpt
-	cp $(RP)/reports/scan_chains.order $(ECO_RP)/reports/
-	ECO_START=$(ROOT)/$(RP)/final/comb_rp.odb ECO_PATCH=$(ROOT)/$(ECO_RP)/patch.tcl $(ECO_RP_ENV) \
-	    $(call layout,flow/comb_rp/eco.tcl,$(ECO_RP)/route.log)
-
-$(ECO_RP)/final.stamp: $(ECO_RP)/route/comb_rp.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) $(RP_MODES) flow/comb_rp/finish.tcl "=$(TOOL_VERSIONS)"
-
-$(ECO_RP)/final/comb_rp.odb: $(ECO_RP)/final.stamp
-	$(ECO_RP_ENV) $(call layout,flow/comb_rp/finish.tcl,$(ECO_RP)/final.log)
-
-$(ECO_RP)/final/comb_rp.def $(ECO_RP)/final/comb_rp.v $(ECO_RP)/final/comb_rp.spef: $(ECO_RP)/final/comb_rp.odb
-
-gds-eco-comb_rp: $(ECO_RP)/final/comb_rp.gds
-
-$(ECO_RP)/gds.stamp: $(ECO_RP)/final/comb_rp.def FORCE
-	@$(STAMP) $@ $< scripts/merge_gds.py "=$(shell klayout -v 2>/dev/null)"
-
-$(ECO_RP)/final/comb_rp.gds: $(ECO_RP)/gds.stamp
-	klayout -zz -r scripts/merge_gds.py -rd layout=$(ECO_RP)/final/comb_rp.def -rd output=$@ \
-	    -rd top=comb_rp -rd platform=$(FLOW_HOME)/platforms/asap7 > $(ECO_RP)/gds.log 2>&1
-
-# the partition's views, one corner and mode a session
-ECO_RP_VIEWS := $(ECO_RP)/views/comb_rp.lef $(foreach corner,$(CORNERS),$(ECO_RP)/views/comb_rp_$(corner).lib) \
-                $(foreach corner,$(CORNERS),$(ECO_RP)/views/comb_rp_shift_$(corner).lib)
-
-views-eco-comb_rp: $(ECO_RP_VIEWS)
-
-$(ECO_RP)/views.stamp: $(ECO_RP)/final/comb_rp.odb FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/views.tcl constraints/comb_rp.func.sdc constraints/comb_rp.shift.sdc \
-	    "=$(TOOL_VERSIONS)"
-
-$(ECO_RP)/views/comb_rp_shift_%.lib: $(ECO_RP)/views.stamp
-	@mkdir -p $(ECO_RP)/views
-	FLOW_CORNER=$* FLOW_MODE=shift $(ECO_RP_ENV) $(call layout,flow/views.tcl,$(ECO_RP)/views/shift_$*.log)
-
-$(ECO_RP)/views/comb_rp_%.lib: $(ECO_RP)/views.stamp
-	@mkdir -p $(ECO_RP)/views
-	FLOW_CORNER=$* FLOW_MODE=func $(ECO_RP_ENV) $(call layout,flow/views.tcl,$(ECO_RP)/views/$*.log)
-
-$(ECO_RP)/views/comb_rp.lef: $(ECO_RP)/views/comb_rp_SS.lib
-
-# The top of release 1.1 is the routed top of release 1.0 with the patched
-# partition merged into its GDS. Its DEF is copied, so that sign-off can
-# compare it with the start of the ECO.
-gds-eco-comb_top: $(ECO_TOP)/final/comb_top.gds $(ECO_TOP)/final/comb_top.def
-
-$(ECO_TOP)/final/comb_top.def: $(TOP)/final/comb_top.def
-	@mkdir -p $(ECO_TOP)/final
-	cp $< $@
-
-$(ECO_TOP)/gds.stamp: $(TOP)/final/comb_top.def $(ECO_RP)/final/comb_rp.gds $(ECO_RP)/views/comb_rp.lef FORCE
-	@$(STAMP) $@ $(TOP)/final/comb_top.def $(ECO_RP)/final/comb_rp.gds $(ECO_RP)/views/comb_rp.lef \
-	    scripts/merge_gds.py "=$(shell klayout -v 2>/dev/null)"
-
-$(ECO_TOP)/final/comb_top.gds: $(ECO_TOP)/gds.stamp
-	@mkdir -p $(ECO_TOP)/final
-	klayout -zz -r scripts/merge_gds.py -rd layout=$(TOP)/final/comb_top.def -rd output=$@ \
-	    -rd top=comb_top -rd platform=$(FLOW_HOME)/platforms/asap7 \
-	    -rd lefs="$(SRAM_LEF) $(abspath $(ECO_RP)/views/comb_rp.lef)" \
-	    -rd macros=$(ECO_RP)/final/comb_rp.gds -rd black_boxes=fakeram7_256x256 > $(ECO_TOP)/gds.log 2>&1
-
-# The top's views read the partition's views from build/comb_rp of the
-# project root, so they are made from a root whose build/comb_rp is the ECO's.
-ECO_TOP_VIEWS := $(ECO_TOP)/views/comb_top.lef $(foreach corner,$(CORNERS),$(ECO_TOP)/views/comb_top_$(corner).lib) \
-                 $(foreach corner,$(CORNERS),$(ECO_TOP)/views/comb_top_shift_$(corner).lib)
-ECO_TOP_ENV   := FLOW_ROOT=$(ROOT)/$(ECO_ROOT) FLOW_BUILD=$(ROOT)/$(ECO_TOP) FLOW_LEVEL=comb_top
-
-views-eco-comb_top: $(ECO_TOP_VIEWS)
-
-$(ECO_TOP)/views.stamp: $(TOP)/final/comb_top.odb $(ECO_RP_VIEWS) FORCE
-	@$(STAMP) $@ $(TOP)/final/comb_top.odb $(TOP)/final/comb_top.spef $(ECO_RP_VIEWS) $(FLOW_COMMON) flow/views.tcl \
-	    constraints/comb_top.func.sdc constraints/comb_top.shift.sdc "=$(TOOL_VERSIONS)"
-	@mkdir -p $(ECO_ROOT)/build $(ECO_TOP)/final
-	ln -sfn $(ROOT)/flow $(ECO_ROOT)/flow
-	ln -sfn $(ROOT)/constraints $(ECO_ROOT)/constraints
-	ln -sfn $(ROOT)/$(ECO_RP) $(ECO_ROOT)/build/comb_rp
-	ln -sfn $(ROOT)/$(TOP)/final/comb_top.odb $(ECO_TOP)/final/comb_top.odb
-	ln -sfn $(ROOT)/$(TOP)/final/comb_top.spef $(ECO_TOP)/final/comb_top.spef
-
-$(ECO_TOP)/views/comb_top_shift_%.lib: $(ECO_TOP)/views.stamp
-	@mkdir -p $(ECO_TOP)/views
-	FLOW_CORNER=$* FLOW_MODE=shift $(ECO_TOP_ENV) $(call layout,flow/views.tcl,$(ECO_TOP)/views/shift_$*.log)
-
-$(ECO_TOP)/views/comb_top_%.lib: $(ECO_TOP)/views.stamp
-	@mkdir -p $(ECO_TOP)/views
-	FLOW_CORNER=$* FLOW_MODE=func $(ECO_TOP_ENV) $(call layout,flow/views.tcl,$(ECO_TOP)/views/$*.log)
-
-$(ECO_TOP)/views/comb_top.lef: $(ECO_TOP)/views/comb_top_SS.lib
-
-eco: gds-eco-comb_rp views-eco-comb_rp gds-eco-comb_top views-eco-comb_top
-
-# close-up of the ECO's cells for runs/, committed with this rule
-runs/comb_rp_eco.png: $(ECO_RP)/final/comb_rp.def scripts/eco_picture.tcl
-	ECO_DEF=$< ECO_PICTURE=$(ROOT)/$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(TOOL_THREADS) \
-	    scripts/eco_picture.tcl > $(ECO_RP)/final/eco_picture.log 2>&1 < /dev/null
-
-# hand-off views of release 1.1: the partition's from the ECO, the top's own
-# netlist, SPEF and LEF from release 1.0, its GDS and Liberty with the
-# patched partition
-HANDOFF_ECO := $(BUILD)/handoff-1.1
-
-handoff-eco: eco
-	rm -rf $(HANDOFF_ECO)
-	mkdir -p $(HANDOFF_ECO)/comb_rp $(HANDOFF_ECO)/comb_top
-	cp $(ECO_RP)/final/comb_rp.gds $(ECO_RP)/final/comb_rp.v $(ECO_RP)/final/comb_rp.spef $(ECO_RP_VIEWS) \
-	    constraints/comb_rp.func.sdc constraints/comb_rp.shift.sdc $(HANDOFF_ECO)/comb_rp/
-	cp $(ECO_TOP)/final/comb_top.gds $(TOP)/final/comb_top.v $(TOP)/final/comb_top.spef $(ECO_TOP_VIEWS) \
-	    constraints/comb_top.func.sdc constraints/comb_top.shift.sdc $(HANDOFF_ECO)/comb_top/
-	cd $(HANDOFF_ECO) && sha256sum */* > SHA256SUMS
-	@echo "handoff-eco: $$(find $(HANDOFF_ECO) -mindepth 2 -type f | wc -l) files in $(HANDOFF_ECO)"
-
-# ----------------------------------------------------------------------------
-# Release 1.1: sign-off, equivalence and continuous integration
-# ----------------------------------------------------------------------------
-.PHONY: signoff-eco-comb_rp signoff-eco-comb_top signoff-checks-eco check-eco-top equiv-eco-comb_rp \
-        check-route-eco-comb_rp function-eco-comb_rp function-eco-comb_top
-
-signoff-eco-comb_rp: gds-eco-comb_rp views-eco-comb_rp
-	signoff run signoff/comb_rp_eco.toml -j 6 --out $(BUILD)/signoff/comb_rp_eco $(SIGNOFF_ARGS)
-
-signoff-eco-comb_top: gds-eco-comb_top
-	signoff run signoff/comb_top_eco.toml -j 6 --out $(BUILD)/signoff/comb_top_eco $(SIGNOFF_ARGS)
-
-# the project's checks on the patched partition inside the top of release 1.0
-signoff-checks-eco: check-eco-top
-	$(MAKE) -k CHECK_STAGE=final RP=$(ECO_RP) check-fourstate check-vt check-gray check-clocks check-flat check-scan
-
-# The top's own layout, netlist and parasitics of release 1.1 are those of
-# release 1.0.
-check-eco-top: $(ECO_TOP)/final/comb_top.def
-	cmp $(TOP)/final/comb_top.def $(ECO_TOP)/final/comb_top.def
-	@echo "check-eco-top: the top's own layout of release 1.1 equals release 1.0's"
-
-check-route-eco-comb_rp:
-	python3 scripts/check_route.py comb_rp --build $(ECO)
-
-equiv-eco-comb_rp: $(ECO_RP)/final/comb_rp.odb
-	tools/equiv.sh comb_rp $(ECO_RP)/final/comb_rp.v $(ECO_RP)/synth/stages $(EQUIV)/eco_comb_rp \
-	    $(addprefix clock=,$(RP_CLOCKS)) -- $(ECO_RP_RTL)
-
-function-eco-comb_top: $(ECO_SRC)/patched
-	ulimit -v $(FUNCTION_VMEM_KB) && \
-	signoff run signoff/comb_top_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function_eco_comb_top
-
-function-eco-comb_rp: $(ECO_SRC)/patched
-	ulimit -v $(FUNCTION_VMEM_KB) && \
-	signoff run signoff/comb_rp_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function_eco_comb_rp
-
-# ============================================================================
 # Hold margin of the held ports in shift
 # ============================================================================
 # The router's extractor gave the top's shift hold paths on the held lane
 # inputs 6.8 ps more slack than the sign-off command's extraction of the same
-# DEF (lane12_data[15] at FF: -3.4 against -10.2 ps), so these checks read
-# parasitics extracted by OpenROAD from each level's DEF. The report gives
-# each port's slack at the top, with the partition's func and shift views,
-# and flat across both levels.
-HOLD        := $(BUILD)/hold
-MACRO_LEFS  := $(SRAM_LEF) $(abspath $(ECO_RP)/views/comb_rp.lef)
+# DEF, so this check reads parasitics extracted by OpenROAD from each level's
+# DEF. The report gives each port's slack at the top, with the partition's
+# func and shift views, and flat across both levels.
+HOLD := $(BUILD)/hold
 
-.PHONY: check-held check-held-1.1
+.PHONY: check-held
 
-# the held ports of the current build
 $(HOLD)/extract/comb_top.stamp: $(TOP)/final/comb_top.def $(RP)/views/comb_rp.lef FORCE
 	@mkdir -p $(HOLD)/extract
 	@$(STAMP) $@ $(TOP)/final/comb_top.def $(RP)/views/comb_rp.lef flow/extract.tcl "=$(shell openroad -version 2>/dev/null)"
@@ -695,26 +491,3 @@ check-held: $(HOLD)/extract/comb_top.spef $(HOLD)/extract/comb_rp.spef $(RP_VIEW
 	    HELD_OUTPUT=$(HOLD)/held $(call timer,scripts/held_ports.tcl) > $(HOLD)/held.rpt; \
 	    status=$$?; grep -v "^\[" $(HOLD)/held.rpt | grep -v "^read \|generated-by"; exit $$status
 
-$(HOLD)/extract/comb_top_1.1.stamp: $(TOP)/final/comb_top.def $(ECO_RP)/views/comb_rp.lef FORCE
-	@mkdir -p $(HOLD)/extract
-	@$(STAMP) $@ $(TOP)/final/comb_top.def $(ECO_RP)/views/comb_rp.lef flow/extract.tcl "=$(shell openroad -version 2>/dev/null)"
-
-$(HOLD)/extract/comb_top_1.1.spef: $(HOLD)/extract/comb_top_1.1.stamp
-	EXTRACT_DEF=$(TOP)/final/comb_top.def EXTRACT_MACRO_LEFS="$(MACRO_LEFS)" EXTRACT_SPEF=$@ \
-	    openroad -exit -no_splash -threads $(TOOL_THREADS) flow/extract.tcl > $(HOLD)/extract/comb_top_1.1.log 2>&1
-
-$(HOLD)/extract/comb_rp_1.1.stamp: $(ECO_RP)/final/comb_rp.def FORCE
-	@mkdir -p $(HOLD)/extract
-	@$(STAMP) $@ $(ECO_RP)/final/comb_rp.def flow/extract.tcl "=$(shell openroad -version 2>/dev/null)"
-
-$(HOLD)/extract/comb_rp_1.1.spef: $(HOLD)/extract/comb_rp_1.1.stamp
-	EXTRACT_DEF=$(ECO_RP)/final/comb_rp.def EXTRACT_MACRO_LEFS="" EXTRACT_SPEF=$@ \
-	    openroad -exit -no_splash -threads $(TOOL_THREADS) flow/extract.tcl > $(HOLD)/extract/comb_rp_1.1.log 2>&1
-
-# the held ports of release 1.1, before the hold ECO
-check-held-1.1: $(HOLD)/extract/comb_top_1.1.spef $(HOLD)/extract/comb_rp_1.1.spef
-	HELD_TOP_DESIGN=$(TOP)/final/comb_top.odb HELD_TOP_SPEF=$(HOLD)/extract/comb_top_1.1.spef \
-	    HELD_RP_VIEWS=$(ECO_RP)/views HELD_TOP_NETLIST=$(TOP)/final/comb_top.v \
-	    HELD_RP_NETLIST=$(ECO_RP)/final/comb_rp.v HELD_RP_SPEF=$(HOLD)/extract/comb_rp_1.1.spef \
-	    HELD_OUTPUT=$(HOLD)/held_1.1 $(call timer,scripts/held_ports.tcl) > $(HOLD)/held_1.1.rpt; \
-	    status=$$?; grep -v "^\[" $(HOLD)/held_1.1.rpt | grep -v "^read \|generated-by"; exit $$status

@@ -48,13 +48,6 @@ step early-comb_top     make early-comb_top
 step equiv-comb_rp      make equiv-comb_rp
 step equiv-comb_top     make equiv-comb_top
 
-# release 1.1: the ECO of the partition on the layouts above
-step flow-eco              make eco
-step route-eco-comb_rp     make check-route-eco-comb_rp
-step equiv-eco-comb_rp     make equiv-eco-comb_rp
-step function-eco-comb_top make function-eco-comb_top
-step function-eco-comb_rp  make function-eco-comb_rp
-
 echo
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
