@@ -349,6 +349,8 @@ module comb_tb;
       end
       KIND_H1: begin
         cb.hdr_lanes++;
+        edge_index = next_core_edge();
+        if (edge_index > cb.hdr_edge) cb.hdr_edge = edge_index;
         if (cb.hdr_lanes == 4) cb.t_hdr = $realtime;
       end
       KIND_LAST: begin
@@ -368,6 +370,13 @@ module comb_tb;
     for (int lane = 4 * part; lane < 4 * part + 4; lane++)
       if (lane_queue[lane].size() > most) most = lane_queue[lane].size();
     return most;
+  endfunction
+
+  // place of a codeblock's H0 word in a lane's queue
+  function automatic int queue_place(int lane, int uid);
+    foreach (lane_queue[lane][place])
+      if (lane_queue[lane][place].uid == 24'(uid) && lane_queue[lane][place].kind == 4'(KIND_H0)) return place;
+    return -1;
   endfunction
 
   function automatic bit links_idle();
@@ -394,6 +403,16 @@ module comb_tb;
   function automatic void push_idle(int part, int columns);
     for (int count = 0; count < columns; count++)
       for (int k = 0; k < 4; k++) lane_queue[4 * part + k].push_back('0);
+  endfunction
+
+  // idle columns that a codeblock of this length needs before the next header
+  function automatic int idle_after(int length);
+    case (length)
+      1, 2:    return 3;
+      3, 4:    return 2;
+      5, 6, 7: return 1;
+      default: return 0;
+    endcase
   endfunction
 
   function automatic void push_filler(int lane, int count);
@@ -487,6 +506,7 @@ module comb_tb;
   bit         cfg_window_open;
   real        window_t0    [4][$];
   real        window_t1    [4][$];
+  real        window_post  [4][$];
   bit         window_whole [4][$];
 
   // outputs since the counters were last cleared
@@ -568,11 +588,13 @@ module comb_tb;
     return e;
   endfunction
 
-  function automatic void open_window(logic [3:0] parts, bit whole);
+  // post: codeblocks whose first H0 word arrives this long after the window may still be lost
+  function automatic void open_window(logic [3:0] parts, bit whole, real post = POST_NS);
     for (int part = 0; part < 4; part++) begin
       if (parts[part]) begin
         window_t0[part].push_back($realtime);
         window_t1[part].push_back(NEVER);
+        window_post[part].push_back(post);
         window_whole[part].push_back(whole);
       end
     end
@@ -591,7 +613,7 @@ module comb_tb;
     if (cb == null || !e.carrier_mask[part]) return ABSENT;
     mode = e.base_mode[part];
     for (int w = 0; w < window_t0[part].size(); w++) begin
-      hit = cb.t_h0 <= window_t1[part][w] + POST_NS &&
+      hit = cb.t_h0 <= window_t1[part][w] + window_post[part][w] &&
             (window_whole[part][w] || cb.t_end >= window_t0[part][w] - PRE_NS);
       if (hit) begin
         if (!window_whole[part][w] && cb.t_hdr < window_t0[part][w] - PRE_NS) begin
@@ -1040,9 +1062,9 @@ module comb_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
-  task automatic lane_reset(int lane, int cycles);
+  task automatic lane_reset(int lane, int cycles, real post = POST_NS);
     @(negedge lane_tx_clk[lane]);
-    open_window(4'b0001 << (lane / 4), 0);
+    open_window(4'b0001 << (lane / 4), 0, post);
     lane_rst_n[lane] = 1'b0;
     repeat (cycles) @(negedge lane_tx_clk[lane]);
     lane_rst_n[lane] = 1'b1;
@@ -1679,6 +1701,136 @@ module comb_tb;
   endtask
 
   // ==========================================================================
+  // Run: restart
+  // ==========================================================================
+  // Partition 3 takes codeblocks of 31 columns back to back, its local lanes 10, 8, 2 and 2 words late, and
+  // its search is restarted once per point. From point to point the restart moves by two lane cycles against
+  // the codeblocks, so the points cover two codeblocks. Every codeblock whose first H0 word arrives the post
+  // margin after the restart ends must be combined.
+  localparam int  RESTART_POINTS = 32;
+  localparam real RESET_POST_NS  = 16.0;
+  localparam real ENABLE_POST_NS = 8.0;
+  localparam real OVERDUE_NS     = 80.0;
+
+  codeblock feed_sent [$];
+  bit       feed_on = 0;
+
+  task automatic feed(int part, int carrier, int length);
+    expectation e;
+    while (feed_on) begin
+      if (queue_words(part) < 120) begin
+        e = make_key(carrier, length, 4'b0001 << part);
+        send(e.contrib[part]);
+        feed_sent.push_back(e.contrib[part]);
+      end else begin
+        core_cycles(8);
+      end
+    end
+  endtask
+
+  // first fed codeblock whose H0 has not reached the partition yet
+  function automatic int first_unsent();
+    int place;
+    place = 0;
+    while (place < feed_sent.size() && feed_sent[place].t_h0 != NEVER) place++;
+    return place;
+  endfunction
+
+  // Required keys whose last contribution ended long ago and that never reached the decoder
+  function automatic int report_overdue(string what);
+    real last;
+    int  count;
+    count = 0;
+    foreach (expect_list[index]) begin
+      if (expect_list[index].done || !required(expect_list[index])) continue;
+      last = 0.0;
+      for (int part = 0; part < 4; part++)
+        if (expect_list[index].contrib[part] != null && expect_list[index].contrib[part].t_end > last)
+          last = expect_list[index].contrib[part].t_end;
+      if (last < $realtime - OVERDUE_NS) begin
+        fail($sformatf("%s: %s was sent whole %0.1f ns ago and never reached the decoder", what,
+                       tag_text(expect_list[index].tag), $realtime - last));
+        expect_list[index].done = 1;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic restart_sweep(int part, int lane, bit by_enable);
+    codeblock reference;
+    int       next;
+    int       lost;
+    int       overflow;
+    int       realign;
+    int       hdr_bad;
+    int       aborts;
+    string    what;
+    for (int point = 0; point < RESTART_POINTS; point++) begin
+      next = first_unsent();
+      reference = feed_sent[next];
+      while (reference.t_h0 == NEVER) @(negedge core_clk);
+      repeat (2 * point) @(posedge lane_clk[4 * part + 2]);
+      what = $sformatf("%s, point %0d", by_enable ? "enable toggle" : $sformatf("reset of lane %0d", lane), point);
+      if (by_enable) begin
+        open_window(4'b0001 << part, 0, ENABLE_POST_NS);
+        enable_partitions(4'b1111 & ~(4'b0001 << part));
+        core_cycles(30);
+        enable_partitions(4'b1111);
+        close_window(4'b0001 << part);
+      end else begin
+        lane_reset(lane, 20, RESET_POST_NS);
+      end
+
+      // three codeblocks after the restart, anything lost is overdue
+      next = first_unsent();
+      while (feed_sent.size() < next + 3) @(negedge core_clk);
+      while (feed_sent[next + 2].t_end == NEVER) @(negedge core_clk);
+      core_cycles(40);
+      lost = report_overdue(what);
+      read_events(part, overflow, realign, hdr_bad, aborts);
+      if (overflow != 0 || realign != 0 || hdr_bad != 0 || aborts > 1)
+        fail($sformatf("%s: RP_EVENTS_%0d overflow %0d realign %0d hdr_bad %0d abort %0d; expected no event but one abort at most",
+                       what, part, overflow, realign, hdr_bad, aborts));
+      if (lost != 0 || overflow != 0) note($sformatf("%s: %0d codeblocks lost, %0d overflows", what, lost, overflow));
+      reg_write(12'h080 + 12'(4 * part), 32'h0);
+      prune();
+    end
+  endtask
+
+  task automatic run_restart();
+    int skews [4];
+    real ppm [4];
+    skews = '{10, 8, 2, 2};
+    ppm = '{100.0, -100.0, -35.0, 60.0};
+    for (int lane = 12; lane < 16; lane++) begin
+      lane_skew[lane] = skews[lane - 12];
+      set_lane_ppm(lane, ppm[lane - 12]);
+    end
+    set_carrier(2, 4'b1000, 4000, 8, 6);
+    enable_partitions(4'b1111);
+    reg_write(12'h08C, 32'h0);
+    feed_sent.delete();
+    feed_on = 1;
+    fork
+      feed(3, 2, 31);
+    join_none
+
+    // aligned from the start, every codeblock combined
+    core_cycles(400);
+    void'(report_overdue("before any restart"));
+    check_events(3, 0, 0, 0, 0, 0);
+
+    restart_sweep(3, 13, 0);
+    restart_sweep(3, 13, 1);
+    feed_on = 0;
+    wait_links_idle();
+    wait_outputs(0, 4000);
+    check_events(3, 0, 0, 0, 0, 1);
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
   // Run: contention
   // ==========================================================================
   task automatic run_contention();
@@ -2185,6 +2337,39 @@ module comb_tb;
   endtask
 
   // ==========================================================================
+  // Run: late_join
+  // ==========================================================================
+  // Partitions 0 to 2 open a key 10 ticks into its slot with a budget of 4000 ticks, and the budget is then
+  // cut to 0. Partition 3's header for the same key comes later and must join, because a hit is late only
+  // by its entry's own deadline.
+  task automatic run_late_join();
+    expectation  e;
+    logic [7:0]  slot;
+    enable_partitions(4'b1111);
+    set_carrier(1, 4'b1111, 4000, 7, 6);
+    wait_links_idle();
+    clear_counters();
+    slot = ft_now[13:6] + 8'd2;
+    @(negedge core_clk);
+    ft_load({slot, 6'd10});
+    core_cycles(4);
+    e = make_key(1, 20, 4'b1111);
+    if (e.contrib[0].slot != slot) fail("bench: key does not follow the frame timer");
+    for (int part = 0; part < 3; part++) send(e.contrib[part]);
+    while (e.contrib[0].hdr_lanes < 4 || e.contrib[1].hdr_lanes < 4 || e.contrib[2].hdr_lanes < 4) @(negedge core_clk);
+    core_cycles(30);
+    set_carrier(1, 4'b1111, 0, 7, 6);
+    core_cycles(40);
+    send(e.contrib[3]);
+    wait_links_idle();
+    wait_outputs(0, 2000);
+    if (!e.done || e.mask_seen !== 4'b1111)
+      fail($sformatf("%s: dec_mask %b, not 1111, after partition 3 joined once the budget was cut", tag_text(e.tag), e.mask_seen));
+    check_counters(0, 0, 0, 0, 0, 0);
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
   // Run: reset_lane
   // ==========================================================================
   task automatic run_reset_lane();
@@ -2348,6 +2533,92 @@ module comb_tb;
   endtask
 
   // ==========================================================================
+  // Run: reset_pause
+  // ==========================================================================
+  // Lane 10 is held in reset for 52 lane cycles while codeblocks of 1 to 60 columns run on every link, and
+  // its release moves by one lane cycle from try to try around the H0 of partition 2's last codeblock
+  // before the links pause. Local lane 1 runs six words and lane 2 one word ahead of lanes 0 and 3, so
+  // lanes 1 and 2 can pass that H0 while lanes 0 and 3 still hold it when the links go quiet. That codeblock
+  // of 30 columns then fills their buffers to the last word.
+  localparam int PAUSE_FIRST = -9;
+  localparam int PAUSE_TRIES = 10;
+
+  task automatic run_reset_pause();
+    expectation e;
+    codeblock   last;
+    int         skews [4];
+    int         length;
+    int         position;
+    int         offset;
+    int         overflow;
+    int         realign;
+    int         hdr_bad;
+    int         aborts;
+    string      what;
+    skews = '{6, 0, 5, 6};
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_skew[lane] = lane / 4 == 2 ? skews[lane % 4] : $urandom_range(6, 0);
+      set_lane_ppm(lane, real'($urandom_range(200, 0)) - 100.0);
+    end
+    for (int part = 0; part < 4; part++) begin
+      set_carrier(4 + part, 4'b0001 << part, 3000, 6, 6);
+      reg_write(12'h080 + 12'(4 * part), 32'h0);
+    end
+    enable_partitions(4'b1111);
+
+    for (int try_index = 0; try_index < PAUSE_TRIES; try_index++) begin
+      wait_links_idle();
+      core_cycles(40);
+      reg_write(12'h088, 32'h0);
+
+      // four codeblocks a link, partition 2's last one just short enough to be held whole
+      for (int number = 0; number < 4; number++) begin
+        for (int part = 0; part < 4; part++) begin
+          length = part != 2 ? $urandom_range(60, 1) : number == 3 ? 30 : $urandom_range(60, 20);
+          e = make_key(4 + part, length, 4'b0001 << part);
+          send(e.contrib[part], 0, idle_after(length));
+          if (part == 2 && number == 3) last = e.contrib[part];
+        end
+      end
+
+      // A word queued at place position is sampled at the lane's rising edge number position + 2 after a
+      // falling edge, and the reset ends at the 53rd falling edge after the one it starts from.
+      offset = PAUSE_FIRST + try_index;
+      what = $sformatf("reset of lane 10 released %0d lane cycles from its last H0 before the pause", offset);
+      @(negedge lane_clk[10]);
+      position = queue_place(10, last.uid);
+      if (position < 51 - offset) fail($sformatf("bench: %s comes too late", what));
+      while (position > 51 - offset) begin
+        @(negedge lane_clk[10]);
+        position = queue_place(10, last.uid);
+      end
+      lane_reset(10, 52, RESET_POST_NS);
+
+      // a pause of several hundred core cycles, then every link again
+      wait_links_idle();
+      core_cycles(300);
+      for (int number = 0; number < 3; number++) begin
+        for (int part = 0; part < 4; part++) begin
+          length = number == 0 ? $urandom_range(60, 8) : $urandom_range(60, 1);
+          e = make_key(4 + part, length, 4'b0001 << part);
+          send(e.contrib[part], 0, idle_after(length));
+        end
+      end
+      wait_links_idle();
+      note(what);
+      wait_outputs(0, 3000);
+      read_events(2, overflow, realign, hdr_bad, aborts);
+      if (overflow != 0 || realign != 0 || hdr_bad != 0 || aborts > 1)
+        fail($sformatf("%s: RP_EVENTS_2 overflow %0d realign %0d hdr_bad %0d abort %0d; expected no event but one abort at most",
+                       what, overflow, realign, hdr_bad, aborts));
+      prune();
+    end
+    wait_outputs(0, 4000);
+    for (int part = 0; part < 4; part++) if (part != 2) check_events(part, 0, 0, 0, 0, 0);
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
   // Run: reset_core
   // ==========================================================================
   task automatic run_reset_core();
@@ -2452,6 +2723,66 @@ module comb_tb;
       show_events(part, what);
       check_events(part, 1, 0, 0, 0, 0);
     end
+  endtask
+
+  // ==========================================================================
+  // Run: core_request
+  // ==========================================================================
+  // A core reset pulse of one or two cycles meets a pending header request. Keys of one to four columns run
+  // on all four links, and the pulse is aimed at the request of one partition: core_rst_n is first sampled
+  // low a given number of core edges after the edge that takes in that partition's last H1 word. Once the
+  // links are idle and the frame time has passed every deadline twice, no entry may stay busy.
+  localparam int REQUEST_OFFSET_FIRST = 2;
+  localparam int REQUEST_OFFSETS      = 8;
+
+  task automatic core_request_pulse(int part, int width, int offset);
+    expectation  keys [$];
+    expectation  e;
+    longint      target;
+    logic [13:0] last_deadline;
+    int          length;
+    int          rise_cycles;
+    logic [31:0] value;
+    wait_links_idle();
+    core_cycles(40);
+    for (int number = 0; number < 2; number++) begin
+      length = $urandom_range(4, 1);
+      e = make_key(1, length, 4'b1111);
+      keys.push_back(e);
+      for (int link = 0; link < 4; link++) send(e.contrib[link], 0, idle_after(length));
+    end
+    while (keys[0].contrib[part].hdr_lanes < 4) @(negedge core_clk);
+    target = keys[0].contrib[part].hdr_edge + offset;
+    if (core_edges > target - 2) fail($sformatf("bench: core reset pulse %0d edges after an H1 comes too late", offset));
+    while (core_edges < target - 2) @(negedge core_clk);
+    core_reset_pulse(width, rise_cycles);
+
+    // idle links, then every deadline passed twice
+    wait_links_idle();
+    core_cycles(60);
+    last_deadline = keys[0].deadline;
+    foreach (keys[index]) if (!passed(last_deadline, keys[index].deadline)) last_deadline = keys[index].deadline;
+    @(negedge core_clk);
+    ft_load(last_deadline + 14'd64);
+    core_cycles(60);
+    @(negedge core_clk);
+    ft_load(last_deadline + 14'd1064);
+    core_cycles(60);
+    wait_outputs(0, 2000);
+    reg_read(12'h008, value);
+    if (value[8:4] !== 5'd0)
+      fail($sformatf("STATUS busy_entries %0d on idle links after every deadline, after a core reset pulse of %0d cycles first seen %0d edges after partition %0d took in an H1",
+                     value[8:4], width, offset, part));
+  endtask
+
+  task automatic run_core_request();
+    set_carrier(1, 4'b1111, 150, 6, 6);
+    enable_partitions(4'b1111);
+    for (int width = 1; width <= 2; width++)
+      for (int part = 0; part < 4; part++)
+        for (int offset = REQUEST_OFFSET_FIRST; offset < REQUEST_OFFSET_FIRST + REQUEST_OFFSETS; offset++)
+          core_request_pulse(part, width, offset);
+    check_quiet_status();
   endtask
 
   // ==========================================================================
@@ -2872,6 +3203,7 @@ module comb_tb;
       "workload":     watchdog_ns = 20000.0;
       "backpressure": watchdog_ns = 60000.0;
       "scan":         watchdog_ns = 150000.0;
+      "deskew", "reset_lane", "reset_core": watchdog_ns = 80000.0;
       default:        watchdog_ns = 40000.0;
     endcase
     $display("run %s, seed %0d, core_clk %0.6f ns", test_name, seed, core_period);
@@ -2888,12 +3220,28 @@ module comb_tb;
     case (test_name)
       "workload":     run_workload();
       "latency":      run_latency();
-      "deskew":       run_deskew();
+      "deskew": begin
+        run_deskew();
+        run_restart();
+      end
       "contention":   run_contention();
       "arith":        run_arith();
-      "errors":       run_errors();
-      "reset_lane":   run_reset_lane();
-      "reset_core":   run_reset_core();
+      "errors": begin
+        run_errors();
+        run_late_join();
+      end
+      "reset_lane": begin
+        run_reset_lane();
+        run_reset_pause();
+      end
+      "reset_core": begin
+        run_reset_core();
+        run_core_request();
+      end
+      "restart":      run_restart();
+      "late_join":    run_late_join();
+      "reset_pause":  run_reset_pause();
+      "core_request": run_core_request();
       "reset_cfg":    run_reset_cfg();
       "axi":          run_axi();
       "backpressure": run_backpressure();
