@@ -3036,6 +3036,9 @@ module comb_tb;
     // queue depth.
     for (int part = 0; part < 4; part++) set_carrier(4 + part, 4'b0001 << part, 3000, 9 + part, 6);
     for (int round = 0; round < 4; round++) begin
+      // The drain can free at most as many entries as the decoder holds
+      // credits, so each round starts with all of them granted.
+      while (dec_outstanding != DECODER_DEPTH) @(negedge core_clk);
       dec_hold = 1;
       for (int number = 0; number < 5; number++) begin
         for (int part = 0; part < 4; part++) begin
