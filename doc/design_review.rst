@@ -12,7 +12,10 @@ Furka-COMB Design Review
 The plan was reviewed before design work by working concrete cases through it
 step by step and recomputing its budgets. Only faults shown by a failing case
 were kept. Rows R1 to R9 are the faults of that review. Rows S1 to S4 come from
-a second review of the plan after those fixes. Every fault has a fix, and the
+a second review of the plan after those fixes. Rows T1 to T3 are faults of
+the design of release 1.1, each shown by a failing bench case, and fixed in
+release 1.2. The deskew rule of T1 and its depth budget were not given a
+review of their own. Every fault has a fix, and the
 specification describes the fixed design. The runs named below are runs of the
 top-level testbench, and the message and pipeline models are the Murphi models
 in model/murphi.
@@ -73,4 +76,16 @@ S3    high      After a long lane reset the deskew could   All four buffers are 
 S4    medium    Granting full depth after a core reset,    While dec_link_up is low the decoder        reset_core
                 on top of words the decoder still held,    discards its stored words and cancels
                 could overflow the decoder.                their credits.
+T1    high      After a restart of the search in           A header held in search for 34 cycles       deskew,
+                mid-traffic, the latest lane held the H0   marks every lane's words. A lane that       reset_lane
+                of a codeblock that the other lanes lost   empties its marked words without the
+                in the flush, overflowed, and the group    header drops every held header, and an
+                lost every later codeblock.                older held header is dropped at once.
+T2    high      A core reset pulse of one or two cycles    Both levels are in core reset in the        reset_core
+                left an entry that was never freed,        same cycles, through matched reset
+                because the partitions entered reset two   registers.
+                cycles after the top.
+T3    medium    A header that joined an entry after the    A hit is judged LATE by its entry's own     errors
+                carrier's budget was lowered was dropped   deadline.
+                as LATE.
 ====  ========  =========================================  ==========================================  ==================

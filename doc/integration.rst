@@ -180,8 +180,10 @@ Each clock domain has an active-low reset pin: core_rst_n, cfg_rst_n and
 lane0_rst_n to lane15_rst_n. A pin may be asserted and released at any time,
 and a two-flop synchronizer brings it into its domain. Every functional
 register resets synchronously, so a clock must run while its reset is low. A
-lane reset needs at least 8 cycles of its lane clock. In shift mode the reset
-synchronizers pass their pins straight through.
+lane reset needs at least 8 cycles of its lane clock. The top and the
+partitions enter and leave core reset in the same cycles, five core_clk cycles
+after core_rst_n, for a pulse of any width (one cycle after it in shift mode).
+In shift mode the reset synchronizers pass their pins straight through.
 
 The order below is recommended at power-up.
 

@@ -430,23 +430,26 @@ address or resource in one cycle, or states that the order is free.
 The testbench runs below hold the behaviour that chip integration relies on
 at the clock and reset boundaries. Each checks every decoder word against
 the reference model, so a value lost or duplicated fails the run. All four
-passed in the bench of both levels' release runs of the sign-off command
-from a fresh clone of commit 66269e3, and the review table names them
-against findings R5, R6 and R7.
+passed in the bench of both levels' sign-off runs of release 1.2, and the
+review table names them against findings R5, R6 and R7.
 
 ============  ==========================================================================
 Run           What it drives and checks
 ============  ==========================================================================
 deskew        a start in mid-traffic with up to 16 words of lane-to-lane skew and every
-              lane clock offset between -100 and +100 ppm, short codeblocks among them
+              lane clock offset between -100 and +100 ppm, short codeblocks among them,
+              and the search restarted in mid-traffic by a lane reset or an rp_enable
+              toggle at 64 points across two codeblocks, after which every codeblock
+              that starts after the restart is combined and no overflow is counted
 reset_lane    each lane reset alone in mid-traffic, one lane held in reset for sixteen
               codeblocks, and lane resets while the deskew holds a backlog. Traffic on
               the other partitions goes on, and the reset lane's group rejoins at the
-              next common header.
+              next common header, also when the links pause after the reset.
 reset_core    core reset alone, while the decoder holds unread words and while a
-              codeblock streams out, and pulses of one to three cycles. It checks
-              dec_link_up, the first credit after it rises, and the counters and status
-              right after reset.
+              codeblock streams out, and pulses of one to three cycles, also aimed at
+              pending header requests. It checks dec_link_up, the first credit after it
+              rises, the counters and status right after reset, and that every entry
+              is free once the deadlines have passed.
 reset_cfg     cfg reset alone in mid-traffic. An AXI write held during the reset is
               accepted in the first cycle after it ends.
 ============  ==========================================================================

@@ -1258,7 +1258,10 @@ Run            Checks
 workload       all 16 lanes at full rate, every output against the model
 latency        lengths 1 to 4 and an isolated codeblock at the worst slot phase
 deskew         start in mid-traffic, 16 words of skew, lane clocks offset by 100 ppm,
-               an overflow at each step of reading a bad header
+               an overflow at each step of reading a bad header, and the search
+               restarted 64 times in partition 3 (skews 10, 8, 2 and 2 words,
+               codeblocks of 31 columns back to back) by a lane reset or an
+               rp_enable toggle swept across two codeblocks (+test=restart alone)
 contention     four partitions in lockstep, pairs one slot apart, four headers for
                one new key in one cycle, contributors far behind on every entry
 arith          weighting, descrambling and scaling corners, including −128 with
@@ -1269,12 +1272,18 @@ errors         bad headers, every drop reason, duplicates and late contributors 
                evt_overflow pulses for a long overfill of one lane, overflows of four
                lanes in one cycle, a second overflow during a discard, and an
                overfill in partitions 0 and 3 at once, with 65 words dropped on one
-               lane
+               lane. From release 1.2 also a header that joins its entry after the
+               carrier's budget is lowered to 0 (+test=late_join alone)
 reset_lane     each lane reset alone in mid-traffic, with an access in the first cycle
                after it, and each lane reset cutting an accepted codeblock. From
                release 1.1 also an overflow in the first cycle after a lane reset
-               ends, counted exactly
-reset_core     core reset alone in mid-traffic, credits around dec_link_up
+               ends, counted exactly. From release 1.2 also a lane reset followed by
+               a pause of the links, after which every codeblock is combined
+               (+test=reset_pause alone)
+reset_core     core reset alone in mid-traffic, credits around dec_link_up. From
+               release 1.2 also pulses of one and two cycles aimed at a pending
+               header request of each partition, after which busy_entries returns
+               to 0 (+test=core_request alone)
 reset_cfg      cfg reset alone in mid-traffic
 axi            register map, access rules and collisions
 backpressure   decoder credits withheld and granted
