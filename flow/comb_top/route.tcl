@@ -126,6 +126,21 @@ protect_scan_clock 0
 balance_partition_scan_routed $delay_cells routed_scan_pin {global_route -start_incremental} $routed_batch
 protect_scan_clock 1
 
+# ============================================================================
+# Hold repair against the final reference
+# ============================================================================
+# Port delays count from the register nearest the mean clock arrival. Picked
+# on the placement estimates, that register can lie several ps from the one
+# that the extracted routes give, which the final stage and sign-off use
+# (7.6 ps later in one run, where the lane inputs into u_rp1 then missed
+# shift hold at FF by 7.0 ps), and the scan clock balance above moves the
+# partitions' scan_clk. The constraints are read again on the extracted
+# routes, and the routed design is repaired once more against them.
+read_mode_constraints
+repair_routed_timing -setup_margin 5 -hold_margin 8 \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+
 # ASAP7 has no antenna rules, so the check is expected to find nothing.
 check_antennas -report_file $build/reports/route.antenna.rpt
 
