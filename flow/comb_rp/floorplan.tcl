@@ -14,11 +14,13 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 # Outline
 # ============================================================================
-# The partition is sized from its synthesized cell area, with each plain flop
-# counted at the size of its scan twin, for a start utilization of 68% and
-# the 2:3 outline of the plan (88 x 132 um for 63,000 cells).
-set utilization 0.68
-set aspect      1.5
+# The outline was fixed at RTL freeze (75.84 x 113.472 um), sized then from
+# the synthesized cell area, with each plain flop counted at the size of its
+# scan twin, for a start utilization of 68% and the 2:3 outline of the plan.
+# Later RTL changes keep it, so that the abstract and the top's floorplan
+# stay; the cell area below is reported against it.
+set die_width   75.840
+set die_height  113.472
 set site        0.054
 set row         0.270
 set margin_x    0.432
@@ -38,12 +40,13 @@ proc snap_up {value pitch} {
     expr {ceil($value / $pitch - 1e-9) * $pitch}
 }
 
-set core_width  [snap_up [expr {sqrt($cell_area / $utilization / $aspect)}] [expr {4 * $site}]]
-set core_height [snap_up [expr {$cell_area / $utilization / $core_width}] [expr {2 * $row}]]
+proc snap_down {value pitch} {
+    expr {floor($value / $pitch + 1e-9) * $pitch}
+}
 
-# The outline keeps the pin tracks of M4 and M5 on the top's grid.
-set die_width  [snap_up [expr {$core_width  + 2 * $margin_x}] 0.192]
-set die_height [snap_up [expr {$core_height + 2 * $margin_y}] 0.192]
+# core on the site and row grid
+set core_width  [snap_down [expr {$die_width  - 2 * $margin_x}] [expr {4 * $site}]]
+set core_height [snap_down [expr {$die_height - 2 * $margin_y}] [expr {2 * $row}]]
 set core_x [snap_up [expr {($die_width - $core_width) / 2}] $site]
 set core_y [snap_up [expr {($die_height - $core_height) / 2}] $row]
 
