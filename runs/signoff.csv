@@ -2,19 +2,19 @@ name,figure,value
 comb_rp,bench_backlog_gvalues,23.593
 comb_rp,bench_latency_cycles,19
 comb_rp,bench_link_gvalues,12.4999
-comb_rp,cell_area_um2,6359.26
-comb_rp,core_area_um2,8394.35
-comb_rp,die_area_um2,8583.93
+comb_rp,cell_area_um2,6474.53
+comb_rp,core_area_um2,8418.61
+comb_rp,die_area_um2,8605.72
 comb_rp,excepted_endpoints,504
 comb_rp,exceptions,13
-comb_rp,hold_slack_ns,0.012692
+comb_rp,hold_slack_ns,0.012165
 comb_rp,max_delays_ns,0.6
 comb_rp,period_ns,0.678168
-comb_rp,power_mw,14.1742
-comb_rp,setup_slack_ns,0.024079
-comb_rp,synth_cells,30862
-comb_rp,timed_endpoints,44727
-comb_rp,wire_length_um,170264
+comb_rp,power_mw,15.228
+comb_rp,setup_slack_ns,0.024419
+comb_rp,synth_cells,30918
+comb_rp,timed_endpoints,45012
+comb_rp,wire_length_um,171906
 comb_rp_eco,bench_backlog_gvalues,23.593
 comb_rp_eco,bench_latency_cycles,19
 comb_rp_eco,bench_link_gvalues,12.4999
