@@ -104,24 +104,24 @@ uncertainty then add up to the period. The wire that crosses the pin is
 counted to the side that drives it.
 
 The following table puts each share beside the largest time measured on
-that side over the four copies, on the routed levels of commit 7e0182b in
+that side over the four copies, on the routed levels of commit 598dbef in
 func mode at SS (times in ps).
 
 =========  =========  =====  ========  =====
 Direction  Side       Share  Measured  Copy
 =========  =========  =====  ========  =====
-out        partition  180    158.9     u_rp2
-out        top        478    432.1     u_rp0
-in         top        200    160.3     u_rp0
-in         partition  458    445.0     u_rp2
+out        partition  180    130.6     u_rp0
+out        top        478    482.2     u_rp2
+in         top        200    179.9     u_rp3
+in         partition  458    431.5     u_rp1
 =========  =========  =====  ========  =====
 
-The least slack on these paths is 97.0 ps for the outputs and 62.7 ps for
-the inputs, both in u_rp0. No side takes more than its share. The closest is
-the partition's side of the inputs in u_rp2, which stays 13.0 ps under its
-458 ps. A side that took more than its share would still meet timing as long
-as the other side left that much of its own share unused, but no path at
-these layouts relies on that, and each level keeps within its budget on its
+The least slack on these paths is 72.4 ps for the outputs, in u_rp2, and
+61.9 ps for the inputs, in u_rp1. The top's side of the outputs of u_rp2
+takes 482.2 ps, 4.2 ps over its 478 ps share. That path meets timing,
+because the partition's side of it (103.5 ps) leaves 76.5 ps of its own
+share unused, so at these layouts the top relies on the partition's unused
+share on that one path. Every other side keeps within its share on its
 own. The figures come from the flat timing check in the router's timer, run
 as ``FLAT_BUDGETS=1 FLAT_MODES=func FLAT_CORNERS=SS make check-flat``, which
 prints them in a table after its usual one. Each side is read on that one
