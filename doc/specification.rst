@@ -1073,11 +1073,16 @@ ECO on the routed partition of release 1.0. In release 1.0 evt_overflow
 pulsed for every word dropped at a full buffer, while the Furka-COMB
 Interface, section 3.5, gives one pulse for each overflow that makes the
 deskew discard the group. Software that counts discards read too many. The
-RTL change is kept as a patch beside the release 1.0 sources, which stay as
-they were, so that release 1.0 still builds. The pulse now comes from an
-overflow while no overflow discard is pending (section 4.2). The ECO adds
-one gate, moves no cell and keeps the partition's pins, outline and clock
-tree (run record Release 1.1 ECO).
+pulse now comes from an overflow while no overflow discard is pending
+(section 4.2). The ECO added one gate on the routed partition of release 1.0
+(run record Release 1.1 ECO).
+
+Release 1.2 changes both levels on three failing bench cases: the stale rule
+of the deskew search (section 4.2, with the depth of section 3.4), the core
+reset timing of both levels (section 7.1) and the LATE test of a joining
+header (section 6.3). Both levels are laid out again from the sources, with
+the outlines fixed at freeze, and the pins on the same sides (run record
+Release 1.2).
 
 10 Clocking
 ===========
