@@ -1757,7 +1757,8 @@ module comb_tb;
     return count;
   endfunction
 
-  task automatic restart_sweep(int part, int lane, bit by_enable);
+  task automatic restart_sweep(int part, int lane, bit by_enable, int points = RESTART_POINTS, int step = 2,
+                               int after = 3);
     codeblock reference;
     int       next;
     int       lost;
@@ -1766,11 +1767,11 @@ module comb_tb;
     int       hdr_bad;
     int       aborts;
     string    what;
-    for (int point = 0; point < RESTART_POINTS; point++) begin
+    for (int point = 0; point < points; point++) begin
       next = first_unsent();
       reference = feed_sent[next];
       while (reference.t_h0 == NEVER) @(negedge core_clk);
-      repeat (2 * point) @(posedge lane_clk[4 * part + 2]);
+      repeat (step * point) @(posedge lane_clk[4 * part + 2]);
       what = $sformatf("%s, point %0d", by_enable ? "enable toggle" : $sformatf("reset of lane %0d", lane), point);
       if (by_enable) begin
         open_window(4'b0001 << part, 0, ENABLE_POST_NS);
@@ -1782,10 +1783,10 @@ module comb_tb;
         lane_reset(lane, 20, RESET_POST_NS);
       end
 
-      // three codeblocks after the restart, anything lost is overdue
+      // some codeblocks after the restart, anything lost is overdue
       next = first_unsent();
-      while (feed_sent.size() < next + 3) @(negedge core_clk);
-      while (feed_sent[next + 2].t_end == NEVER) @(negedge core_clk);
+      while (feed_sent.size() < next + after) @(negedge core_clk);
+      while (feed_sent[next + after - 1].t_end == NEVER) @(negedge core_clk);
       core_cycles(40);
       lost = report_overdue(what);
       read_events(part, overflow, realign, hdr_bad, aborts);
@@ -1827,6 +1828,46 @@ module comb_tb;
     wait_links_idle();
     wait_outputs(0, 4000);
     check_events(3, 0, 0, 0, 0, 1);
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
+  // Run: restart_stale
+  // ==========================================================================
+  // Partition 2 takes codeblocks of 40 columns back to back, its local lanes 1, 0, 3 and 2 words late, and lane 9
+  // is reset once per point. The restart moves by one lane cycle from point to point, across one codeblock. A
+  // restart that ends between the copies of an H0 leaves that header held on the late lanes alone, and the early
+  // lanes show the next header only about 40 words later. The stale rule must drop it before the buffer fills.
+  localparam int STALE_LENGTH = 40;
+  localparam int STALE_POINTS = STALE_LENGTH + 2;
+
+  task automatic run_restart_stale();
+    int skews [4];
+    real ppm [4];
+    skews = '{1, 0, 3, 2};
+    ppm = '{-60.0, 100.0, -100.0, 25.0};
+    for (int lane = 8; lane < 12; lane++) begin
+      lane_skew[lane] = skews[lane - 8];
+      set_lane_ppm(lane, ppm[lane - 8]);
+    end
+    set_carrier(3, 4'b0100, 4000, 8, 6);
+    enable_partitions(4'b1111);
+    reg_write(12'h088, 32'h0);
+    feed_sent.delete();
+    feed_on = 1;
+    fork
+      feed(2, 3, STALE_LENGTH);
+    join_none
+
+    core_cycles(400);
+    void'(report_overdue("before any restart"));
+    check_events(2, 0, 0, 0, 0, 0);
+
+    restart_sweep(2, 9, 0, STALE_POINTS, 1, 2);
+    feed_on = 0;
+    wait_links_idle();
+    wait_outputs(0, 4000);
+    check_events(2, 0, 0, 0, 0, 1);
     check_quiet_status();
   endtask
 
@@ -3226,6 +3267,7 @@ module comb_tb;
       "deskew": begin
         run_deskew();
         run_restart();
+        run_restart_stale();
       end
       "contention":   run_contention();
       "arith":        run_arith();
@@ -3242,6 +3284,7 @@ module comb_tb;
         run_core_request();
       end
       "restart":      run_restart();
+      "restart_stale": run_restart_stale();
       "late_join":    run_late_join();
       "reset_pause":  run_reset_pause();
       "core_request": run_core_request();
