@@ -1994,6 +1994,95 @@ module comb_tb;
   endtask
 
   // ==========================================================================
+  // Run: restart_lead
+  // ==========================================================================
+  // Partition 1 takes codeblocks of 14 columns back to back with one local lane four words ahead of the other
+  // three, and its search is restarted once per point, by a reset of the early lane or by an enable toggle.
+  // From point to point the restart moves by one lane cycle against the codeblocks, across one codeblock. A
+  // restart that ends between the copies of an H0 leaves that header held on the three late lanes while the
+  // early lane drops the rest of its codeblock. The early lane shows the next H0 while the old one is still held
+  // and not yet stale, so the four heads carry SYNC with two counts in that cycle, and only the latest count may
+  // be aligned on. Each of local lanes 1 to 3 is the early one in one sweep.
+  localparam int LEAD_LENGTH = 14;
+  localparam int LEAD_POINTS = LEAD_LENGTH + 2;
+
+  task automatic lead_sweep(int part, int early, bit by_enable);
+    codeblock reference;
+    int       lane;
+    int       next;
+    int       lost;
+    int       overflow;
+    int       realign;
+    int       hdr_bad;
+    int       aborts;
+    string    what;
+    lane = 4 * part + early;
+    for (int k = 0; k < 4; k++) lane_skew[4 * part + k] = k == early ? 0 : 4;
+    core_cycles(100);
+    for (int point = 0; point < LEAD_POINTS; point++) begin
+      next = first_unsent();
+      reference = feed_sent[next];
+      while (reference.t_h0 == NEVER) @(negedge core_clk);
+      repeat (point) @(posedge lane_clk[lane]);
+      what = $sformatf("%s, point %0d", by_enable ? "enable toggle" : $sformatf("reset of lane %0d", lane), point);
+      if (by_enable) begin
+        open_window(4'b0001 << part, 0, ENABLE_POST_NS);
+        enable_partitions(4'b1111 & ~(4'b0001 << part));
+        core_cycles(30);
+        enable_partitions(4'b1111);
+        close_window(4'b0001 << part);
+      end else begin
+        lane_reset(lane, 20, RESET_POST_NS);
+      end
+
+      // The codeblocks are short, so the sweep waits five of them for the first one after the restart to
+      // become overdue.
+      next = first_unsent();
+      while (feed_sent.size() < next + 5) @(negedge core_clk);
+      while (feed_sent[next + 4].t_end == NEVER) @(negedge core_clk);
+      core_cycles(40);
+      lost = report_overdue(what);
+      read_events(part, overflow, realign, hdr_bad, aborts);
+      if (overflow != 0 || realign != 0 || hdr_bad != 0 || aborts > 1)
+        fail($sformatf("%s: RP_EVENTS_%0d overflow %0d realign %0d hdr_bad %0d abort %0d; expected no event but one abort at most",
+                       what, part, overflow, realign, hdr_bad, aborts));
+      if (lost != 0) note($sformatf("%s: %0d codeblocks lost", what, lost));
+      reg_write(12'h080 + 12'(4 * part), 32'h0);
+      prune();
+    end
+  endtask
+
+  task automatic run_restart_lead();
+    real ppm [4];
+    ppm = '{-100.0, 45.0, 100.0, -20.0};
+    for (int lane = 4; lane < 8; lane++) begin
+      lane_skew[lane] = 0;
+      set_lane_ppm(lane, ppm[lane - 4]);
+    end
+    set_carrier(1, 4'b0010, 4000, 8, 6);
+    enable_partitions(4'b1111);
+    reg_write(12'h084, 32'h0);
+    feed_sent.delete();
+    feed_on = 1;
+    fork
+      feed(1, 1, LEAD_LENGTH);
+    join_none
+
+    core_cycles(400);
+    void'(report_overdue("before any restart"));
+    check_events(1, 0, 0, 0, 0, 0);
+
+    lead_sweep(1, 2, 0);
+    lead_sweep(1, 1, 1);
+    lead_sweep(1, 3, 0);
+    feed_on = 0;
+    wait_links_idle();
+    wait_outputs(0, 4000);
+    check_events(1, 0, 0, 0, 0, 1);
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
   // Run: arith
   // ==========================================================================
   logic [127:0] golden_link [0:1023];
@@ -3266,6 +3355,7 @@ module comb_tb;
       "latency":      run_latency();
       "deskew": begin
         run_deskew();
+        run_restart_lead();
         run_restart();
         run_restart_stale();
       end
@@ -3288,6 +3378,7 @@ module comb_tb;
       "late_join":    run_late_join();
       "reset_pause":  run_reset_pause();
       "core_request": run_core_request();
+      "restart_lead": run_restart_lead();
       "reset_cfg":    run_reset_cfg();
       "axi":          run_axi();
       "backpressure": run_backpressure();
