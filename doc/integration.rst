@@ -74,9 +74,9 @@ at 3 mW each. The figures below come from the runs named in the table.
 ================  ========  ==========  ===============================================
 Load              Power     Current     Run
 ================  ========  ==========  ===============================================
-block (comb_top)  197.7 mW  282.4 mA    top's sign-off run, commit 7e0182b
-                                        (estimate, SRAMs counted)
-each comb_rp      14.17 mW  20.2 mA     partition's sign-off run, commit b242f22
+block (comb_top)  n/a       n/a         top's sign-off run of commit 598dbef,
+                                        stopped before it gave the figure
+each comb_rp      15.23 mW  21.8 mA     partition's sign-off run, commit 598dbef
 sixteen SRAMs     48 mW     not given   counted, not measured
 ================  ========  ==========  ===============================================
 
@@ -90,9 +90,10 @@ the results are listed below.
 ========  =====  ===================================  =============================================
 Level     Share  Result                               Run
 ========  =====  ===================================  =============================================
-comb_top  2.0 %  VDD 1.51 % (10.6 mV), VSS 1.58 %     top's sign-off run, commit 7e0182b
-                 (11.1 mV)                            (estimate, SRAMs counted)
-comb_rp   1.0 %  VDD 0.54 %, VSS 0.50 %               partition's sign-off run, commit b242f22
+comb_top  2.0 %  not measured for release 1.2         top's sign-off run of commit 598dbef,
+                                                      stopped before the IR-drop check
+comb_rp   1.0 %  VDD 0.78 % (5.4 mV), VSS 0.66 %      partition's sign-off run, commit 598dbef
+                 (4.6 mV)
 total     3 %    not measured as one figure           the two shares add
 ========  =====  ===================================  =============================================
 
@@ -142,7 +143,7 @@ stopped, and the bench does not run one.
 3.2 Insertion delay
 -------------------
 
-The clock report on the routed levels of commit 7e0182b
+The clock report on the routed levels of commit 598dbef
 (``make check-clocks CHECK_STAGE=final``) gives the insertion delays below.
 Each is the latest arrival at the leaves named, measured from the pin named,
 without derates. The limits are those of the Furka-COMB Specification,
@@ -152,14 +153,14 @@ section 10.
 From pin               To                   SS insertion    SS skew    FF insertion    FF skew    Limit
                                             (ps)            (ps)       (ps)            (ps)       (ps)
 =====================  ===================  ==============  =========  ==============  =========  ==========
-comb_top core_clk      top registers        469.4           105.5      320.7           75.2       650, skew
+comb_top core_clk      top registers        464.5           89.2       312.7           61.5       650, skew
                                                                                                   120
-comb_top core_clk      core_clk pins of     264.3 to 271.3             176.7 to 186.5             300
+comb_top core_clk      core_clk pins of     268.9 to 272.9             182.6 to 188.2             300
                        the partitions
-comb_rp core_clk       partition registers  166.9           12.8       109.7           12.0       250
-comb_top cfg_clk       top registers        433.1           2.6        258.7           1.9        none given
-comb_rp lane<n>_clk    partition registers  160.0 to 172.2  31.0 to    94.1 to 101.4   14.5 to    380, skew
-                                                            35.9                       17.0       60
+comb_rp core_clk       partition registers  171.7           12.8       116.0           13.1       250
+comb_top cfg_clk       top registers        433.0           1.8        258.9           2.2        none given
+comb_rp lane<n>_clk    partition registers  163.6 to 181.4  20.2 to    95.5 to 106.1   11.7 to    380, skew
+                                                            40.9                       20.1       60
 =====================  ===================  ==============  =========  ==============  =========  ==========
 
 Taken flat over both levels, the same report gives the top registers'
@@ -167,8 +168,8 @@ figures as the worst core_clk insertion and skew. The lane clocks reach the
 partitions' lane pins on wires beside their data, and that wire from the
 block's pin was not measured. The insertion of scan_clk from the block's
 scan_clk pin was not measured either. The partition's clock offset report of
-commit 7e0182b shows that its output registers see core_clk 168.2 ps and
-scan_clk 208.7 ps after the respective pin at SS.
+commit 598dbef shows that its output registers see core_clk 172.9 ps and
+scan_clk 234.4 ps after the respective pin at SS.
 
 4 Resets
 ========
@@ -292,7 +293,7 @@ selects scan_clk, the functional clocks are held low, and scan_en is a timed
 input that must reach all scan flops.
 
 The block has 37 chains, assigned to scan_in and scan_out as below. The
-lengths come from the scan shift check on the routed levels of commit 7e0182b
+lengths come from the scan shift check on the routed levels of commit 598dbef
 (``make check-scan``), in which all chains of both levels pass. Bits
 [8p+7:8p] pass straight to the partition's scan_in[7:0] and scan_out[7:0],
 and chains 0 to 31 therefore have the partition's lengths.
@@ -300,9 +301,9 @@ and chains 0 to 31 therefore have the partition's lengths.
 ===========  ============================  ===============================  ===============
 Bits         Chains                        Clock in func                    Length (flops)
 ===========  ============================  ===============================  ===============
-[8p+3:8p]    u_rp<p>, chains 0 to 3        core_clk                         1131 to 1132
+[8p+3:8p]    u_rp<p>, chains 0 to 3        core_clk                         1145 to 1146
 [8p+7:8p+4]  u_rp<p>, chains 4 to 7        lane(4p)_clk to lane(4p+3)_clk   1055
-[35:32]      comb_top                      core_clk                         3249 to 3250
+[35:32]      comb_top                      core_clk                         3250
 [36]         comb_top                      cfg_clk                          341
 ===========  ============================  ===============================  ===============
 
@@ -342,9 +343,9 @@ cfg_clk and core_clk       synchronous 2:1, timed as ordinary paths. Settings re
                            domain through a register stage on core_clk.
 =========================  ====================================================================
 
-The Gray-bus check on the routed partition of commit 7e0182b
-(``make check-gray``) gives the slowest bit as 220.3 ps and the worst spread
-as 42.8 ps at SS, and 102.3 ps and 17.6 ps at FF. All buses pass, and the
+The Gray-bus check on the routed partition of commit 598dbef
+(``make check-gray``) gives the slowest bit as 198.0 ps and the worst spread
+as 40.0 ps at SS, and 92.8 ps and 17.4 ps at FF. All buses pass, and the
 figures of each bus are listed in the Furka-COMB Gray Buses document. In shift
 mode the reset synchronizers are bypassed and the tester holds the reset
 pins.
@@ -355,41 +356,35 @@ pins.
 10.1 Block timing
 -----------------
 
-The worst slacks of the closing layouts (commit 7e0182b) are listed below.
-The figures of the top and the flat figures rest on the typical-only SRAM
-model and are estimates (section 12). An empty cell marks a figure that the
-run does not report.
+The worst slacks of the layouts of release 1.2 (commit 598dbef) are listed
+below. The figures of the top and the flat figures rest on the typical-only
+SRAM model and are estimates (section 12). An empty cell marks a figure that
+the run does not report.
 
 =================================================  =====  ======  ==========  =========
 Run                                                Mode   Corner  Setup (ps)  Hold (ps)
 =================================================  =====  ======  ==========  =========
-flow final report, comb_top                        func   SS      +21.1       +28.3
-flow final report, comb_top                        func   FF      +146.0      +14.3
-flow final report, comb_top                        shift  SS      +2594.3     +28.3
+flow final report, comb_top                        func   SS      +14.3       +31.6
+flow final report, comb_top                        func   FF      +111.0      +14.3
+flow final report, comb_top                        shift  SS      +2133.8     +31.6
 flow final report, comb_top                        shift  FF                  +14.3
-flow final report, comb_rp                         func   SS      +17.4
-flow final report, comb_rp                         func   FF                  +12.9
-partition's sign-off run, comb_rp                                 +24.1       +12.7
-top's sign-off run, comb_top                                      +24.4       +13.5
-flat timing of both levels (``make check-flat``)   func   SS      +18.2       +28.3
-flat timing of both levels                         func   TT      +114.9      +20.7
-flat timing of both levels                         func   FF      +146.0      +12.9
-flat timing of both levels                         shift  SS                  +10.9
-flat timing of both levels                         shift  TT                  +5.9
-flat timing of both levels                         shift  FF                  +0.2
+flow final report, comb_rp                         func   SS      +16.4
+flow final report, comb_rp                         func   FF                  +13.0
+partition's sign-off run, comb_rp                                 +24.4       +12.2
+top's sign-off run, comb_top (not completed)                      +15.0       +13.7
+flat timing of both levels (``make check-flat``)   func   SS      +13.2       +31.6
+flat timing of both levels                         func   TT      +94.3       +22.0
+flat timing of both levels                         func   FF      +111.0      +13.0
+flat timing of both levels                         shift  SS                  +17.4
+flat timing of both levels                         shift  TT                  +14.5
+flat timing of both levels                         shift  FF                  +12.2
 =================================================  =====  ======  ==========  =========
 
-Release 1.1 changes two of these figures. Flat timing in shift at FF gives
--0.4 ps at dec_data[113], because the register nearest the mean scan_clk
-arrival changed with the patched partition's extraction. The top's sign-off
-run of release 1.1 reads the partition's shift views in shift, and gives
--10.1 ps of hold at FF on 16 lane data inputs into u_rp3, whose budget
-counts from the top's own registers. Flat timing passes those inputs by
-0.25 ps. The tester holds the functional inputs steady in shift (section 8),
-so the inputs' miss does not affect a shift that keeps to that rule, and the
-output's matters only where the chip samples dec_data in shift. The block
-has no hold margin on these ports in shift at FF (run record Release 1.1
-ECO, section 8).
+The ports that the tester holds in shift keep at least 26.8 ps of hold slack
+at SS, TT and FF, at the top with the partition's shift views and flat
+across both levels (``make check-held``, with parasitics from OpenROAD's
+extraction of each level's DEF). The top's sign-off run times shift with the
+partition's shift views.
 
 10.2 What must be timed again
 -----------------------------
@@ -413,12 +408,12 @@ cfg_clk phase                rising edges on core_clk rising    the paths betwee
 lane<N>_valid,               the lane budget of section 3.1     the PHY's data against the
 lane<N>_data                                                    lane's recovered clock, up to
                                                                 the pins
-shift across the boundary    release 1.0: the top's shift       shift timing of the block with
-                             scenes read the partition's func   the top's netlist and SPEF and
-                             view, and flat timing of both      the partition's shift views, or
-                             levels stands in; release 1.1:     flat from both levels, because
-                             the top's sign-off reads the       the top's shift views time the
-                             shift views (section 12)           partitions from their core_clk
+shift across the boundary    the top's sign-off and flow read   shift timing of the block with
+                             the partition's shift views in     the top's netlist and SPEF and
+                             shift; flat timing of both levels  the partition's shift views, or
+                             checks the same paths              flat from both levels, because
+                                                                the top's shift views time the
+                                                                partitions from their core_clk
                                                                 pins
 scan ports in shift          the scan budget of section 8       the tester's paths to the pins
 ===========================  =================================  ===============================
@@ -434,9 +429,8 @@ inputs (section 8).
 build/handoff/comb_top and build/handoff/comb_rp and writes a SHA256SUMS file
 beside them. It rebuilds only what is out of date, through the targets
 gds-comb_rp, views-comb_rp, gds-comb_top and views-comb_top. The timing and
-clock figures of this document hold for the views of release 1.0, which a
-fresh clone of commit 66269e3 built from an empty build folder. Its layouts
-give the same figures as those of commit 7e0182b. The views are listed
+clock figures of this document hold for the views of release 1.2, built
+from commit 598dbef. The views are listed
 below, with the run that makes each. A view marked as an estimate rests on
 the typical-only SRAM model.
 
@@ -473,45 +467,30 @@ constraints without their port drivers, because the parent's drivers stand at
 the pins. The SPEF of the top
 covers the top alone, and the partition's SPEF completes it for flat timing.
 
-Release 1.1 changes the partition by a functional ECO (evt_overflow pulses
-once for each overflow discard, Furka-COMB Interface, section 3.5). Its pins,
-pin order, outline, abstract and clock tree are those of release 1.0, and so
-is the top's own layout. ``make handoff`` also gathers the views of release
-1.1 in build/handoff-1.1 (target handoff-eco), made from the ECO's final
-database and from the top of release 1.0 with the patched partition. The
-table below says which views change for the chip.
-
-==========================================  ===============  ===========================================
-View                                        Release 1.1      Made by
-==========================================  ===============  ===========================================
-comb_rp.gds, comb_rp.v, comb_rp.spef        changed          the ECO of the routed partition, then the
-                                                             release 1.0 fill, extraction and GDS merge
-comb_rp Liberty, func and shift, SS/TT/FF   changed          one view session per corner and mode from
-                                                             the ECO's final database
-comb_rp.lef                                 unchanged        the same session; equal to release 1.0
-comb_top.gds                                changed          the GDS merge of the release 1.0 top with
-                                                             the patched partition
-comb_top Liberty, func and shift, SS/TT/FF  changed          one view session per corner and mode from
-                                                             the release 1.0 top with the partition's
-                                                             release 1.1 views
-comb_top.lef, comb_top.v, comb_top.spef     unchanged        release 1.0
-SDC of both levels                          unchanged        the committed constraints
-==========================================  ===============  ===========================================
+Release 1.2 changes every view of both levels, because both levels were
+laid out again from the repaired RTL. The outlines (comb_top 285.552 x
+572.4 um, comb_rp 75.84 x 113.472 um), the pin names, the side of every pin,
+the layers and the SDC are unchanged. The pin positions along each side are
+placed again by the flow and are not those of earlier releases, so the chip
+must take the release 1.2 LEF and GDS. Compared with the layouts that the
+previous flow makes from the sources of commit 8f5eb91, 836 of the top's
+918 pins moved along their side (median 14.3 um, at most 264.3 um), and 468
+of the partition's 475 pins moved. Release 1.0's own pin positions were not
+compared. The core reset of both levels now follows core_rst_n by five
+core_clk cycles in func (section 4.1), so dec_link_up rises and falls two
+cycles later than in release 1.1.
 
 12 Limits of the checks
 =======================
 
-The runs on the closing layouts of commit 7e0182b are named with their
+The runs on the layouts of release 1.2 (commit 598dbef) are named with their
 figures in sections 2, 3, 8, 9 and 10. Besides those, equivalence checking
-found the top's final netlist equivalent to its RTL, and the Vt-mix report
-gives 22.5 % SLVT cells in comb_top, 8.8 % in comb_rp and 13.7 % over the
-block with its four partitions, against a limit of 25 %. The partition passed
-its whole sign-off run (27 checks) at commit b242f22, on the same layout,
-and the top passed its whole sign-off run (29 checks) at commit 7e0182b,
-with setup +24.4 ps and hold +13.5 ps. A fresh clone of commit 66269e3
-rebuilt both layouts from an empty build folder, and both levels passed
-their release runs of the sign-off command, with the same figures, and the
-project's own checks.
+found each level's final netlist equivalent to its RTL, and the Vt-mix
+report gives 20.3 % SLVT cells in comb_top, 8.1 % in comb_rp and 12.6 % over
+the block with its four partitions, against a limit of 25 %. The partition
+passed its whole sign-off run (27 checks), and the top's whole run gave
+no verdict: it was stopped before its IR-drop, clock, constraint and routing checks, and its electrical check failed on one slew pin at SS (0.368 ns against 0.32 ns), while its other finished checks passed. No release run and no rebuild from a fresh clone was made for
+release 1.2.
 
 The following were not checked:
 
@@ -523,11 +502,8 @@ The following were not checked:
   No layout check covers their contents, and the chip must supply their
   layout.
 * In release 1.0 the top's shift scenes read the partition's func view and
-  so do not time the partition's registers in shift. Flat timing of both
-  levels in shift stands in for them (section 10.1). The top's sign-off
-  configuration of release 1.1 reads the shift views and misses hold in
-  shift at FF on held lane inputs, as section 10.1 states. Both are listed
-  in signoff/pending.
+  so did not time the partition's registers in shift. Releases 1.1 and 1.2
+  read the shift views, and release 1.2's flow repairs against them.
 * The figures that sections 3 and 8 give as not measured or not recorded
   were not taken. The clock report uses no derates.
 * The block has not been timed, powered or analysed for IR drop inside a

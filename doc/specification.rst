@@ -1266,7 +1266,10 @@ deskew         start in mid-traffic, 16 words of skew, lane clocks offset by 100
                an overflow at each step of reading a bad header, and the search
                restarted 64 times in partition 3 (skews 10, 8, 2 and 2 words,
                codeblocks of 31 columns back to back) by a lane reset or an
-               rp_enable toggle swept across two codeblocks (+test=restart alone)
+               rp_enable toggle swept across two codeblocks (+test=restart
+               alone), and 42 lane resets in partition 2 with its lanes 1 to 3
+               words apart and codeblocks of 40 columns, which only the stale
+               rule of section 4.2 passes without overflow (+test=restart_stale)
 contention     four partitions in lockstep, pairs one slot apart, four headers for
                one new key in one cycle, contributors far behind on every entry
 arith          weighting, descrambling and scaling corners, including −128 with

@@ -289,6 +289,54 @@ flow's area report gives, SRAMs and partitions included at the top.
      - n/a
      - ``held_ports_shift``
 
+   * - release 1.2: repaired RTL, partition on the outline sized from the
+       cell area
+     - b178584 to 7fcbc34
+     - comb_rp
+     - sign-off (FAIL on the die-area goal, 8627.5 against 8606 um2)
+     - +26.3
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 6,485
+     - ``release_1_2``, section 4
+   * - release 1.2: top with the partition's shift views, before the second
+       repair on the extracted routes
+     - 24ee633
+     - comb_top
+     - GDS (flow's final report: shift hold -7.0 ps at FF)
+     - +15.7
+     - 0
+     - -7.0
+     - 0
+     - 0
+     - n/a
+     - ``release_1_2``, section 3
+   * - release 1.2: both levels from the repaired RTL, outline fixed at
+       freeze, second hold repair on the extracted routes
+     - 598dbef
+     - comb_rp
+     - sign-off (PASS, recording run)
+     - +24.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 6,511
+     - ``release_1_2``, section 4
+   * - release 1.2, top
+     - 598dbef
+     - comb_top
+     - sign-off, not completed (electrical fails on one slew pin)
+     - +15.0
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 92,095
+     - ``release_1_2``, section 4
+
 The cell counts of the first synthesis at the slow corner are 30,719 for
 comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's
 own logic with its sixteen SRAMs (against the planned 38,000).
