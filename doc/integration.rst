@@ -90,8 +90,8 @@ the results are listed below.
 ========  =====  ===================================  =============================================
 Level     Share  Result                               Run
 ========  =====  ===================================  =============================================
-comb_top  2.0 %  not measured for release 1.2         top's sign-off run of commit 598dbef,
-                                                      stopped before the IR-drop check
+comb_top  2.0 %  VDD 1.62 % (11.3 mV), VSS 1.70 %     top's sign-off run, commit 598dbef
+                 (11.9 mV)                            (estimate, SRAMs counted)
 comb_rp   1.0 %  VDD 0.78 % (5.4 mV), VSS 0.66 %      partition's sign-off run, commit 598dbef
                  (4.6 mV)
 total     3 %    not measured as one figure           the two shares add
@@ -489,7 +489,7 @@ found each level's final netlist equivalent to its RTL, and the Vt-mix
 report gives 20.3 % SLVT cells in comb_top, 8.1 % in comb_rp and 12.6 % over
 the block with its four partitions, against a limit of 25 %. The partition
 passed its whole sign-off run (27 checks), and the top's whole run gave
-no verdict: it was stopped before its IR-drop, clock, constraint and routing checks, and its electrical check failed on one slew pin at SS (0.368 ns against 0.32 ns), while its other finished checks passed. No release run and no rebuild from a fresh clone was made for
+no verdict: it was stopped before its routing check and record, and its electrical check failed on one slew pin at SS (0.368 ns against 0.32 ns), while its other finished checks passed. No release run and no rebuild from a fresh clone was made for
 release 1.2.
 
 The following were not checked:

@@ -138,20 +138,21 @@ at SS, TT and FF, the top's shift corners with the partition's shift views.
   restart_stale (commit f0a5791) catches mutant 26: the partition's bench,
   coverage and mutant checks at that commit give 100% (30 of 30).
 * comb_top: not completed. The run was stopped with the session's end,
-  during the timing audits at SS and before the IR-drop, clock, constraint
-  and routing checks, so it gives no verdict and wrote no record. Of the
-  checks that it finished, 19 passed (lock, size, structure, design,
-  equivalence, bench 33 of 33, RTL, placement, coverage, gatesim, crossings,
-  mutants, LVS, DRC, parasitics, slack, corners, power, grid) and one
-  failed: electrical, where the slew at rebuffer1209/A is 0.368 ns against
-  0.32 ns at SS in func and in shift (listed in ``signoff/pending``). Its
-  timing sessions give setup +15.0 ps at SS and hold +13.7 ps at FF, in func
-  and in shift with the partition's shift views. Mutants 96.7% (29 of 30)
-  and 100% control (20 of 20). The survivor, mutant 5 (seq_equal stuck at 1
-  in u_rp1's deskew, so that the search aligns on unequal counts), is caught
-  by the bench case restart_lead (commit dc2f442) and the top's bench,
-  coverage and mutant checks at commit 0476b9c give 100% (30 of 30) and 100%
-  control. The top is therefore not signed off in release 1.2.
+  before its routing, levels and goals checks and its record, so it gives no
+  verdict and wrote no record. Of the checks that it finished, 25 passed
+  (lock, size, structure, design, equivalence, bench 33 of 33, RTL,
+  placement, coverage, gatesim, crossings, mutants, LVS, DRC, parasitics,
+  slack, corners, power, grid, exceptions, constrained, clocks, SDC, IR drop
+  with VDD 1.62% and VSS 1.70%, macros) and one failed: electrical, where
+  the slew at rebuffer1209/A is 0.368 ns against 0.32 ns at SS in func and
+  in shift (listed in ``signoff/pending``). Its timing sessions give setup
+  +15.0 ps at SS and hold +13.7 ps at FF, in func and in shift with the
+  partition's shift views. Mutants 96.7% (29 of 30) and 100% control (20 of
+  20). The survivor, mutant 5 (seq_equal stuck at 1 in u_rp1's deskew, so
+  that the search aligns on unequal counts), is caught by the bench case
+  restart_lead (commit dc2f442) and the top's bench, coverage and mutant
+  checks at commit 0476b9c give 100% (30 of 30) and 100% control. The top is
+  therefore not signed off in release 1.2.
 
 The first recording run of the partition, on the outline sized from the
 cell area, failed only its die-area goal (8627.5 um2 against 8606 um2).
