@@ -125,10 +125,12 @@ module deskew
   logic [LANES-1:0]               held_long;
   logic                           marked;
   logic                           stale;
+  logic [LANES-1:0]               held_before;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      held_long[i] = (age[i] == AGE_BITS'(HOLD_LIMIT));
+      held_long[i]   = (age[i] == AGE_BITS'(HOLD_LIMIT));
+      held_before[i] = (age[i] != '0);
     end
   end
 
@@ -173,7 +175,11 @@ module deskew
         SEARCH: begin
           if (all_valid && all_sync && seq_equal) begin
             next_state = HEADER0;
-          end else if (stale || !(|(sync_head & latest))) begin
+          end else if (stale) begin
+            // A header that reached its head in this cycle came after the
+            // mark, so it is left to the next cycle's search.
+            pop = head_valid & ~(sync_head & ~held_before);
+          end else if (!(|(sync_head & latest))) begin
             pop = head_valid;
           end else begin
             pop = head_valid & ~(sync_head & latest);
@@ -182,7 +188,10 @@ module deskew
 
         HEADER0: begin
           if (all_valid) begin
+            // The lanes that agree drop their copy too, so that none holds
+            // it with the skew behind while the odd lane searches.
             if (!all_sync || !seq_equal) begin
+              pop        = '1;
               realign    = 1'b1;
               sync_error = 1'b1;
               next_state = SEARCH;
