@@ -275,6 +275,9 @@ core reset clears the count to 0, and deadlines are judged against 0 until
 the first strobe. The timer must strobe before traffic starts. The carrier
 budgets in CARRIER_c count in the same ticks.
 
+ft_time may step by any amount at a strobe. A step that passes a deadline by
+2^13 ticks or more leaves it pending (Furka-COMB Specification, section 6.4).
+
 7 Configuration
 ===============
 

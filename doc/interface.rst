@@ -39,18 +39,18 @@ lane<N>_data   in   32     lane<N>_clk  link word (specification, section 2)
 The east edge carries the decoder port. The credit protocol is in the
 specification, section 5.8.
 
-===========  ===  =====  ========  ===================================================
+===========  ===  =====  ========  ===========================================================
 Port         Dir  Width  Clock     Meaning
-===========  ===  =====  ========  ===================================================
+===========  ===  =====  ========  ===========================================================
 dec_valid    out  1      core_clk  a word is sent in this cycle
 dec_data     out  128    core_clk  16 scaled values, value v in [8v+7:8v], signed
 dec_sop      out  1      core_clk  word 0 of a codeblock
 dec_eop      out  1      core_clk  last word of a codeblock
 dec_tag      out  19     core_clk  {carrier[2:0], slot[7:0], cb_index[7:0]}
-dec_mask     out  4      core_clk  partitions whose contribution ended with op_last
+dec_mask     out  4      core_clk  partitions whose every op was combined, ending with op_last
 dec_link_up  out  1      core_clk  the credit counter counts, credits are accepted
 dec_credit   in   1      core_clk  one credit in each cycle in which it is 1
-===========  ===  =====  ========  ===================================================
+===========  ===  =====  ========  ===========================================================
 
 dec_data, dec_sop, dec_eop, dec_tag and dec_mask are valid in cycles with
 dec_valid 1. dec_tag and dec_mask are the same on every word of a codeblock.

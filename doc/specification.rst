@@ -128,6 +128,8 @@ Lane  [31:20]  [19:16]    [15:0]
 3     SYNC     seq[3:0]   {11'b0, offset[20:16]}
 ====  =======  =========  ================================
 
+The zero bits of lanes 1 and 3 are reserved (section 2.6).
+
 SYNC is 12'hB5E. c_init is the 31-bit initialization of the scrambling
 sequence, and offset is the sequence position of the codeblock's first value
 (section 4.5). Because H0 carries both, the jump-ahead can start before H1
@@ -315,6 +317,14 @@ cycle, R words per word time. A stale header is dropped at most 37 cycles
 copy then follows after 18.9 word times in place of 16. A lane that holds a
 stale header holds at most 23 words (19.6 + 1 + 2).
 
+A search that starts at a header position finds the skew still in the
+buffers. After a failed SYNC or seq check every lane has dropped its H0, so
+no lane holds a header with the skew behind it. Each lane drops the rest of
+the codeblock at one word per core cycle, faster than words arrive, and
+holds the next header as after any other start. After a jump of the count
+the group aligns on the kept column in the next cycle, and a bad header that
+hdr_parse finds leaves its column read, so neither holds a header either.
+
 4 Partition pipeline
 ====================
 
@@ -352,9 +362,11 @@ in the two cases below, and its lane searches on.
   every held header is dropped.
 * The held header is stale. When a lane has held its header for 34 core
   cycles, each lane marks the words written to its buffer so far. If a lane
-  then has none of its marked words left and holds no header, every held
-  header is dropped. The marks are removed when any held header is dropped
-  and when the search ends.
+  then has none of its marked words left and holds no header, every header
+  that was held in the cycle before is dropped. A header that reaches its
+  lane's head in that cycle was written after the marks, so it stays and the
+  next cycle's search judges it. The marks are removed when any held header
+  is dropped and when the search ends.
 
 The copies of one header reach the four buffers within the 16 words of skew,
 which take 30.2 core cycles at the slowest lane clock, and the synchronizers
@@ -371,7 +383,11 @@ lanes, equal seq on all lanes and seq equal to the previous count plus 1
 modulo 16. The first header after a search has no previous count and is not
 checked against one. A header that fails one of the first two checks is bad
 (section 2.6). Any failed check, and any bad header found by hdr_parse,
-returns the deskew to search and pulses evt_realign once.
+returns the deskew to search and pulses evt_realign once. When a lane lacks
+SYNC or the seq values differ, the H0 column is dropped on all four lanes
+and the search starts behind it. When all four lanes agree on a seq that is
+not the expected count, the H0 column stays at the head and the search
+starts with it, so the codeblock after a jump of the count is received.
 
 While any lane of the group is in reset on either side of its buffer, the
 deskew empties all four buffers. An overflow of any of the four buffers is
@@ -485,7 +501,7 @@ flight.
 4.8 Partition latency
 ---------------------
 
-The partition takes 8 core cycles from the cycle in which the last column
+The partition takes 7 core cycles from the cycle in which the last column
 leaves its elastic buffer (the read pointer advances) to op_valid of its op at
 the comb_rp port. The cycles cover the elastic read, deskew, reorder,
 descramble, weighting, op_pack and the partition's output register. Every
@@ -605,8 +621,9 @@ For each partition's op in the crossbar cycle, the match table applies the
 rules below. Entry e is op_entry and n is op_index.
 
 * The op is dropped, with no SRAM access and no progress change, if e is not
-  OPEN, if p is not a contributor of e, or if p has already ended on e. Its
-  op_last or abort still counts (section 6.6).
+  OPEN, if p is not a contributor of e, or if p has already ended on e. A
+  dropped op_last sets ended[p] but not finished[p], as an abort marker does
+  (section 6.6).
 * Otherwise the op is a WRITE if progress[e][q] ≤ n for every other
   contributor q, and a READ_ADD_WRITE if not.
 * progress[e][p] increases by 1 at the end of that cycle.
@@ -673,10 +690,14 @@ y = prod >>> shift, shift 0 to 15                 s24     as prod / 2^shift
 y saturated to −127 to +127                       s8      −127 to 127
 ================================================  ======  ====================
 
+Each word takes the gain and shift in force when the drain reads it, so a
+write during a drain, or a cfg reset (gain 0), applies from that word on.
+
 The decoder word carries y_v in dec_data[8v+7:8v] for v = 0 to 15. dec_sop
 marks word 0 and dec_eop the last word, so a one-word codeblock has both. Every
 word of a codeblock carries dec_tag = {carrier, slot, cb_index} and
-dec_mask = finished of its entry, the contributors that ended with op_last.
+dec_mask = finished of its entry, the contributors whose every op was
+combined, ending with op_last.
 At most one word goes out per cycle.
 
 5.8 Decoder credit protocol
@@ -818,12 +839,15 @@ OLD for good.
 6.6 Op handling and end tracking
 --------------------------------
 
-In the crossbar cycle (section 5.5), an op with op_last from contributor p sets
-finished[p] and ended[p]. An abort marker from p sets ended[p] only. It makes
-no SRAM access, leaves progress unchanged and is counted in the abort field of
-RP_EVENTS_p. Both bits are set even when the entry is no longer OPEN, so that
-reuse of the entry waits for them. Ops and markers from a partition that is not
-a contributor of the entry change nothing.
+In the crossbar cycle (section 5.5), an op with op_last from contributor p that
+passes the table sets finished[p] and ended[p]. An op_last that the table drops
+sets ended[p] only, as an abort marker from p does. The marker makes no SRAM
+access, leaves progress unchanged and is counted in the abort field of
+RP_EVENTS_p. ended[p] is set even when the entry is no longer OPEN, so that
+reuse of the entry waits for it. finished therefore holds the contributors
+whose every op was combined, and it does not change after the close. Ops and
+markers from a partition that is not a contributor of the entry change
+nothing.
 
 6.7 Closing and reuse
 ---------------------
@@ -940,7 +964,7 @@ columns.
 ==================================================================  ============
 Step                                                                Core cycles
 ==================================================================  ============
-partition (section 4.8)                                             8
+partition (section 4.8)                                             7
 jump-ahead exposed (a codeblock after an idle link)                 0 to 2
 wait for the crossbar slot                                          0 to 3
 port register at the top                                            1
@@ -950,12 +974,11 @@ drain read of word 0 and the group's drain register                 2
 transfer to the drain output register                               1
 scaling and saturation                                              2
 decoder port register                                               1
-total                                                               17 to 22
+total                                                               16 to 21
 ==================================================================  ============
 
-The limit is 21 cycles. The budget exceeds it by one cycle only when the
-partition takes its full budget and both waits are at their maximum. The
-testbench's latency run checks the limit on the RTL (section 8.2). The
+The limit is 21 cycles. The worst case, with both waits at their maximum,
+equals the limit. The testbench's latency run checks the limit on the RTL (section 8.2). The
 header lookup has no row of its own, because it overlaps the data path. To
 stay hidden for a one-column codeblock, hdr_ack must reach the partition
 within 8 cycles of H1 leaving its elastic buffer.
