@@ -18,7 +18,7 @@ TOP_RTL ?= $(PACKAGE) $(COMMON) $(sort $(wildcard rtl/comb_rp/*.sv) $(wildcard r
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 CORNERS  := SS TT FF
 
-FLOW_COMMON := flow/common.tcl flow/scan_swap.tcl
+FLOW_COMMON := flow/common.tcl flow/scan_swap.tcl tools/hooks.tcl
 
 .PHONY: FORCE all ci-flow synth-comb_rp floorplan-comb_rp place-comb_rp views-comb_rp \
         synth-comb_top floorplan-comb_top place-comb_top early-comb_rp early-comb_top \

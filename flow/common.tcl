@@ -10,6 +10,8 @@ set build    $::env(FLOW_BUILD)
 set level    $::env(FLOW_LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
+source $root/tools/hooks.tcl
+
 file mkdir $build/reports
 
 # Macros of the top: the SRAM and the partition's abstract and timing view
@@ -158,7 +160,7 @@ proc bar_cells {} {
 # ports under case analysis (scan_mode, scan_en), which it would otherwise
 # leave with all their loads on one driver.
 proc repair_electrical {} {
-    repair_design -case_ports -slew_margin 10 -cap_margin 10
+    repair_design_all_ports 10 10
 }
 
 proc is_buffer_master {master} {

@@ -65,12 +65,11 @@ check_placement
 # at most 380 ps with 60 ps of skew. Without a skew bound the tree builder
 # spends skew on timing. SLVT buffers take about 15% off each level.
 estimate_parasitics -placement
-clock_tree_synthesis \
+build_clock_tree 40 \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
                BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -root_buf BUFx16f_ASAP7_75t_SL \
-    -sink_clustering_size 32 \
-    -max_skew 40
+    -sink_clustering_size 32
 
 # The tree builder also puts two levels of buffers on the few microns from
 # each clock pin to its mux, 35 ps of insertion. One small buffer there is
@@ -94,16 +93,15 @@ detailed_placement
 define_shift_scenes
 read_sdc -mode shift $root/constraints/comb_rp.shift.sdc
 set_mode shift
-clock_tree_synthesis -clk_nets [get_nets scan_clk] \
+build_clock_tree 40 -clk_nets [get_nets scan_clk] \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
-               BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-    -max_skew 40
+               BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set_mode func
 
 set ::clock_tree_built 1
 read_mode_constraints
-write_sdc -mode func  $build/reports/cts.func.sdc
-write_sdc -mode shift $build/reports/cts.shift.sdc
+write_mode_sdc func  $build/reports/cts.func.sdc
+write_mode_sdc shift $build/reports/cts.shift.sdc
 
 # ============================================================================
 # Timing repair

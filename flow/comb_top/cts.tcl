@@ -107,11 +107,10 @@ set sram_clock_pins [detach_sram_clocks]
 unset_dont_use [get_lib_cells */ICGx*_ASAP7_75t_SL]
 
 estimate_parasitics -placement
-clock_tree_synthesis \
+build_clock_tree 40 \
     -buf_list $tree_buffers \
     -root_buf BUFx16f_ASAP7_75t_SL \
-    -sink_clustering_size 32 \
-    -max_skew 40
+    -sink_clustering_size 32
 bar_cells
 
 # As in the partition, the buffers that the tree builder puts between each
@@ -187,8 +186,8 @@ protect_scan_clock 1
 
 set ::clock_tree_built 1
 read_mode_constraints
-write_sdc -mode func  $build/reports/cts.func.sdc
-write_sdc -mode shift $build/reports/cts.shift.sdc
+write_mode_sdc func  $build/reports/cts.func.sdc
+write_mode_sdc shift $build/reports/cts.shift.sdc
 
 estimate_parasitics -placement
 report_scene_slacks cts_tree
@@ -201,8 +200,7 @@ report_top_clocks cts_tree
 # the drain scaling and at a few ports. Repair goes on past the worst end
 # and weighs area lightly, since the core has room.
 keep_port_buffers
-set_opt_config -keep_port_buffers 1 -close_reachable 1 -area_per_period 20
-set_effort high
+set_repair_policy 20 high
 estimate_parasitics -placement
 repair_electrical
 repair_timing -setup -setup_margin 10

@@ -106,9 +106,7 @@ detailed_route \
 # made some nets far slower than their global routes: one run lost 33 ps of
 # setup there. Repair on the extracted routes mends those nets and routes
 # them again.
-repair_routed_timing -setup_margin 5 -hold_margin 8 \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+repair_extracted_routes 5 8 $platform/rcx_patterns.rules M2 M7
 
 # ============================================================================
 # Scan clock balance on extracted routes
@@ -137,9 +135,7 @@ protect_scan_clock 1
 # partitions' scan_clk. The constraints are read again on the extracted
 # routes, and the routed design is repaired once more against them.
 read_mode_constraints
-repair_routed_timing -setup_margin 5 -hold_margin 8 \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+repair_extracted_routes 5 8 $platform/rcx_patterns.rules M2 M7
 
 # ASAP7 has no antenna rules, so the check is expected to find nothing.
 check_antennas -report_file $build/reports/route.antenna.rpt
