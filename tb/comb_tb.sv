@@ -605,6 +605,18 @@ module comb_tb;
       if (parts[part] && window_t1[part].size() != 0) window_t1[part][window_t1[part].size() - 1] = $realtime;
   endfunction
 
+  // The window ends at the core edge that took the last AXI write, and the margin is counted in core cycles.
+  function automatic void close_at_write(logic [3:0] parts, int cycles);
+    int last;
+    for (int part = 0; part < 4; part++) begin
+      if (parts[part] && window_t1[part].size() != 0) begin
+        last = window_t1[part].size() - 1;
+        window_t1[part][last] = core_edge_t - real'(core_edges - axi_w_edge) * core_period;
+        window_post[part][last] = real'(cycles) * core_period;
+      end
+    end
+  endfunction
+
   function automatic int mode_of(expectation e, int part);
     codeblock cb;
     int       mode;
@@ -1715,11 +1727,15 @@ module comb_tb;
   codeblock feed_sent [$];
   bit       feed_on = 0;
 
-  task automatic feed(int part, int carrier, int length);
+  // lengths from length to longest, the middle ones most often
+  task automatic feed(int part, int carrier, int length, int longest = 0);
     expectation e;
+    int         spread;
+    spread = longest > length ? longest - length : 0;
     while (feed_on) begin
       if (queue_words(part) < 120) begin
-        e = make_key(carrier, length, 4'b0001 << part);
+        e = make_key(carrier, spread == 0 ? length : length + $urandom_range(spread / 2, 0) + $urandom_range((spread + 1) / 2, 0),
+                     4'b0001 << part);
         send(e.contrib[part]);
         feed_sent.push_back(e.contrib[part]);
       end else begin
@@ -1757,8 +1773,37 @@ module comb_tb;
     return count;
   endfunction
 
+  task automatic feed_start(int part, int carrier, int skews [4], real ppm [4], int length, int longest = 0);
+    for (int k = 0; k < 4; k++) begin
+      lane_skew[4 * part + k] = skews[k];
+      set_lane_ppm(4 * part + k, ppm[k]);
+    end
+    set_carrier(carrier, 4'b0001 << part, 4000, 8, 6);
+    enable_partitions(4'b1111);
+    reg_write(12'h080 + 12'(4 * part), 32'h0);
+    feed_sent.delete();
+    feed_on = 1;
+    fork
+      feed(part, carrier, length, longest);
+    join_none
+
+    // aligned from the start, every codeblock combined
+    core_cycles(400);
+    void'(report_overdue("before any restart"));
+    check_events(part, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic feed_stop(int part);
+    feed_on = 0;
+    wait_links_idle();
+    wait_outputs(0, 4000);
+    check_events(part, 0, 0, 0, 0, 1);
+    check_quiet_status();
+  endtask
+
+  // write_cycles counts the margin of an enable toggle in core cycles from the write that sets the bit again
   task automatic restart_sweep(int part, int lane, bit by_enable, int points = RESTART_POINTS, int step = 2,
-                               int after = 3);
+                               int after = 3, int write_cycles = 0);
     codeblock reference;
     int       next;
     int       lost;
@@ -1778,7 +1823,8 @@ module comb_tb;
         enable_partitions(4'b1111 & ~(4'b0001 << part));
         core_cycles(30);
         enable_partitions(4'b1111);
-        close_window(4'b0001 << part);
+        if (write_cycles > 0) close_at_write(4'b0001 << part, write_cycles);
+        else close_window(4'b0001 << part);
       end else begin
         lane_reset(lane, 20, RESET_POST_NS);
       end
@@ -1804,31 +1850,10 @@ module comb_tb;
     real ppm [4];
     skews = '{10, 8, 2, 2};
     ppm = '{100.0, -100.0, -35.0, 60.0};
-    for (int lane = 12; lane < 16; lane++) begin
-      lane_skew[lane] = skews[lane - 12];
-      set_lane_ppm(lane, ppm[lane - 12]);
-    end
-    set_carrier(2, 4'b1000, 4000, 8, 6);
-    enable_partitions(4'b1111);
-    reg_write(12'h08C, 32'h0);
-    feed_sent.delete();
-    feed_on = 1;
-    fork
-      feed(3, 2, 31);
-    join_none
-
-    // aligned from the start, every codeblock combined
-    core_cycles(400);
-    void'(report_overdue("before any restart"));
-    check_events(3, 0, 0, 0, 0, 0);
-
+    feed_start(3, 2, skews, ppm, 31);
     restart_sweep(3, 13, 0);
     restart_sweep(3, 13, 1);
-    feed_on = 0;
-    wait_links_idle();
-    wait_outputs(0, 4000);
-    check_events(3, 0, 0, 0, 0, 1);
-    check_quiet_status();
+    feed_stop(3);
   endtask
 
   // ==========================================================================
@@ -1846,29 +1871,9 @@ module comb_tb;
     real ppm [4];
     skews = '{1, 0, 3, 2};
     ppm = '{-60.0, 100.0, -100.0, 25.0};
-    for (int lane = 8; lane < 12; lane++) begin
-      lane_skew[lane] = skews[lane - 8];
-      set_lane_ppm(lane, ppm[lane - 8]);
-    end
-    set_carrier(3, 4'b0100, 4000, 8, 6);
-    enable_partitions(4'b1111);
-    reg_write(12'h088, 32'h0);
-    feed_sent.delete();
-    feed_on = 1;
-    fork
-      feed(2, 3, STALE_LENGTH);
-    join_none
-
-    core_cycles(400);
-    void'(report_overdue("before any restart"));
-    check_events(2, 0, 0, 0, 0, 0);
-
+    feed_start(2, 3, skews, ppm, STALE_LENGTH);
     restart_sweep(2, 9, 0, STALE_POINTS, 1, 2);
-    feed_on = 0;
-    wait_links_idle();
-    wait_outputs(0, 4000);
-    check_events(2, 0, 0, 0, 0, 1);
-    check_quiet_status();
+    feed_stop(2);
   endtask
 
   // ==========================================================================
@@ -2053,33 +2058,39 @@ module comb_tb;
   endtask
 
   task automatic run_restart_lead();
+    int  skews [4];
     real ppm [4];
+    skews = '{0, 0, 0, 0};
     ppm = '{-100.0, 45.0, 100.0, -20.0};
-    for (int lane = 4; lane < 8; lane++) begin
-      lane_skew[lane] = 0;
-      set_lane_ppm(lane, ppm[lane - 4]);
-    end
-    set_carrier(1, 4'b0010, 4000, 8, 6);
-    enable_partitions(4'b1111);
-    reg_write(12'h084, 32'h0);
-    feed_sent.delete();
-    feed_on = 1;
-    fork
-      feed(1, 1, LEAD_LENGTH);
-    join_none
-
-    core_cycles(400);
-    void'(report_overdue("before any restart"));
-    check_events(1, 0, 0, 0, 0, 0);
-
+    feed_start(1, 1, skews, ppm, LEAD_LENGTH);
     lead_sweep(1, 2, 0);
     lead_sweep(1, 1, 1);
     lead_sweep(1, 3, 0);
-    feed_on = 0;
-    wait_links_idle();
-    wait_outputs(0, 4000);
-    check_events(1, 0, 0, 0, 0, 1);
-    check_quiet_status();
+    feed_stop(1);
+  endtask
+
+  // ==========================================================================
+  // Run: restart_late
+  // ==========================================================================
+  // Partition 1 takes codeblocks of 27 to 31 columns back to back, its local lane 0 twelve words behind the
+  // other three, and rp_enable bit 1 is cleared and set again once per point. The restart moves by one lane
+  // cycle from point to point, across one codeblock. A restart between the copies of an H0 leaves that header
+  // held on lane 4 alone, and it turns stale about when the early lanes show the next H0. Every codeblock whose
+  // first word arrives 20 core cycles after the write that sets the bit again must be combined, without overflow.
+  // The next H0 meets the very cycle of the stale drop only at some lengths and lane phases, so the middle
+  // lengths come most often and the sweep runs twice.
+  localparam int LATE_POINTS = 34;
+  localparam int LATE_CYCLES = 20;
+
+  task automatic run_restart_late();
+    int  skews [4];
+    real ppm [4];
+    skews = '{12, 0, 0, 0};
+    ppm = '{100.0, -100.0, 35.0, -60.0};
+    feed_start(1, 1, skews, ppm, 27, 31);
+    restart_sweep(1, 4, 1, LATE_POINTS, 1, 3, LATE_CYCLES);
+    restart_sweep(1, 4, 1, LATE_POINTS, 1, 3, LATE_CYCLES);
+    feed_stop(1);
   endtask
 
   // ==========================================================================
@@ -2496,6 +2507,59 @@ module comb_tb;
     if (!e.done || e.mask_seen !== 4'b1111)
       fail($sformatf("%s: dec_mask %b, not 1111, after partition 3 joined once the budget was cut", tag_text(e.tag), e.mask_seen));
     check_counters(0, 0, 0, 0, 0, 0);
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
+  // Run: sync_late
+  // ==========================================================================
+  // Partition 0 is aligned on codeblocks of 20 to 40 columns back to back, one local lane 16 words behind the
+  // other three. One H0 word on that lane has a SYNC bit flipped, so the header fails at its position. That
+  // codeblock is lost with one realign and one hdr_bad, and the next one must be combined without overflow,
+  // which fails if the three other lanes keep their copy with the skew behind it while the late lane searches.
+  // Each local lane is the late one, with three lengths of the bad codeblock.
+  task automatic run_sync_late();
+    real        ppm [4];
+    int         lengths [3];
+    expectation e;
+    codeblock   bad;
+    logic [7:0] slot;
+    logic [7:0] index;
+    string      what;
+    int         errors_before;
+    ppm = '{-100.0, 100.0, -45.0, 70.0};
+    lengths = '{20, 31, 40};
+    for (int lane = 0; lane < 4; lane++) set_lane_ppm(lane, ppm[lane]);
+    set_carrier(0, 4'b0001, 4000, 7, 6);
+    enable_partitions(4'b1111);
+    wait_links_idle();
+    core_cycles(40);
+    reg_write(12'h080, 32'h0);
+
+    for (int late = 0; late < 4; late++) begin
+      for (int trial = 0; trial < 3; trial++) begin
+        what = $sformatf("bad SYNC on lane %0d, 16 words late, %0d columns", late, lengths[trial]);
+        errors_before = errors;
+        for (int lane = 0; lane < 4; lane++) lane_skew[lane] = lane == late ? 16 : 0;
+        e = make_key(0, $urandom_range(40, 20), 4'b0001);
+        send(e.contrib[0]);
+        next_key(0, slot, index);
+        bad = new_codeblock(0, 0, slot, index, lengths[trial], 31'($urandom()), 21'($urandom()), 2, 1);
+        bad.fault = FAULT_SYNC;
+        bad.fault_lane = late;
+        send(bad);
+        e = make_key(0, $urandom_range(40, 20), 4'b0001);
+        send(e.contrib[0]);
+        wait_links_idle();
+        wait_outputs(0, 400);
+        check_events(0, 0, 1, 1, 0, 0);
+        check_events_least(0, 0, 1, 1, 0);
+        if (errors > errors_before) note($sformatf("%s: failed", what));
+        reg_write(12'h080, 32'h0);
+        prune();
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) lane_skew[lane] = 0;
     check_quiet_status();
   endtask
 
@@ -3358,12 +3422,14 @@ module comb_tb;
         run_restart_lead();
         run_restart();
         run_restart_stale();
+        run_restart_late();
       end
       "contention":   run_contention();
       "arith":        run_arith();
       "errors": begin
         run_errors();
         run_late_join();
+        run_sync_late();
       end
       "reset_lane": begin
         run_reset_lane();
@@ -3379,6 +3445,8 @@ module comb_tb;
       "reset_pause":  run_reset_pause();
       "core_request": run_core_request();
       "restart_lead": run_restart_lead();
+      "restart_late": run_restart_late();
+      "sync_late":    run_sync_late();
       "reset_cfg":    run_reset_cfg();
       "axi":          run_axi();
       "backpressure": run_backpressure();
