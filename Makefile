@@ -168,7 +168,7 @@ $(TOP)/place/comb_top.odb: $(TOP)/place.stamp
 # ----------------------------------------------------------------------------
 # comb_top back end: scan chains and clock trees, routing, fill and GDS
 # ----------------------------------------------------------------------------
-.PHONY: cts-comb_top route-comb_top finish-comb_top gds-comb_top
+.PHONY: cts-comb_top route-comb_top eco-comb_top finish-comb_top gds-comb_top
 
 TOP_MODES := flow/corners.tcl flow/comb_top/clocks.tcl constraints/comb_top.func.sdc \
              constraints/comb_top.shift.sdc
@@ -191,9 +191,36 @@ $(TOP)/route.stamp: $(TOP)/cts/comb_top.odb FORCE
 $(TOP)/route/comb_top.odb: $(TOP)/route.stamp
 	$(call flow_env,comb_top) $(call layout,flow/comb_top/route.tcl,$(TOP)/route.log)
 
+# Slew repair on the routed top. The pins near the limit are found in
+# OpenROAD's timer on the extraction that sign-off makes, since the router's
+# timer missed a pin that sign-off found over the limit.
+eco-comb_top: $(TOP)/eco/comb_top.odb
+
+$(TOP)/route/comb_top.def: $(TOP)/route/comb_top.odb
+
+$(TOP)/eco/slew.stamp: $(TOP)/route/comb_top.def $(RP_VIEWS) FORCE
+	@mkdir -p $(TOP)/eco
+	@$(STAMP) $@ $< $(RP_VIEWS) $(FLOW_COMMON) flow/extract.tcl flow/comb_top/slew_check.tcl \
+	    constraints/comb_top.func.sdc "=$(shell openroad -version 2>/dev/null)"
+
+$(TOP)/eco/slew.list: $(TOP)/eco/slew.stamp
+	EXTRACT_DEF=$(TOP)/route/comb_top.def EXTRACT_MACRO_LEFS="$(SRAM_LEF) $(abspath $(RP)/views/comb_rp.lef)" \
+	    EXTRACT_SPEF=$(TOP)/eco/route.spef openroad -exit -no_splash -threads $(TOOL_THREADS) flow/extract.tcl \
+	    > $(TOP)/eco/extract.log 2>&1
+	FLOW_MODE=func $(call flow_env,comb_top) SLEW_DEF=$(TOP)/route/comb_top.def SLEW_SPEF=$(TOP)/eco/route.spef \
+	    SLEW_LIST=$@ openroad -exit -no_splash -threads $(TOOL_THREADS) flow/comb_top/slew_check.tcl \
+	    > $(TOP)/eco/slew_check.log 2>&1
+
+$(TOP)/eco.stamp: $(TOP)/route/comb_top.odb $(TOP)/eco/slew.list FORCE
+	@$(STAMP) $@ $< $(TOP)/eco/slew.list $(RP_VIEWS) $(FLOW_COMMON) $(TOP_MODES) flow/comb_top/eco.tcl \
+	    "=$(TOOL_VERSIONS)"
+
+$(TOP)/eco/comb_top.odb: $(TOP)/eco.stamp
+	$(call flow_env,comb_top) $(call layout,flow/comb_top/eco.tcl,$(TOP)/eco.log)
+
 finish-comb_top: $(TOP)/final/comb_top.odb
 
-$(TOP)/final.stamp: $(TOP)/route/comb_top.odb FORCE
+$(TOP)/final.stamp: $(TOP)/eco/comb_top.odb FORCE
 	@$(STAMP) $@ $< $(RP_VIEWS) $(FLOW_COMMON) $(TOP_MODES) flow/comb_top/finish.tcl "=$(TOOL_VERSIONS)"
 
 $(TOP)/final/comb_top.odb: $(TOP)/final.stamp

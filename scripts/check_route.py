@@ -74,6 +74,15 @@ def check_level(build, level, pending):
     if violations:
         misses.append((f"{level}_router_violations", f"{violations} violations"))
 
+    # The top's slew ECO routes again only when it added buffers.
+    eco_log = build / level / "eco.log"
+    if eco_log.exists():
+        buffers = (build / level / "reports" / "eco.slew.rpt").read_text().splitlines()[1:]
+        violations = router_violations(eco_log) if buffers else 0
+        rows.append(("ECO buffers / violations", f"{len(buffers)} / {violations}"))
+        if violations:
+            misses.append((f"{level}_eco_router_violations", f"{violations} violations"))
+
     unrouted = unrouted_nets(build / level / "final" / f"{level}.def")
     rows.append(("unrouted signal nets", str(len(unrouted))))
     if unrouted:

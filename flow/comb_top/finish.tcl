@@ -5,7 +5,7 @@ source $::env(FLOW_ROOT)/flow/common.tcl
 source $root/flow/corners.tcl
 source $root/flow/comb_top/clocks.tcl
 
-read_db [stage_file route odb]
+read_db [stage_file eco odb]
 set ::clock_tree_built 1
 define_top_shift_scenes
 set_top_wire_parasitics
