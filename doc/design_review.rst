@@ -14,11 +14,14 @@ step by step and recomputing its budgets. Only faults shown by a failing case
 were kept. Rows R1 to R9 are the faults of that review. Rows S1 to S4 come from
 a second review of the plan after those fixes. Rows T1 to T3 are faults of
 the design of release 1.1, each shown by a failing bench case, and fixed in
-release 1.2. The deskew rule of T1 and its depth budget were not given a
-review of their own. Every fault has a fix, and the
-specification describes the fixed design. The runs named below are runs of the
-top-level testbench, and the message and pipeline models are the Murphi models
-in model/murphi.
+release 1.2. Rows T4 and T5 are faults of the search rule of release 1.2,
+fixed in release 1.3. Rows V1 to V7 come from a review of the search rule and
+depth budget of release 1.3 (specification sections 3.4 and 4.2), made from
+the requirements and the specification alone, with a cycle model of the
+written rule. Every fault but V1 has a fix, and the specification describes
+the fixed design. V1 is open. The runs named below are runs of the top-level
+testbench, and the message and pipeline models are the Murphi models in
+model/murphi.
 
 2 Findings
 ==========
@@ -88,4 +91,44 @@ T2    high      A core reset pulse of one or two cycles    Both levels are in co
 T3    medium    A header that joined an entry after the    A hit is judged LATE by its entry's own     errors
                 carrier's budget was lowered was dropped   deadline.
                 as LATE.
+T4    high      Lane 0 twelve words late, rp_enable        The stale rule drops only the headers       deskew
+                toggled: the stale rule also dropped an    held in the cycle before. A header that     (restart_late)
+                H0 that reached the early lanes' heads in  reaches its head in that cycle waits for
+                the cycle in which it fired, and an        the next cycle's search.
+                intact codeblock was lost.
+T5    high      A lane 16 words late lacks SYNC at a       When a lane lacks SYNC or the counts        errors
+                header position. The other lanes held      differ at a header position, the H0         (sync_late)
+                their H0 with the skew behind it while     column is dropped on all four lanes.
+                the late lane searched the codeblock, and
+                overflowed. The next codeblock was lost.
+V1    high      During a search a word on one lane         None in release 1.3. A fix changes the      none
+                matches SYNC: a data word (1 in 4096) or   search rule again (for example, a later
+                H1 of lane 0 for slot 0xB5 with cb_index   count that one lane alone holds does not
+                0xE0 to 0xEF. Its count reads as later     drop headers held on other lanes) and
+                than the real headers, which the first     needs a review and layout of its own.
+                rule drops. Modelled: after an enable      Listed in the README.
+                toggle one or two intact codeblocks are
+                lost.
+V2    medium    Codeblocks of 1 or 2 columns after a bad   None needed: hdr_parse reports a bad        errors
+                header: the next H0 could be read before   header two cycles after H1, which is no
+                hdr_parse's verdict and then be dropped    later than the next H0 can be read, and
+                by the search. The latency of the verdict  the report takes precedence. Section 4.2
+                was not stated.                            now states it.
+V3    low       The overflow discard did not say that a    Section 4.2 says that every lane drops      errors
+                lane keeps dropping words after it was     every word until all four have been seen
+                seen empty, and a literal reading left a   empty.
+                stale header with 18 words behind it.
+V4    low       Idle words on one lane only add to the     Section 2.1 counts them toward the 16       deskew
+                skew between copies (14 words of skew and  words of skew.
+                5 idle words give 19).
+V5    medium    The pointer crossings add up to 2.45       Section 4.2 derives 2.5 cycles. 30.2 plus   none (budget)
+                cycles of spread, not 2: one cycle of      2.5 is still below the 34-cycle limit.
+                sampling, Gray bus delays and lane tree
+                insertions.
+V6    low       The latest count c was any value that      c is the seq of a held header.              deskew
+                meets the rule, which near the wrap is
+                not unique.
+V7    low       Whether marks are set again after they     Marks are set whenever a header has been    deskew
+                are removed while a header stays held      held 34 cycles or more and no marks are
+                was not said.                              set.
 ====  ========  =========================================  ==========================================  ==================

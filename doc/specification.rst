@@ -111,7 +111,8 @@ column (v = 0 to 15) is byte v mod 4 of lane v/4, where byte b is bits
 A codeblock is two header columns (H0 and H1) followed by length data columns,
 with length from 1 to 256. The transmitter starts every header in the same
 column on all four lanes, and every lane carries the same number of valid
-words per codeblock. Idle words may appear at any point on any lane.
+words per codeblock. Idle words may appear at any point on any lane. Idle
+words on one lane count toward the 16 words of skew between lanes.
 
 2.2 Header column H0
 --------------------
@@ -302,7 +303,7 @@ Item                                                                          Wo
 lane-to-lane skew                                                             16
 longer wait for the latest lane after a search (section 4.2)                  3
 words arriving during the longest pause of the read side (10 cycles / R)      6
-words written but not yet visible to the core side (3 core cycles / R)        2
+words written but not yet visible to the core side (3.5 core cycles / R)      2
 words already read but still counted by the write side (3 lane cycles)        3
 total                                                                         30
 ============================================================================  =====
@@ -356,12 +357,13 @@ then holds that header for the other lanes. When all four head words show SYNC
 and their seq values are equal, the group is aligned. A held header is dropped
 in the two cases below, and its lane searches on.
 
-* Another lane holds a later header. The latest count is the value c for
-  which (c − seq_i) mod 16 < 8 holds for every lane i that holds a header.
-  Each held header whose seq differs from c is dropped. If no such c exists,
-  every held header is dropped.
-* The held header is stale. When a lane has held its header for 34 core
-  cycles, each lane marks the words written to its buffer so far. If a lane
+* Another lane holds a later header. The latest count is the seq c of a
+  held header for which (c − seq_i) mod 16 < 8 holds for every lane i that
+  holds a header. Each held header whose seq differs from c is dropped. If
+  no held header has such a count, every held header is dropped.
+* The held header is stale. While a header has been held for 34 core cycles
+  or more and no marks are set, each lane marks the words written to its
+  buffer so far. If a lane
   then has none of its marked words left and holds no header, every header
   that was held in the cycle before is dropped. A header that reaches its
   lane's head in that cycle was written after the marks, so it stays and the
@@ -369,9 +371,12 @@ in the two cases below, and its lane searches on.
   is dropped and when the search ends.
 
 The copies of one header reach the four buffers within the 16 words of skew,
-which take 30.2 core cycles at the slowest lane clock, and the synchronizers
-add at most 2 cycles of spread. After 34 cycles every copy still to come is
-therefore among the marked words. A lane can pass its marked words without
+which take 30.2 core cycles at the slowest lane clock. The pointer crossings
+add at most 2.5 cycles of spread: one cycle of sampling, up to 0.9 cycles
+between the delays of two Gray buses (600 ps at most, section 10) and up to
+0.6 cycles between the insertions of two lane trees (380 ps at most). After
+34 cycles every copy still to come (within 32.7 cycles) is therefore among
+the marked words. A lane can pass its marked words without
 holding the header only if its copy was discarded earlier, by a flush or an
 overflow discard, so the group can no longer align on that header. Its lanes
 then search on and align at the next header that all four lanes still hold.
@@ -383,7 +388,10 @@ lanes, equal seq on all lanes and seq equal to the previous count plus 1
 modulo 16. The first header after a search has no previous count and is not
 checked against one. A header that fails one of the first two checks is bad
 (section 2.6). Any failed check, and any bad header found by hdr_parse,
-returns the deskew to search and pulses evt_realign once. When a lane lacks
+returns the deskew to search and pulses evt_realign once. hdr_parse reports
+a bad header two cycles after H1 is read, which is no later than the cycle
+in which the deskew can read the next H0, and the report takes precedence,
+so that H0 stays at the head and the search starts with it. When a lane lacks
 SYNC or the seq values differ, the H0 column is dropped on all four lanes
 and the search starts behind it. When all four lanes agree on a seq that is
 not the expected count, the H0 column stays at the head and the search
@@ -391,7 +399,9 @@ starts with it, so the codeblock after a jump of the count is received.
 
 While any lane of the group is in reset on either side of its buffer, the
 deskew empties all four buffers. An overflow of any of the four buffers is
-pending until the deskew has emptied all four once. The search restarts only
+pending until the deskew has emptied all four once, and until then every
+lane drops every word, also those that arrive after its buffer was seen
+empty. The search restarts only
 when all four lanes run and no overflow is pending. A long reset of one lane
 therefore cannot let the deskew join lanes that carry codeblocks 16 apart,
 whose sequence counts are equal. Leaving the aligned state for a lane reset,
@@ -1292,7 +1302,12 @@ deskew         start in mid-traffic, 16 words of skew, lane clocks offset by 100
                rp_enable toggle swept across two codeblocks (+test=restart
                alone), and 42 lane resets in partition 2 with its lanes 1 to 3
                words apart and codeblocks of 40 columns, which only the stale
-               rule of section 4.2 passes without overflow (+test=restart_stale)
+               rule of section 4.2 passes without overflow (+test=restart_stale),
+               restarts in partition 1 with one lane 4 words ahead of the others
+               and codeblocks of 14 columns (+test=restart_lead), and 68
+               rp_enable toggles in partition 1 with lane 0 twelve words late and
+               codeblocks of 27 to 31 columns, after which every codeblock that
+               starts 20 cycles after the write is combined (+test=restart_late)
 contention     four partitions in lockstep, pairs one slot apart, four headers for
                one new key in one cycle, contributors far behind on every entry
 arith          weighting, descrambling and scaling corners, including −128 with
@@ -1304,7 +1319,10 @@ errors         bad headers, every drop reason, duplicates and late contributors 
                lanes in one cycle, a second overflow during a discard, and an
                overfill in partitions 0 and 3 at once, with 65 words dropped on one
                lane. From release 1.2 also a header that joins its entry after the
-               carrier's budget is lowered to 0 (+test=late_join alone)
+               carrier's budget is lowered to 0 (+test=late_join alone). From
+               release 1.3 also an H0 lacking SYNC on a lane 16 words late, each
+               lane in turn, after which the next codeblock is combined without
+               overflow (+test=sync_late)
 reset_lane     each lane reset alone in mid-traffic, with an access in the first cycle
                after it, and each lane reset cutting an accepted codeblock. From
                release 1.1 also an overflow in the first cycle after a lane reset
