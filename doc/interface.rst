@@ -430,7 +430,7 @@ address or resource in one cycle, or states that the order is free.
 The testbench runs below hold the behaviour that chip integration relies on
 at the clock and reset boundaries. Each checks every decoder word against
 the reference model, so a value lost or duplicated fails the run. All four
-passed in the bench of both levels' sign-off runs of release 1.2, and the
+passed in the bench of both levels' sign-off runs of release 1.3, and the
 review table names them against findings R5, R6 and R7.
 
 ============  ==========================================================================

@@ -1117,6 +1117,11 @@ header (section 6.3). Both levels are laid out again from the sources, with
 the outlines fixed at freeze, and the pins on the same sides (run record
 Release 1.2).
 
+Release 1.3 changes the partition on two failing bench cases of the deskew
+search: which headers the stale rule drops, and the H0 column after a failed
+SYNC or seq check (section 4.2). Both levels are laid out again from the
+sources in the same way (run record Release 1.3).
+
 10 Clocking
 ===========
 

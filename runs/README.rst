@@ -336,6 +336,41 @@ flow's area report gives, SRAMs and partitions included at the top.
      - 0
      - 92,095
      - ``release_1_2``, section 4
+   * - release 1.3: both levels from the repaired search rule, top before
+       its slew ECO
+     - 7d6ce92
+     - comb_top
+     - routed (OpenROAD's timer on the sign-off extraction: 58 pins above
+       90% of the slew limit, 20 above it)
+     - +6.3
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - n/a
+     - ``release_1_3``, section 4
+   * - release 1.3, partition
+     - 8489963
+     - comb_rp
+     - sign-off (PASS, recording run)
+     - +21.6
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 6,437
+     - ``release_1_3``, section 5
+   * - release 1.3, top, with the slew ECO
+     - 8489963
+     - comb_top
+     - sign-off (PASS, recording run)
+     - +6.8
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 91,958
+     - ``release_1_3``, section 5
 
 The cell counts of the first synthesis at the slow corner are 30,719 for
 comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's
