@@ -182,7 +182,11 @@ of either level and a rebuild from a fresh clone. ``make ci`` was not run as one
 run on the working copy's build (documents, model self-test, the flow of
 both levels, floorplan, route and early checks, equivalence of both levels,
 all passing), and the bench, coverage and mutant checks of its function
-steps ran inside both recording runs. The tool row of
+steps ran inside both recording runs. A fresh clone of commit 8156387 with
+an empty home folder rebuilt both levels through the slew ECO to GDS in 24
+minutes (``make flow-comb_rp flow-comb_top`` and both route checks, all
+passing). Its final DEFs of both levels are byte for byte those that the
+recording runs read. The tool row of
 release 1.1 in ``signoff/pending`` (comb_top_eco_frozen_layout) was not
 tried again, because the databases of releases 1.0 and 1.1 are not in this
 build. Review finding V1 has no bench case and no repair.
