@@ -1724,18 +1724,41 @@ module comb_tb;
   localparam real ENABLE_POST_NS = 8.0;
   localparam real OVERDUE_NS     = 80.0;
 
-  codeblock feed_sent [$];
-  bit       feed_on = 0;
+  codeblock   feed_sent [$];
+  bit         feed_on = 0;
+  int         seq_length [16];
 
-  // lengths from length to longest, the middle ones most often
+  // SYNC-like data words, planted by the feed on the codeblocks with seq PLANT_SEQ
+  localparam logic [3:0] PLANT_SEQ    = 4'd9;
+  localparam int         PLANT_COLUMN = 30;
+
+  int         plant_lanes [$];
+  logic [3:0] plant_counts [$];
+  codeblock   planted [$];
+
+  // make_key has already weighted the codeblock, so the weighted values are worked out again.
+  function automatic void plant_sync(codeblock cb, int lane, logic [3:0] count);
+    cb.llr[16 * PLANT_COLUMN + 4 * lane + 3] = SYNC[11:4];
+    cb.llr[16 * PLANT_COLUMN + 4 * lane + 2] = {SYNC[3:0], count};
+    cb.computed = 0;
+    cb.compute();
+  endfunction
+
+  // lengths from length to longest, the middle ones most often, unless seq_length sets one for the next count
   task automatic feed(int part, int carrier, int length, int longest = 0);
     expectation e;
     int         spread;
+    int         columns;
     spread = longest > length ? longest - length : 0;
     while (feed_on) begin
       if (queue_words(part) < 120) begin
-        e = make_key(carrier, spread == 0 ? length : length + $urandom_range(spread / 2, 0) + $urandom_range((spread + 1) / 2, 0),
-                     4'b0001 << part);
+        columns = spread == 0 ? length : length + $urandom_range(spread / 2, 0) + $urandom_range((spread + 1) / 2, 0);
+        if (seq_length[link_seq[part]] != 0) columns = seq_length[link_seq[part]];
+        e = make_key(carrier, columns, 4'b0001 << part);
+        if (plant_lanes.size() != 0 && link_seq[part] == PLANT_SEQ) begin
+          plant_sync(e.contrib[part], plant_lanes.pop_front(), plant_counts.pop_front());
+          planted.push_back(e.contrib[part]);
+        end
         send(e.contrib[part]);
         feed_sent.push_back(e.contrib[part]);
       end else begin
@@ -1803,7 +1826,7 @@ module comb_tb;
 
   // write_cycles counts the margin of an enable toggle in core cycles from the write that sets the bit again
   task automatic restart_sweep(int part, int lane, bit by_enable, int points = RESTART_POINTS, int step = 2,
-                               int after = 3, int write_cycles = 0);
+                               int after = 3, int write_cycles = 0, string label = "");
     codeblock reference;
     int       next;
     int       lost;
@@ -1818,6 +1841,7 @@ module comb_tb;
       while (reference.t_h0 == NEVER) @(negedge core_clk);
       repeat (step * point) @(posedge lane_clk[4 * part + 2]);
       what = $sformatf("%s, point %0d", by_enable ? "enable toggle" : $sformatf("reset of lane %0d", lane), point);
+      if (label != "") what = label;
       if (by_enable) begin
         open_window(4'b0001 << part, 0, ENABLE_POST_NS);
         enable_partitions(4'b1111 & ~(4'b0001 << part));
@@ -2091,6 +2115,59 @@ module comb_tb;
     restart_sweep(1, 4, 1, LATE_POINTS, 1, 3, LATE_CYCLES);
     restart_sweep(1, 4, 1, LATE_POINTS, 1, 3, LATE_CYCLES);
     feed_stop(1);
+  endtask
+
+  // ==========================================================================
+  // Run: sync_false
+  // ==========================================================================
+  // Partition 2 takes codeblocks of 40 columns back to back, its local lanes 0, 5, 10 and 3 words late, and
+  // rp_enable bit 2 is cleared and set again about 20 columns into each codeblock with seq 9. Data column 30
+  // of that codeblock carries SYNC on one local lane, with a count 1 to 7 ahead of the next seq, so the
+  // restarted search meets it on that lane alone. From seq 10 on every codeblock must be combined, without
+  // overflow. The count comes round only every 16 codeblocks, so those outside seq 8 to 13 are fillers of 8
+  // columns. Every local lane carries every count once, in 28 cases.
+  localparam int FALSE_LENGTH  = 40;
+  localparam int FILLER_LENGTH = 8;
+  localparam int PLANT_AHEAD   = 7;
+
+  task automatic run_sync_false();
+    int       skews [4];
+    real      ppm [4];
+    codeblock target;
+    int       lane;
+    int       ahead;
+    string    what;
+    int       errors_before;
+    int       failed;
+    skews = '{0, 5, 10, 3};
+    ppm = '{100.0, -100.0, 40.0, -60.0};
+    for (int count = 0; count < 16; count++) seq_length[count] = count >= 8 && count <= 13 ? 0 : FILLER_LENGTH;
+    feed_start(2, 2, skews, ppm, FALSE_LENGTH);
+    planted.delete();
+    for (int number = 0; number < 4 * PLANT_AHEAD; number++) begin
+      plant_lanes.push_back(number / PLANT_AHEAD);
+      plant_counts.push_back(4'(PLANT_SEQ + 1 + number % PLANT_AHEAD + 1));
+    end
+
+    // one restart in each planted codeblock
+    failed = 0;
+    for (int number = 0; number < 4 * PLANT_AHEAD; number++) begin
+      while (planted.size() <= number) @(negedge core_clk);
+      target = planted[number];
+      while (target.t_h0 == NEVER && feed_sent[first_unsent()] != target) @(negedge core_clk);
+      lane = 8 + number / PLANT_AHEAD;
+      ahead = number % PLANT_AHEAD + 1;
+      what = $sformatf("SYNC with count %0d on lane %0d, %0d ahead of the next seq", 4'(PLANT_SEQ + 1 + ahead), lane, ahead);
+      if (target.t_h0 != NEVER) fail($sformatf("bench: %s, the codeblock arrived before its restart", what));
+      errors_before = errors;
+
+      // Seq 13 is overdue once the ninth codeblock after the restart has ended.
+      restart_sweep(2, lane, 1, 1, 0, 9, 0, what);
+      if (errors > errors_before) failed++;
+    end
+    note($sformatf("sync_false: %0d of %0d cases failed", failed, 4 * PLANT_AHEAD));
+    feed_stop(2);
+    for (int count = 0; count < 16; count++) seq_length[count] = 0;
   endtask
 
   // ==========================================================================
@@ -3400,7 +3477,8 @@ module comb_tb;
       "workload":     watchdog_ns = 20000.0;
       "backpressure": watchdog_ns = 60000.0;
       "scan":         watchdog_ns = 150000.0;
-      "deskew", "reset_lane", "reset_core": watchdog_ns = 80000.0;
+      "deskew":       watchdog_ns = 100000.0;
+      "reset_lane", "reset_core": watchdog_ns = 80000.0;
       default:        watchdog_ns = 40000.0;
     endcase
     $display("run %s, seed %0d, core_clk %0.6f ns", test_name, seed, core_period);
@@ -3423,6 +3501,7 @@ module comb_tb;
         run_restart();
         run_restart_stale();
         run_restart_late();
+        run_sync_false();
       end
       "contention":   run_contention();
       "arith":        run_arith();
@@ -3446,6 +3525,7 @@ module comb_tb;
       "core_request": run_core_request();
       "restart_lead": run_restart_lead();
       "restart_late": run_restart_late();
+      "sync_false":   run_sync_false();
       "sync_late":    run_sync_late();
       "reset_cfg":    run_reset_cfg();
       "axi":          run_axi();
