@@ -295,28 +295,43 @@ buffers, and the overflow handling of section 4.2 then discards data.
 3.4 Elastic buffer depth
 ------------------------
 
-The 32-word buffer must hold the words below at the same time.
+The 32-word buffer must hold, on the earliest lane of a group, every word
+written from the header at which the group aligns until the read side starts
+to read after the alignment. The times below add up to that span.
 
-============================================================================  =====
-Item                                                                          Words
-============================================================================  =====
-lane-to-lane skew                                                             16
-longer wait for the latest lane after a search (section 4.2)                  3
-words arriving during the longest pause of the read side (10 cycles / R)      6
-words written but not yet visible to the core side (3.5 core cycles / R)      2
-words already read but still counted by the write side (3 lane cycles)        3
-total                                                                         30
-============================================================================  =====
+==============================================================  ======
+Item                                                            Cycles
+==============================================================  ======
+write of the header until the core side sees it                 3.5
+hold in search, until the latest lane shows its copy            40.5
+longest pause of the read side after the alignment              10
+total                                                           54
+==============================================================  ======
 
-This leaves 2 words of the 32 unused.
+In 54 cycles at most 54 / R = 28.6 words arrive behind the header, so the
+buffer holds at most 29.6 words and 2.4 words of the 32 stay unused. Words
+that were read before the header arrived are seen as free by the write side
+within 3 lane cycles, well before the hold ends.
 
-In search, the earliest lane holds a header until the latest lane shows its
-copy, which takes the 16 words of skew unless the latest lane must first drop
-the rest of a codeblock whose header was stale. It drops one word per core
-cycle, R words per word time. A stale header is dropped at most 37 cycles
-(19.6 words) after it was first held, and in the worst case the latest lane's
-copy then follows after 18.9 word times in place of 16. A lane that holds a
-stale header holds at most 23 words (19.6 + 1 + 2).
+The hold has three cases. Without a conflict the earliest lane waits for the
+latest lane's copy, at most 32.7 cycles (section 4.2). When another lane holds
+a word that carries SYNC (a stale header or a data word) in front of its copy,
+that lane probes from the cycle in which the earliest lane holds the header,
+or searches on once its own candidate is dropped. Either way its head moves
+one word per cycle through the words in front of its copy. Those words were
+written after its candidate, which it has held for at most 37 cycles (the
+stale rule), and before its copy, which is written at most 30.2 cycles after
+the earliest lane's. They number at most (37 + 3.5 + 30.2) / R = 37.5, so the
+head reaches the copy at most 37.5 cycles after the hold begins. The lone or
+out of order rule takes one more cycle, and the earliest lane's head takes two
+to return to its kept header (the return and the reload of the head). After a
+restart the late lanes of a flushed header drop it in the cycle in which a
+later count is held, and then move through the rest of its codeblock in the
+same way, within the same bound.
+
+The lane with the stale or false candidate keeps at most the words written
+while it holds it, (3.5 + 37 + 1) / R + 1 = 23 words, and after the drop its
+keep pointer frees one word per cycle, faster than words arrive.
 
 A search that starts at a header position finds the skew still in the
 buffers. After a failed SYNC or seq check every lane has dropped its H0, so
@@ -354,21 +369,48 @@ behaviour is in section 7.3.
 
 In search, each lane drops words until its head word has SYNC in [31:20], and
 then holds that header for the other lanes. When all four head words show SYNC
-and their seq values are equal, the group is aligned. A held header is dropped
-in the two cases below, and its lane searches on.
+and their seq values are equal, and no lane probes, the group is aligned.
 
-* Another lane holds a later header. The latest count is the seq c of a
-  held header for which (c − seq_i) mod 16 < 8 holds for every lane i that
-  holds a header. Each held header whose seq differs from c is dropped. If
-  no held header has such a count, every held header is dropped.
-* The held header is stale. While a header has been held for 34 core cycles
-  or more and no marks are set, each lane marks the words written to its
-  buffer so far. If a lane
-  then has none of its marked words left and holds no header, every header
-  that was held in the cycle before is dropped. A header that reaches its
-  lane's head in that cycle was written after the marks, so it stays and the
-  next cycle's search judges it. The marks are removed when any held header
-  is dropped and when the search ends.
+A data word or the lane 0 word of H1 can carry SYNC as well (section 2.1 puts
+no limit on soft values, and H1 lane 0 reads as SYNC for slot 0xB5 with
+cb_index 0xE0 to 0xEF), so a held header is only a candidate. The rules below
+drop a candidate, and its lane then searches on. A count c' is later than c
+when (c' − c) mod 16 is 1 to 7. The rules are evaluated every cycle.
+
+=============  ============================================================  ==========================================
+Rule           The candidate with count c is dropped when                    Because
+=============  ============================================================  ==========================================
+flushed        every lane that holds c reached it within 20 words of the     that lane's copy of c is gone, and no copy
+               search start, and a lane that holds a later count either      of a header reached after 20 words can
+               popped a SYNC word with count c during the last 40 to 80      have been flushed
+               cycles before the search, or lost words at its write side
+               since the group was last aligned
+out of order   its lane probes, and the head behind it is a SYNC word whose  the counts rise along a lane, so the
+               count is older than c and is held by another lane             candidate is no header
+stale          the marks are set, c is a noted count, and a lane that has    that lane passed its copy of c
+               not probed since the marks were set has passed its marked
+               words
+lone           no other lane holds c and two or more lanes hold another      a header has a copy on every lane
+               count that neither of the first two rules drops
+=============  ============================================================  ==========================================
+
+A lane loses words at its write side while it is in reset, while its side of
+the buffer waits for the core side after a reset, and when its buffer is full.
+A core reset counts as such a loss on every lane.
+
+When two lanes hold different counts and no rule drops either candidate, both
+lanes probe. A probing lane keeps its candidate in its buffer and moves its
+head on, one word per cycle, to the next word with SYNC, where the head waits.
+If the candidate is then dropped, the word at the head becomes the lane's
+candidate, or the lane searches on from its head if that is no SYNC word. If
+the conflict ends with the candidate kept, the head returns to it. A lane
+starts to probe only with fewer than 24 unread words behind its head, so the
+write side cannot reach the kept word before it is protected.
+
+While a candidate has been held for 34 core cycles or more and no marks are
+set, each lane marks the words written to its buffer so far, and the counts of
+the candidates held that long are noted. The marks are removed when a
+candidate of a noted count is dropped and when the search ends.
 
 The copies of one header reach the four buffers within the 16 words of skew,
 which take 30.2 core cycles at the slowest lane clock. The pointer crossings
@@ -376,10 +418,33 @@ add at most 2.5 cycles of spread: one cycle of sampling, up to 0.9 cycles
 between the delays of two Gray buses (600 ps at most, section 10) and up to
 0.6 cycles between the insertions of two lane trees (380 ps at most). After
 34 cycles every copy still to come (within 32.7 cycles) is therefore among
-the marked words. A lane can pass its marked words without
-holding the header only if its copy was discarded earlier, by a flush or an
-overflow discard, so the group can no longer align on that header. Its lanes
-then search on and align at the next header that all four lanes still hold.
+the marked words. A lane passes its marked words without holding the noted
+count only if its copy was discarded earlier, so the group can no longer
+align on that header. A probing lane is left out because its head moves past
+words while its candidate stays.
+
+The flush before a search pops every word that the core side sees, so a
+header whose copies straddle the start of the search is gone from the early
+lanes and held by the late ones. At the search start every head word was
+written at most 6.4 cycles before it. A header that a lane reaches after 20
+words was written at least 20 × 1.8872 − 6.4 = 31.3 cycles after the start
+on that lane, and so at least 1.1 cycles after the start on every lane, and
+no lane's copy of it was flushed. The records of the flush cover at least the
+last 40 cycles, more than the 32.7 cycles over which the copies of one header
+arrive, and at most the last 80. Sixteen codeblocks, after which a count
+repeats, take at least 96 word times (181 cycles, with the idle rule of
+section 3.3), so a record never stands for a later header that a lane reaches
+within 20 words.
+
+With one word carrying SYNC on one lane, no rule drops the header that the
+other lanes hold. The flushed rule needs a record or a write-side loss of that
+header, the stale rule a lane that passed it, and the lone rule a second lane
+with the same false count. The out of order rule drops only the candidate in
+front of an older count. The lane with the false word probes past it and
+reaches its own copy of the header within the bound of section 3.4. Two such
+words with the same count, on two lanes or at the head of a probe, are not
+covered, nor is one such word within the first 20 words of a search on a lane
+that lost words at its write side.
 
 Aligned, the deskew reads one column per cycle when all four lanes have a word
 and op_pack has room for every column in flight. It counts H0, H1, length data
@@ -1122,6 +1187,13 @@ search: which headers the stale rule drops, and the H0 column after a failed
 SYNC or seq check (section 4.2). Both levels are laid out again from the
 sources in the same way (run record Release 1.3).
 
+Release 1.4 changes the partition's deskew search on a failing bench case: a
+data word that carries SYNC on one lane, with a count that read as later than
+the next header's, made the search drop that header's copies on the other
+lanes. The candidates, drop rules and probes of section 4.2 replace the rule
+of the latest count, with the depth of section 3.4. Both levels are laid out
+again from the sources (run record Release 1.4).
+
 10 Clocking
 ===========
 
@@ -1312,7 +1384,12 @@ deskew         start in mid-traffic, 16 words of skew, lane clocks offset by 100
                and codeblocks of 14 columns (+test=restart_lead), and 68
                rp_enable toggles in partition 1 with lane 0 twelve words late and
                codeblocks of 27 to 31 columns, after which every codeblock that
-               starts 20 cycles after the write is combined (+test=restart_late)
+               starts 20 cycles after the write is combined (+test=restart_late).
+               From release 1.4 also 28 rp_enable toggles in partition 2 (skews
+               0, 5, 10 and 3 words, codeblocks of 40 columns), each followed by
+               a data word carrying SYNC on one lane with a count 1 to 7 ahead
+               of the next seq, after which the next three codeblocks are
+               combined without overflow (+test=sync_false)
 contention     four partitions in lockstep, pairs one slot apart, four headers for
                one new key in one cycle, contributors far behind on every entry
 arith          weighting, descrambling and scaling corners, including −128 with

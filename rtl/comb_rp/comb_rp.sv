@@ -129,6 +129,9 @@ module comb_rp
   logic                             mark;
   logic                             mark_clear;
   logic [LANES-1:0]                 passed;
+  logic [LANES-1:0]                 retain;
+  logic [LANES-1:0]                 rewind;
+  logic [LANES-1:0]                 probe_ready;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     lane_rx u_lane_rx (
@@ -140,6 +143,8 @@ module comb_rp
       .clk        (clk),
       .rst        (rst),
       .pop        (pop[l]),
+      .retain     (retain[l]),
+      .rewind     (rewind[l]),
       .mark       (mark),
       .mark_clear (mark_clear),
       .head_valid (head_valid[l]),
@@ -147,7 +152,8 @@ module comb_rp
       .head_sync  (head_sync[l]),
       .running    (running[l]),
       .overflow   (overflow[l]),
-      .passed     (passed[l])
+      .passed     (passed[l]),
+      .probe_ready (probe_ready[l])
     );
 
     assign head_seq[l] = head_word[l][19:16];
@@ -196,7 +202,10 @@ module comb_rp
     .running        (running),
     .overflow       (overflow),
     .passed         (passed),
+    .probe_ready    (probe_ready),
     .pop            (pop),
+    .retain         (retain),
+    .rewind         (rewind),
     .mark           (mark),
     .mark_clear     (mark_clear),
     .header_free    (header_free),

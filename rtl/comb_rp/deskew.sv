@@ -18,7 +18,10 @@ module deskew
   input  logic [LANES-1:0]                  running,
   input  logic [LANES-1:0]                  overflow,
   input  logic [LANES-1:0]                  passed,
+  input  logic [LANES-1:0]                  probe_ready,
   output logic [LANES-1:0]                  pop,
+  output logic [LANES-1:0]                  retain,
+  output logic [LANES-1:0]                  rewind,
   output logic                              mark,
   output logic                              mark_clear,
 
@@ -44,10 +47,21 @@ module deskew
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
   // A header's copies become visible on all four lanes within 16 words of
-  // skew at the slowest lane clock (30.2 cycles) and 2 cycles of
-  // synchronizer spread, so a header held this long has no copy still to come.
+  // skew at the slowest lane clock (30.2 cycles) and 2.5 cycles of crossing
+  // spread, so a header held this long has no copy still to come.
   localparam int HOLD_LIMIT = 34;
   localparam int AGE_BITS   = $clog2(HOLD_LIMIT + 1);
+
+  // Only a header that a lane reaches within 20 words of the search start can
+  // have a copy that the flush before the search took.
+  localparam int EARLY_WORDS   = 20;
+  localparam int EXAMINED_BITS = $clog2(EARLY_WORDS + 1);
+
+  // Headers popped by the flush are recorded in two banks that swap every
+  // 40 cycles, so the search sees those of the last 40 to 80 cycles.
+  localparam int EPOCH_CYCLES = 40;
+  localparam int EPOCH_BITS   = $clog2(EPOCH_CYCLES);
+  localparam int COUNTS       = 1 << SEQ_BITS;
 
   typedef enum logic [2:0] {
     FLUSH,
@@ -76,14 +90,11 @@ module deskew
   logic             all_valid;
   logic             all_sync;
   logic             seq_equal;
-  logic [LANES-1:0] sync_head;
-  logic [LANES-1:0] latest;
   logic             credit_ok;
   logic             cut;
 
   assign all_valid = &head_valid;
   assign all_sync  = &head_sync;
-  assign sync_head = head_valid & head_sync;
   assign credit_ok = (credits != '0);
   assign cut       = ~cfg_enable | ~(&running) | (|overflow);
 
@@ -100,41 +111,147 @@ module deskew
     end
   end
 
-  // latest count: no other sync head is ahead of it by less than half the range
+  function automatic logic later(input logic [SEQ_BITS-1:0] a, input logic [SEQ_BITS-1:0] b);
+    logic [SEQ_BITS-1:0] distance;
+    distance = a - b;
+    return (distance != '0) && !distance[SEQ_BITS-1];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Search candidates
+  // --------------------------------------------------------------------------
+  // A lane's candidate is the header it holds. A probing lane keeps that
+  // header in its buffer, remembered here, while its head moves on to the
+  // next header behind it.
+  logic [LANES-1:0]                    primary;
+  logic [LANES-1:0][SEQ_BITS-1:0]      primary_seq;
+  logic [LANES-1:0]                    primary_early;
+  logic [LANES-1:0][EXAMINED_BITS-1:0] primary_position;
+  logic [LANES-1:0]                    probing;
+  logic [LANES-1:0][EXAMINED_BITS-1:0] examined;
+  logic [LANES-1:0]                    lossy;
+  logic [LANES-1:0][COUNTS-1:0]        record_now;
+  logic [LANES-1:0][COUNTS-1:0]        record_old;
+  logic [EPOCH_BITS-1:0]               epoch;
+
+  logic [LANES-1:0]               held;
+  logic [LANES-1:0][SEQ_BITS-1:0] held_seq;
+  logic [LANES-1:0]               held_early;
+  logic [LANES-1:0]               second;
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      latest[i] = 1'b1;
-      for (int j = 0; j < LANES; j++) begin
-        logic [SEQ_BITS-1:0] distance;
-        distance = head_seq[i] - head_seq[j];
-        if (sync_head[j] && distance[SEQ_BITS-1]) begin
-          latest[i] = 1'b0;
-        end
-      end
+      held[i]       = primary[i] | (head_valid[i] & head_sync[i]);
+      held_seq[i]   = primary[i] ? primary_seq[i] : head_seq[i];
+      held_early[i] = primary[i] ? primary_early[i] : (examined[i] < EXAMINED_BITS'(EARLY_WORDS));
+      second[i]     = probing[i] & head_valid[i] & head_sync[i];
     end
   end
 
   // --------------------------------------------------------------------------
   // Held headers
   // --------------------------------------------------------------------------
-  // Once a held header is old enough, every lane's words so far are marked.
-  // A lane that then empties its marked words without showing the header has
-  // passed its copy, so the held header can no longer be aligned on.
+  // Once a held header is old enough, every lane's words so far are marked
+  // and its count is noted. A lane that then passes its marked words without
+  // holding a header or probing has passed its copy, so headers of that
+  // count can no longer be aligned on.
   logic [LANES-1:0][AGE_BITS-1:0] age;
-  logic [LANES-1:0]               held;
   logic [LANES-1:0]               held_long;
   logic                           marked;
+  logic [COUNTS-1:0]              aged;
+  logic [LANES-1:0]               probed;
   logic                           stale;
-  logic [LANES-1:0]               held_before;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      held_long[i]   = (age[i] == AGE_BITS'(HOLD_LIMIT));
-      held_before[i] = (age[i] != '0);
+      held_long[i] = primary[i] & (age[i] == AGE_BITS'(HOLD_LIMIT));
     end
   end
 
-  assign stale = marked & (|passed);
+  assign stale = marked & (|(passed & ~probed));
+
+  // --------------------------------------------------------------------------
+  // Search rules
+  // --------------------------------------------------------------------------
+  logic [LANES-1:0]       proven_older;
+  logic [LANES-1:0]       out_of_order;
+  logic [LANES-1:0]       stale_drop;
+  logic [LANES-1:0]       first_drop;
+  logic [LANES-1:0][2:0]  support;
+  logic [LANES-1:0]       lone;
+  logic [LANES-1:0]       drop;
+  logic [LANES-1:0]       survive;
+  logic [LANES-1:0]       conflict;
+  logic [LANES-1:0]       probe_next;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      logic group_early;
+      logic passed_over;
+      logic older_behind;
+      group_early  = 1'b1;
+      passed_over  = 1'b0;
+      older_behind = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        if (held[k] && held_seq[k] == held_seq[i] && !held_early[k]) begin
+          group_early = 1'b0;
+        end
+      end
+
+      // a later header on a lane that lost this one to the flush
+      for (int j = 0; j < LANES; j++) begin
+        if (held[j] && later(held_seq[j], held_seq[i]) && (lossy[j] || record_now[j][held_seq[i]] || record_old[j][held_seq[i]])) begin
+          passed_over = 1'b1;
+        end
+      end
+
+      // an older count that another lane holds lies behind this header
+      for (int j = 0; j < LANES; j++) begin
+        if (j != i && held[j] && held_seq[j] == head_seq[i] && later(held_seq[i], head_seq[i])) begin
+          older_behind = 1'b1;
+        end
+      end
+
+      proven_older[i] = held[i] & group_early & passed_over;
+      out_of_order[i] = second[i] & older_behind;
+      stale_drop[i]   = held[i] & stale & aged[held_seq[i]];
+    end
+
+    first_drop = proven_older | out_of_order | stale_drop;
+
+    for (int i = 0; i < LANES; i++) begin
+      support[i] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        if (held[k] && held_seq[k] == held_seq[i]) begin
+          support[i] = support[i] + 1'b1;
+        end
+      end
+    end
+
+    // a count that one lane alone holds gives way to one that two lanes hold
+    for (int i = 0; i < LANES; i++) begin
+      lone[i] = 1'b0;
+      for (int j = 0; j < LANES; j++) begin
+        if (held[j] && !proven_older[j] && !stale_drop[j] && held_seq[j] != held_seq[i] && support[j] >= 3'd2) begin
+          lone[i] = held[i] & (support[i] == 3'd1);
+        end
+      end
+    end
+
+    drop    = first_drop | lone;
+    survive = held & ~drop;
+
+    for (int i = 0; i < LANES; i++) begin
+      conflict[i] = 1'b0;
+      for (int j = 0; j < LANES; j++) begin
+        if (survive[j] && held_seq[j] != held_seq[i]) begin
+          conflict[i] = survive[i];
+        end
+      end
+    end
+
+    probe_next = conflict & (probing | probe_ready);
+  end
 
   // --------------------------------------------------------------------------
   // Framing
@@ -144,6 +261,8 @@ module deskew
   always_comb begin
     next_state    = state;
     pop           = '0;
+    retain        = '0;
+    rewind        = '0;
     h0_read       = 1'b0;
     h1_read       = 1'b0;
     header_cancel = 1'b0;
@@ -171,18 +290,24 @@ module deskew
           end
         end
 
-        // heads older than another lane's, and stale heads, are dropped
+        // A dropped header leaves its lane, or a probing lane moves on to
+        // the header its head has reached. A header in conflict with another
+        // count is kept while its lane probes behind it.
         SEARCH: begin
-          if (all_valid && all_sync && seq_equal) begin
+          if (all_valid && all_sync && seq_equal && !(|probing)) begin
             next_state = HEADER0;
-          end else if (stale) begin
-            // A header that reached its head in this cycle came after the
-            // mark, so it is left to the next cycle's search.
-            pop = head_valid & ~(sync_head & ~held_before);
-          end else if (!(|(sync_head & latest))) begin
-            pop = head_valid;
           end else begin
-            pop = head_valid & ~(sync_head & latest);
+            for (int i = 0; i < LANES; i++) begin
+              if (drop[i]) begin
+                pop[i] = head_valid[i] & ~probing[i];
+              end else if (probe_next[i]) begin
+                pop[i] = head_valid[i] & (~probing[i] | ~head_sync[i]);
+              end else if (!held[i]) begin
+                pop[i] = head_valid[i];
+              end
+            end
+            retain = probe_next;
+            rewind = probing & survive & ~conflict;
           end
         end
 
@@ -232,9 +357,18 @@ module deskew
     end
   end
 
-  assign held       = (state == SEARCH) ? (sync_head & ~pop) : '0;
-  assign mark_clear = (state != SEARCH) | (|(sync_head & pop));
-  assign mark       = ~mark_clear & ~marked & (|(held & held_long));
+  // The marks go when a header of a noted count is dropped and when the
+  // search ends.
+  logic [LANES-1:0] aged_drop;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      aged_drop[i] = drop[i] & aged[held_seq[i]];
+    end
+  end
+
+  assign mark_clear = (state != SEARCH) | (next_state != SEARCH) | (|aged_drop);
+  assign mark       = ~mark_clear & ~marked & (|held_long);
 
   assign data_index = index;
   assign data_last  = (remaining == '0);
@@ -261,10 +395,6 @@ module deskew
       started          <= 1'b0;
       abort_pending    <= 1'b0;
       credits          <= CREDIT_BITS'(CREDITS);
-      overflow_pending <= 1'b0;
-      drained          <= '0;
-      age              <= '0;
-      marked           <= 1'b0;
     end else begin
       state <= next_state;
 
@@ -292,21 +422,129 @@ module deskew
       end
 
       credits <= credits - CREDIT_BITS'(data_read | token_paid) + CREDIT_BITS'(credit_return);
+    end
+  end
 
+  // --------------------------------------------------------------------------
+  // Search registers
+  // --------------------------------------------------------------------------
+  logic searching;
+  logic recording;
+  logic aligning;
+
+  assign searching = (state == SEARCH) & (next_state == SEARCH);
+  assign recording = cut | (state == FLUSH);
+  assign aligning  = (state == SEARCH) & (next_state == HEADER0);
+
+  always_ff @(posedge clk) begin
+    if (rst || !searching) begin
+      primary          <= '0;
+      primary_seq      <= '0;
+      primary_early    <= '0;
+      primary_position <= '0;
+      probing          <= '0;
+      age              <= '0;
+    end else begin
       for (int i = 0; i < LANES; i++) begin
-        if (!held[i]) begin
-          age[i] <= '0;
-        end else if (!held_long[i]) begin
-          age[i] <= age[i] + 1'b1;
+        age[i] <= '0;
+        if (drop[i]) begin
+          primary[i]       <= second[i];
+          primary_seq[i]   <= head_seq[i];
+          primary_early[i] <= (examined[i] < EXAMINED_BITS'(EARLY_WORDS));
+          primary_position[i] <= examined[i];
+          probing[i]       <= 1'b0;
+        end else if (held[i]) begin
+          primary[i]       <= 1'b1;
+          primary_seq[i]   <= held_seq[i];
+          primary_early[i] <= held_early[i];
+          if (!primary[i]) begin
+            primary_position[i] <= examined[i];
+          end
+          probing[i] <= probe_next[i];
+          age[i]     <= held_long[i] ? age[i] : age[i] + 1'b1;
+        end else begin
+          primary[i] <= 1'b0;
+          probing[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // words the head has passed since the search started
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (rst || state != SEARCH) begin
+        examined[i] <= '0;
+      end else if (rewind[i]) begin
+        examined[i] <= primary_position[i];
+      end else if (pop[i] && examined[i] != EXAMINED_BITS'(EARLY_WORDS)) begin
+        examined[i] <= examined[i] + 1'b1;
+      end
+    end
+  end
+
+  // marks and the counts they prove
+  always_ff @(posedge clk) begin
+    if (rst || mark_clear) begin
+      marked <= 1'b0;
+      aged   <= '0;
+      probed <= '0;
+    end else if (mark) begin
+      marked <= 1'b1;
+      probed <= '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (held_long[i]) begin
+          aged[primary_seq[i]] <= 1'b1;
+        end
+      end
+    end else if (marked) begin
+      probed <= probed | probing;
+    end
+  end
+
+  // lanes that lost words at their write side, and headers the flush popped
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lossy      <= '1;
+      record_now <= '0;
+      record_old <= '0;
+      epoch      <= '0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        if (!running[i] || overflow[i]) begin
+          lossy[i] <= 1'b1;
+        end else if (aligning) begin
+          lossy[i] <= 1'b0;
         end
       end
 
-      if (mark_clear) begin
-        marked <= 1'b0;
-      end else if (mark) begin
-        marked <= 1'b1;
+      if (aligning) begin
+        record_now <= '0;
+        record_old <= '0;
+      end else if (recording) begin
+        epoch <= (epoch == EPOCH_BITS'(EPOCH_CYCLES - 1)) ? '0 : epoch + 1'b1;
+        for (int i = 0; i < LANES; i++) begin
+          logic [COUNTS-1:0] popped;
+          popped = '0;
+          if (pop[i] && head_valid[i] && head_sync[i]) begin
+            popped[head_seq[i]] = 1'b1;
+          end
+          if (epoch == EPOCH_BITS'(EPOCH_CYCLES - 1)) begin
+            record_old[i] <= record_now[i];
+            record_now[i] <= popped;
+          end else begin
+            record_now[i] <= record_now[i] | popped;
+          end
+        end
       end
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overflow_pending <= 1'b0;
+      drained          <= '0;
+    end else begin
       // overflow: wait until every buffer has been seen empty
       if (|overflow) begin
         overflow_pending <= 1'b1;

@@ -15,6 +15,8 @@ module lane_rx
   input  logic        clk,
   input  logic        rst,
   input  logic        pop,
+  input  logic        retain,
+  input  logic        rewind,
   input  logic        mark,
   input  logic        mark_clear,
   output logic        head_valid,
@@ -22,10 +24,12 @@ module lane_rx
   output logic        head_sync,
   output logic        running,
   output logic        overflow,
-  output logic        passed
+  output logic        passed,
+  output logic        probe_ready
 );
 
   localparam int ADDRESS_BITS = POINTER_BITS - 1;
+  localparam int PROBE_ROOM   = 24;
 
   function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] value);
     return value ^ (value >> 1);
@@ -164,8 +168,19 @@ module lane_rx
   // --------------------------------------------------------------------------
   // Read side
   // --------------------------------------------------------------------------
-  logic [POINTER_BITS-1:0] read_pointer;
+  // The look pointer feeds the head. The keep pointer frees words for the
+  // write side and follows the look pointer one cycle later. While retain is
+  // high it stays on the head word that was popped when retain rose, so the
+  // deskew can look past a header and rewind to it.
+  logic [POINTER_BITS-1:0] look_pointer;
+  logic [POINTER_BITS-1:0] look_gray;
+  logic [POINTER_BITS-1:0] look_next;
+  logic [POINTER_BITS-1:0] keep_pointer;
+  logic [POINTER_BITS-1:0] keep_next;
   logic [POINTER_BITS-1:0] write_gray_core;
+  logic [POINTER_BITS-1:0] write_count_core;
+  logic [POINTER_BITS-1:0] unread;
+  logic                    retained;
   logic                    available;
   logic                    load;
   logic [31:0]             read_word;
@@ -179,21 +194,24 @@ module lane_rx
     );
   end
 
-  assign available = (write_gray_core != read_gray);
-  assign load      = available & (~head_valid | pop);
-  assign read_word = memory[read_pointer[ADDRESS_BITS-1:0]];
+  assign available = (write_gray_core != look_gray);
+  assign load      = available & (~head_valid | pop) & ~rewind;
+  assign read_word = memory[look_pointer[ADDRESS_BITS-1:0]];
+  assign look_next = rewind ? keep_next : (look_pointer + POINTER_BITS'(load));
 
   always_ff @(posedge clk) begin
     if (read_clear) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
+      look_pointer <= '0;
+      look_gray    <= '0;
       head_valid   <= 1'b0;
-    end else if (load) begin
-      read_pointer <= read_pointer + 1'b1;
-      read_gray    <= to_gray(read_pointer + 1'b1);
-      head_valid   <= 1'b1;
-    end else if (pop) begin
-      head_valid   <= 1'b0;
+    end else begin
+      look_pointer <= look_next;
+      look_gray    <= to_gray(look_next);
+      if (load) begin
+        head_valid <= 1'b1;
+      end else if (pop || rewind) begin
+        head_valid <= 1'b0;
+      end
     end
   end
 
@@ -204,11 +222,52 @@ module lane_rx
     end
   end
 
+  // keep pointer, one step per cycle so that its Gray code changes one bit.
+  // retain is taken through a register to keep the deskew's search rules off
+  // this path, so the keep pointer steps back onto the retained header one
+  // cycle after the header was popped.
+  logic retain_held;
+
+  always_comb begin
+    keep_next = keep_pointer;
+    if (retain_held && !retained) begin
+      keep_next = keep_pointer - 1'b1;
+    end else if (!retain_held && keep_pointer != look_pointer) begin
+      keep_next = keep_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_clear) begin
+      keep_pointer <= '0;
+      read_gray    <= '0;
+      retain_held  <= 1'b0;
+      retained     <= 1'b0;
+    end else begin
+      keep_pointer <= keep_next;
+      read_gray    <= to_gray(keep_next);
+      retain_held  <= retain;
+      retained     <= retain_held;
+    end
+  end
+
+  // A probe may start only with the keep pointer caught up and room behind
+  // the head, so that the retained head word cannot be overwritten.
+  always_comb begin
+    write_count_core[POINTER_BITS-1] = write_gray_core[POINTER_BITS-1];
+    for (int b = POINTER_BITS - 2; b >= 0; b--) begin
+      write_count_core[b] = write_count_core[b+1] ^ write_gray_core[b];
+    end
+  end
+
+  assign unread      = write_count_core - look_pointer;
+  assign probe_ready = head_valid & (keep_pointer == look_pointer) & (unread < POINTER_BITS'(PROBE_ROOM));
+
   // --------------------------------------------------------------------------
   // Search mark
   // --------------------------------------------------------------------------
-  // mark notes the words written so far; passed rises once all of them have
-  // left the buffer.
+  // mark notes the words written so far; passed rises once the head has
+  // moved past all of them.
   logic [POINTER_BITS-1:0] mark_gray;
   logic                    marked;
 
@@ -219,7 +278,7 @@ module lane_rx
     end else if (mark) begin
       marked <= 1'b1;
       passed <= 1'b0;
-    end else if (marked && (read_gray == mark_gray) && (!head_valid || pop)) begin
+    end else if (marked && (look_gray == mark_gray) && (!head_valid || pop)) begin
       passed <= 1'b1;
     end
   end
