@@ -380,18 +380,17 @@ when (c' − c) mod 16 is 1 to 7. The rules are evaluated every cycle.
 =============  ============================================================  ==========================================
 Rule           The candidate with count c is dropped when                    Because
 =============  ============================================================  ==========================================
-flushed        every lane that holds c reached it within 20 words of the     that lane's copy of c is gone, and no copy
-               search start, and a lane that holds a later count either      of a header reached after 20 words can
-               popped a SYNC word with count c during the last 40 to 80      have been flushed
-               cycles before the search, or lost words at its write side
-               since the group was last aligned
+flushed        the search started at most 80 cycles before, and a lane that  that lane's copy of c is gone
+               holds a later count either lost words at its write side
+               since the group was last aligned, or popped a last SYNC
+               word with count c in the flush before the search
 out of order   its lane probes, and the head behind it is a SYNC word whose  the counts rise along a lane, so the
                count is older than c and is held by another lane             candidate is no header
-stale          the marks are set, c is a noted count, and a lane that has    that lane passed its copy of c
+stale          the marks are set, c is the noted count, and a lane that has    that lane passed its copy of c
                not probed since the marks were set has passed its marked
                words
 lone           no other lane holds c and two or more lanes hold another      a header has a copy on every lane
-               count that neither of the first two rules drops
+               count that neither the flushed nor the stale rule drops
 =============  ============================================================  ==========================================
 
 A lane loses words at its write side while it is in reset, while its side of
@@ -408,9 +407,10 @@ starts to probe only with fewer than 24 unread words behind its head, so the
 write side cannot reach the kept word before it is protected.
 
 While a candidate has been held for 34 core cycles or more and no marks are
-set, each lane marks the words written to its buffer so far, and the counts of
-the candidates held that long are noted. The marks are removed when a
-candidate of a noted count is dropped and when the search ends.
+set, each lane marks the words written to its buffer so far, and the count of
+one candidate held that long (on the lowest-numbered such lane) is noted. The
+marks are removed when a candidate of the noted count is dropped and when the
+search ends, and are then set again for any candidate still held that long.
 
 The copies of one header reach the four buffers within the 16 words of skew,
 which take 30.2 core cycles at the slowest lane clock. The pointer crossings
@@ -425,26 +425,30 @@ words while its candidate stays.
 
 The flush before a search pops every word that the core side sees, so a
 header whose copies straddle the start of the search is gone from the early
-lanes and held by the late ones. At the search start every head word was
-written at most 6.4 cycles before it. A header that a lane reaches after 20
-words was written at least 20 × 1.8872 − 6.4 = 31.3 cycles after the start
-on that lane, and so at least 1.1 cycles after the start on every lane, and
-no lane's copy of it was flushed. The records of the flush cover at least the
-last 40 cycles, more than the 32.7 cycles over which the copies of one header
-arrive, and at most the last 80. Sixteen codeblocks, after which a count
-repeats, take at least 96 word times (181 cycles, with the idle rule of
-section 3.3), so a record never stands for a later header that a lane reaches
-within 20 words.
+lanes and held by the late ones. Its late copies are written at most 30.2
+cycles after the start and seen 3.5 cycles later. An early lane that lost it
+meets its next header, with a later count, while the late lanes still hold the
+flushed one, at the latest when that one turns stale, 34 + 37 = 71 cycles
+after the start, which is inside the 80 cycles of the rule. A lane that popped
+the header in the flush keeps its count as the last SYNC word it popped,
+unless a word carrying SYNC followed it before the start. A header with the
+same count is 16 codeblocks away, at least 96 word times (181 cycles, with
+the idle rule of section 3.3), so a lane whose later count is a real header
+cannot keep the count of an older header of the same count as its last
+popped one.
 
 With one word carrying SYNC on one lane, no rule drops the header that the
-other lanes hold. The flushed rule needs a record or a write-side loss of that
-header, the stale rule a lane that passed it, and the lone rule a second lane
-with the same false count. The out of order rule drops only the candidate in
-front of an older count. The lane with the false word probes past it and
-reaches its own copy of the header within the bound of section 3.4. Two such
-words with the same count, on two lanes or at the head of a probe, are not
-covered, nor is one such word within the first 20 words of a search on a lane
-that lost words at its write side.
+other lanes hold. The flushed rule needs a last popped count or a write-side
+loss on that lane, the stale rule a lane that passed the header, and the lone
+rule a second lane with the same false count. The out of order rule drops
+only the candidate in front of an older count. The lane with the false word
+probes past it and reaches its own copy of the header within the bound of
+section 3.4. The following are not covered: two such words with the same
+count, on two lanes or at the head of a probe; one such word in the first 80
+cycles of a search on a lane that lost words at its write side; and one such
+word between a flushed header and the start of the search on the lane that
+flushed it, which hides that header's count, so that a header of the late
+lanes can then drop the early lane's next one.
 
 Aligned, the deskew reads one column per cycle when all four lanes have a word
 and op_pack has room for every column in flight. It counts H0, H1, length data

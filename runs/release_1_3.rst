@@ -178,7 +178,7 @@ of the 120 ps limit (release 1.2: 89.2 ps). Flat setup at SS keeps 7.6 ps,
 and the frame-timer inputs keep 7.5 ps of setup at the top.
 
 The following were not run for release 1.3: a release run (``--release``)
-of either level and a rebuild from a fresh clone. ``make ci`` was not run as one command. Its steps were
+of either level and a sign-off run from a fresh clone. ``make ci`` was not run as one command. Its steps were
 run on the working copy's build (documents, model self-test, the flow of
 both levels, floorplan, route and early checks, equivalence of both levels,
 all passing), and the bench, coverage and mutant checks of its function

@@ -52,16 +52,12 @@ module deskew
   localparam int HOLD_LIMIT = 34;
   localparam int AGE_BITS   = $clog2(HOLD_LIMIT + 1);
 
-  // Only a header that a lane reaches within 20 words of the search start can
-  // have a copy that the flush before the search took.
-  localparam int EARLY_WORDS   = 20;
-  localparam int EXAMINED_BITS = $clog2(EARLY_WORDS + 1);
+  // A header whose copies straddle the start of the search, some flushed and
+  // some kept, is held by the late lanes and met by a later count within 80
+  // cycles of the start.
+  localparam int EARLY_CYCLES = 80;
+  localparam int EARLY_BITS   = $clog2(EARLY_CYCLES + 1);
 
-  // Headers popped by the flush are recorded in two banks that swap every
-  // 40 cycles, so the search sees those of the last 40 to 80 cycles.
-  localparam int EPOCH_CYCLES = 40;
-  localparam int EPOCH_BITS   = $clog2(EPOCH_CYCLES);
-  localparam int COUNTS       = 1 << SEQ_BITS;
 
   typedef enum logic [2:0] {
     FLUSH,
@@ -125,25 +121,21 @@ module deskew
   // next header behind it.
   logic [LANES-1:0]                    primary;
   logic [LANES-1:0][SEQ_BITS-1:0]      primary_seq;
-  logic [LANES-1:0]                    primary_early;
-  logic [LANES-1:0][EXAMINED_BITS-1:0] primary_position;
   logic [LANES-1:0]                    probing;
-  logic [LANES-1:0][EXAMINED_BITS-1:0] examined;
+  logic [EARLY_BITS-1:0]               search_cycles;
+  logic                                early;
   logic [LANES-1:0]                    lossy;
-  logic [LANES-1:0][COUNTS-1:0]        record_now;
-  logic [LANES-1:0][COUNTS-1:0]        record_old;
-  logic [EPOCH_BITS-1:0]               epoch;
+  logic [LANES-1:0][SEQ_BITS-1:0]      record_seq;
+  logic [LANES-1:0]                    record_valid;
 
   logic [LANES-1:0]               held;
   logic [LANES-1:0][SEQ_BITS-1:0] held_seq;
-  logic [LANES-1:0]               held_early;
   logic [LANES-1:0]               second;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       held[i]       = primary[i] | (head_valid[i] & head_sync[i]);
       held_seq[i]   = primary[i] ? primary_seq[i] : head_seq[i];
-      held_early[i] = primary[i] ? primary_early[i] : (examined[i] < EXAMINED_BITS'(EARLY_WORDS));
       second[i]     = probing[i] & head_valid[i] & head_sync[i];
     end
   end
@@ -158,7 +150,7 @@ module deskew
   logic [LANES-1:0][AGE_BITS-1:0] age;
   logic [LANES-1:0]               held_long;
   logic                           marked;
-  logic [COUNTS-1:0]              aged;
+  logic [SEQ_BITS-1:0]            aged_seq;
   logic [LANES-1:0]               probed;
   logic                           stale;
 
@@ -177,63 +169,72 @@ module deskew
   logic [LANES-1:0]       out_of_order;
   logic [LANES-1:0]       stale_drop;
   logic [LANES-1:0]       first_drop;
-  logic [LANES-1:0][2:0]  support;
   logic [LANES-1:0]       lone;
   logic [LANES-1:0]       drop;
   logic [LANES-1:0]       survive;
   logic [LANES-1:0]       conflict;
   logic [LANES-1:0]       probe_next;
 
+  // pairs of held counts
+  logic [LANES-1:0][LANES-1:0] same;
+  logic [LANES-1:0][LANES-1:0] ahead;
+  logic [LANES-1:0]            paired;
+  logic [LANES-1:0]            recorded_old;
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      logic group_early;
+      same[i][i]  = 1'b1;
+      ahead[i][i] = 1'b0;
+      for (int k = 0; k < i; k++) begin
+        logic [SEQ_BITS-1:0] distance;
+        distance    = held_seq[i] - held_seq[k];
+        same[i][k]  = (distance == '0);
+        same[k][i]  = (distance == '0);
+        ahead[i][k] = (distance != '0) && !distance[SEQ_BITS-1];
+        ahead[k][i] = (distance != '0) && distance[SEQ_BITS-1] && (distance != {1'b1, {(SEQ_BITS - 1){1'b0}}});
+      end
+    end
+
+    for (int i = 0; i < LANES; i++) begin
       logic passed_over;
       logic older_behind;
-      group_early  = 1'b1;
+      paired[i]    = 1'b0;
       passed_over  = 1'b0;
       older_behind = 1'b0;
       for (int k = 0; k < LANES; k++) begin
-        if (held[k] && held_seq[k] == held_seq[i] && !held_early[k]) begin
-          group_early = 1'b0;
+        if (k != i && held[k] && same[i][k]) begin
+          paired[i] = 1'b1;
         end
       end
 
       // a later header on a lane that lost this one to the flush
       for (int j = 0; j < LANES; j++) begin
-        if (held[j] && later(held_seq[j], held_seq[i]) && (lossy[j] || record_now[j][held_seq[i]] || record_old[j][held_seq[i]])) begin
+        recorded_old[j] = record_valid[j] & (record_seq[j] == held_seq[i]);
+        if (held[j] && ahead[j][i] && (lossy[j] || recorded_old[j])) begin
           passed_over = 1'b1;
         end
       end
 
       // an older count that another lane holds lies behind this header
       for (int j = 0; j < LANES; j++) begin
-        if (j != i && held[j] && held_seq[j] == head_seq[i] && later(held_seq[i], head_seq[i])) begin
+        if (j != i && held[j] && held_seq[j] == head_seq[i]) begin
           older_behind = 1'b1;
         end
       end
 
-      proven_older[i] = held[i] & group_early & passed_over;
-      out_of_order[i] = second[i] & older_behind;
-      stale_drop[i]   = held[i] & stale & aged[held_seq[i]];
+      proven_older[i] = held[i] & early & passed_over;
+      out_of_order[i] = second[i] & older_behind & later(held_seq[i], head_seq[i]);
+      stale_drop[i]   = held[i] & stale & (held_seq[i] == aged_seq);
     end
 
     first_drop = proven_older | out_of_order | stale_drop;
-
-    for (int i = 0; i < LANES; i++) begin
-      support[i] = '0;
-      for (int k = 0; k < LANES; k++) begin
-        if (held[k] && held_seq[k] == held_seq[i]) begin
-          support[i] = support[i] + 1'b1;
-        end
-      end
-    end
 
     // a count that one lane alone holds gives way to one that two lanes hold
     for (int i = 0; i < LANES; i++) begin
       lone[i] = 1'b0;
       for (int j = 0; j < LANES; j++) begin
-        if (held[j] && !proven_older[j] && !stale_drop[j] && held_seq[j] != held_seq[i] && support[j] >= 3'd2) begin
-          lone[i] = held[i] & (support[i] == 3'd1);
+        if (held[j] && paired[j] && !same[i][j] && !proven_older[j] && !stale_drop[j]) begin
+          lone[i] = held[i] & ~paired[i];
         end
       end
     end
@@ -244,7 +245,7 @@ module deskew
     for (int i = 0; i < LANES; i++) begin
       conflict[i] = 1'b0;
       for (int j = 0; j < LANES; j++) begin
-        if (survive[j] && held_seq[j] != held_seq[i]) begin
+        if (survive[j] && !same[i][j]) begin
           conflict[i] = survive[i];
         end
       end
@@ -363,7 +364,7 @@ module deskew
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      aged_drop[i] = drop[i] & aged[held_seq[i]];
+      aged_drop[i] = drop[i] & (held_seq[i] == aged_seq);
     end
   end
 
@@ -440,8 +441,6 @@ module deskew
     if (rst || !searching) begin
       primary          <= '0;
       primary_seq      <= '0;
-      primary_early    <= '0;
-      primary_position <= '0;
       probing          <= '0;
       age              <= '0;
     end else begin
@@ -450,16 +449,12 @@ module deskew
         if (drop[i]) begin
           primary[i]       <= second[i];
           primary_seq[i]   <= head_seq[i];
-          primary_early[i] <= (examined[i] < EXAMINED_BITS'(EARLY_WORDS));
-          primary_position[i] <= examined[i];
           probing[i]       <= 1'b0;
         end else if (held[i]) begin
           primary[i]       <= 1'b1;
           primary_seq[i]   <= held_seq[i];
-          primary_early[i] <= held_early[i];
           if (!primary[i]) begin
-            primary_position[i] <= examined[i];
-          end
+            end
           probing[i] <= probe_next[i];
           age[i]     <= held_long[i] ? age[i] : age[i] + 1'b1;
         end else begin
@@ -470,31 +465,29 @@ module deskew
     end
   end
 
-  // words the head has passed since the search started
+  // cycles since the search started
   always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      if (rst || state != SEARCH) begin
-        examined[i] <= '0;
-      end else if (rewind[i]) begin
-        examined[i] <= primary_position[i];
-      end else if (pop[i] && examined[i] != EXAMINED_BITS'(EARLY_WORDS)) begin
-        examined[i] <= examined[i] + 1'b1;
-      end
+    if (rst || state != SEARCH) begin
+      search_cycles <= '0;
+    end else if (early) begin
+      search_cycles <= search_cycles + 1'b1;
     end
   end
 
-  // marks and the counts they prove
+  assign early = (search_cycles != EARLY_BITS'(EARLY_CYCLES));
+
+  // marks and the count they prove
   always_ff @(posedge clk) begin
     if (rst || mark_clear) begin
-      marked <= 1'b0;
-      aged   <= '0;
-      probed <= '0;
+      marked   <= 1'b0;
+      aged_seq <= '0;
+      probed   <= '0;
     end else if (mark) begin
       marked <= 1'b1;
       probed <= '0;
-      for (int i = 0; i < LANES; i++) begin
+      for (int i = LANES - 1; i >= 0; i--) begin
         if (held_long[i]) begin
-          aged[primary_seq[i]] <= 1'b1;
+          aged_seq <= primary_seq[i];
         end
       end
     end else if (marked) begin
@@ -502,13 +495,13 @@ module deskew
     end
   end
 
-  // lanes that lost words at their write side, and headers the flush popped
+  // lanes that lost words at their write side, and the last header that the
+  // flush popped on each lane
   always_ff @(posedge clk) begin
     if (rst) begin
-      lossy      <= '1;
-      record_now <= '0;
-      record_old <= '0;
-      epoch      <= '0;
+      lossy        <= '1;
+      record_seq   <= '0;
+      record_valid <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
         if (!running[i] || overflow[i]) begin
@@ -516,25 +509,12 @@ module deskew
         end else if (aligning) begin
           lossy[i] <= 1'b0;
         end
-      end
 
-      if (aligning) begin
-        record_now <= '0;
-        record_old <= '0;
-      end else if (recording) begin
-        epoch <= (epoch == EPOCH_BITS'(EPOCH_CYCLES - 1)) ? '0 : epoch + 1'b1;
-        for (int i = 0; i < LANES; i++) begin
-          logic [COUNTS-1:0] popped;
-          popped = '0;
-          if (pop[i] && head_valid[i] && head_sync[i]) begin
-            popped[head_seq[i]] = 1'b1;
-          end
-          if (epoch == EPOCH_BITS'(EPOCH_CYCLES - 1)) begin
-            record_old[i] <= record_now[i];
-            record_now[i] <= popped;
-          end else begin
-            record_now[i] <= record_now[i] | popped;
-          end
+        if (recording && pop[i] && head_valid[i] && head_sync[i]) begin
+          record_seq[i]   <= head_seq[i];
+          record_valid[i] <= 1'b1;
+        end else if (aligning) begin
+          record_valid[i] <= 1'b0;
         end
       end
     end

@@ -173,7 +173,6 @@ module lane_rx
   // high it stays on the head word that was popped when retain rose, so the
   // deskew can look past a header and rewind to it.
   logic [POINTER_BITS-1:0] look_pointer;
-  logic [POINTER_BITS-1:0] look_gray;
   logic [POINTER_BITS-1:0] look_next;
   logic [POINTER_BITS-1:0] keep_pointer;
   logic [POINTER_BITS-1:0] keep_next;
@@ -194,7 +193,7 @@ module lane_rx
     );
   end
 
-  assign available = (write_gray_core != look_gray);
+  assign available = (write_count_core != look_pointer);
   assign load      = available & (~head_valid | pop) & ~rewind;
   assign read_word = memory[look_pointer[ADDRESS_BITS-1:0]];
   assign look_next = rewind ? keep_next : (look_pointer + POINTER_BITS'(load));
@@ -202,11 +201,9 @@ module lane_rx
   always_ff @(posedge clk) begin
     if (read_clear) begin
       look_pointer <= '0;
-      look_gray    <= '0;
       head_valid   <= 1'b0;
     end else begin
       look_pointer <= look_next;
-      look_gray    <= to_gray(look_next);
       if (load) begin
         head_valid <= 1'b1;
       end else if (pop || rewind) begin
@@ -268,7 +265,7 @@ module lane_rx
   // --------------------------------------------------------------------------
   // mark notes the words written so far; passed rises once the head has
   // moved past all of them.
-  logic [POINTER_BITS-1:0] mark_gray;
+  logic [POINTER_BITS-1:0] mark_count;
   logic                    marked;
 
   always_ff @(posedge clk) begin
@@ -278,14 +275,14 @@ module lane_rx
     end else if (mark) begin
       marked <= 1'b1;
       passed <= 1'b0;
-    end else if (marked && (look_gray == mark_gray) && (!head_valid || pop)) begin
+    end else if (marked && (look_pointer == mark_count) && (!head_valid || pop)) begin
       passed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (mark) begin
-      mark_gray <= write_gray_core;
+      mark_count <= write_count_core;
     end
   end
 
