@@ -101,14 +101,14 @@ T5    high      A lane 16 words late lacks SYNC at a       When a lane lacks SYN
                 their H0 with the skew behind it while     column is dropped on all four lanes.
                 the late lane searched the codeblock, and
                 overflowed. The next codeblock was lost.
-V1    high      During a search a word on one lane         None in release 1.3. A fix changes the      none
-                matches SYNC: a data word (1 in 4096) or   search rule again (for example, a later
-                H1 of lane 0 for slot 0xB5 with cb_index   count that one lane alone holds does not
-                0xE0 to 0xEF. Its count reads as later     drop headers held on other lanes) and
-                than the real headers, which the first     needs a review and layout of its own.
-                rule drops. Modelled: after an enable      Listed in the README.
-                toggle one or two intact codeblocks are
-                lost.
+V1    high      During a search a word on one lane         Release 1.4: a held header is a             deskew
+                matches SYNC: a data word (1 in 4096) or   candidate. A count that one lane alone      (sync_false)
+                H1 of lane 0 for slot 0xB5 with cb_index   holds gives way to one that two lanes
+                0xE0 to 0xEF. Its count reads as later     hold, a probing lane drops its candidate
+                than the real headers, which the first     in front of an older held count, and a
+                rule drops. Modelled: after an enable      later count drops an older one only on a
+                toggle one or two intact codeblocks are    lane that flushed it or lost words at its
+                lost.                                      write side (section 4.2).
 V2    medium    Codeblocks of 1 or 2 columns after a bad   None needed: hdr_parse reports a bad        errors
                 header: the next H0 could be read before   header two cycles after H1, which is no
                 hdr_parse's verdict and then be dropped    later than the next H0 can be read, and

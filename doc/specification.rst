@@ -303,13 +303,13 @@ to read after the alignment. The times below add up to that span.
 Item                                                            Cycles
 ==============================================================  ======
 write of the header until the core side sees it                 3.5
-hold in search, until the latest lane shows its copy            40.5
+hold in search, until the latest lane shows its copy            41.5
 longest pause of the read side after the alignment              10
-total                                                           54
+total                                                           55
 ==============================================================  ======
 
-In 54 cycles at most 54 / R = 28.6 words arrive behind the header, so the
-buffer holds at most 29.6 words and 2.4 words of the 32 stay unused. Words
+In 55 cycles at most 55 / R = 29.1 words arrive behind the header, so the
+buffer holds at most 30.1 words and 1.9 words of the 32 stay unused. Words
 that were read before the header arrived are seen as free by the write side
 within 3 lane cycles, well before the hold ends.
 
@@ -322,9 +322,10 @@ one word per cycle through the words in front of its copy. Those words were
 written after its candidate, which it has held for at most 37 cycles (the
 stale rule), and before its copy, which is written at most 30.2 cycles after
 the earliest lane's. They number at most (37 + 3.5 + 30.2) / R = 37.5, so the
-head reaches the copy at most 37.5 cycles after the hold begins. The lone or
-out of order rule takes one more cycle, and the earliest lane's head takes two
-to return to its kept header (the return and the reload of the head). After a
+head reaches the copy at most 38.5 cycles after the hold begins, with one
+cycle for the probe to start once the keep pointer has caught up. The lone
+or out of order rule takes one more cycle, and the earliest lane's head takes
+two to return to its kept header (the return and the reload of the head). After a
 restart the late lanes of a flushed header drop it in the cycle in which a
 later count is held, and then move through the rest of its codeblock in the
 same way, within the same bound.

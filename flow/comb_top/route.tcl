@@ -77,6 +77,18 @@ protect_scan_clock 1
 # ============================================================================
 report_scene_slacks groute_before
 
+# The clock tree leaves about 10% of the cells SLVT. On one layout the setup
+# repair below then swapped 11,500 cells to SLVT, 25.9% of the top's cells,
+# over the quarter that the Vt mix allows, so from here repair takes LVT and
+# RVT cells only. The hold buffers of the scan balance stay allowed.
+set slvt_repair_cells {}
+foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
+    if {![string match HB* [get_name $cell]]} {
+        lappend slvt_repair_cells $cell
+    }
+}
+set_dont_use $slvt_repair_cells
+
 global_route -start_incremental
 repair_electrical
 # Setup and hold keep 15 ps in hand here: detailed routing took up to 16 ps
