@@ -18,8 +18,12 @@ release 1.2. Rows T4 and T5 are faults of the search rule of release 1.2,
 fixed in release 1.3. Rows V1 to V7 come from a review of the search rule and
 depth budget of release 1.3 (specification sections 3.4 and 4.2), made from
 the requirements and the specification alone, with a cycle model of the
-written rule. Every fault but V1 has a fix, and the specification describes
-the fixed design. V1 is open. The runs named below are runs of the top-level
+written rule. Release 1.4 fixes V1. Rows W1 to W9 come from the same kind of
+review of the search rules of release 1.4, made on a draft of section 4.2
+whose flushed rule counted 20 words from the search start and kept the
+counts that the flush popped in the last 40 to 80 cycles. W1 to W9 are open.
+W3's case was not modelled again on the rule as built, which counts 80
+cycles. The specification describes the design as built. The runs named below are runs of the top-level
 testbench, and the message and pipeline models are the Murphi models in
 model/murphi.
 
@@ -131,4 +135,62 @@ V6    low       The latest count c was any value that      c is the seq of a hel
 V7    low       Whether marks are set again after they     Marks are set whenever a header has been    deskew
                 are removed while a header stays held      held 34 cycles or more and no marks are
                 was not said.                              set.
+W1    high      No SYNC-like word. Lane 0 16 words early,  None in release 1.4. A header that the      none
+                a codeblock of 1 column among ones of 40,  flush took on a lane must be dropped
+                restart 12 cycles after lane 0's H0 of     without waiting for a later count there,
+                it. Lane 0's flush takes that H0 and the   or a candidate's age must run from its
+                next one, the late lanes hold both in      arrival.
+                turn, each until stale (35 cycles), and
+                overflow. The next codeblock is lost.
+                Modelled: 958 of 11,520 runs.
+W2    high      The same chain with skews 0, 0, 16 and 16  None in release 1.4. Section 3.4 does not   none
+                and a read pause of 10 cycles: the early   cover two chained stale holds and a
+                lanes hold for 43 cycles, against 41.5 in  codeblock walk.
+                section 3.4, and overflow.
+W3    high      Lane 0 16 words early is reset,            Release 1.4 counts the flushed rule's       none
+                codeblocks of 8 columns. The write side    window in cycles (80) and keeps the lane's
+                drops words after the core side runs       write-side loss until alignment. The case
+                again, so the late lanes' header was       was not modelled again on that form.
+                judged by a word count that had started.
+                The lone rule drops lane 0's real
+                headers, and six codeblocks are lost.
+                Modelled on the earlier form of the
+                flushed rule (20 words), 20 of 31,104
+                runs.
+W4    medium    A lane reset, and a SYNC-like word with a  None. Section 4.2 lists it as not covered   none
+                later count one word in front of that      (80 cycles after a write-side loss).
+                lane's own H0, reached inside the flushed
+                rule's window: the rule drops the other
+                lanes' copies. Modelled: 1,904 of 5,320
+                runs.
+W5    medium    A SYNC-like word whose count equals the    None in release 1.4, and not listed in      none
+                next header's, one word in front of that   section 4.2 as covered.
+                H0 on one lane: no counts differ, the
+                group aligns on it, H1 fails and the
+                codeblock is lost. Modelled: 2,379 of
+                3,840 runs.
+W6    high      Slot 0xB5, cb_index 0xE0 + (seq + 1) mod   None in release 1.4. Lane 0's word behind   none
+                16, and one lane's H0 lacks SYNC. The H0   an H0 column must never become a
+                column is dropped, lane 0's H1 reads as    candidate.
+                the next count, the group aligns one word
+                off, and this repeats for every codeblock
+                while cb_index stays in 0xE0 to 0xEF.
+                Modelled: 1,032 of 8,160 restart runs.
+W7    medium    After an overflow the buffers are emptied  None in release 1.4. The RTL's pending      errors (exact
+                and the search starts before the write     flag waits until every buffer is seen       counts pass on the
+                side sees the emptied buffer. It drops     empty, and the model's end of the discard   RTL)
+                words again, evt_overflow pulses again     may differ from it. Not checked on the
+                and the group is discarded again.          RTL.
+                Modelled: 5,643 of 5,682 overfills give 2
+                or 3 pulses.
+W8    medium    Skews 0, 16, 16 and 16, a failed SYNC      None in release 1.4. Section 3.4 assumes    none
+                check, and a SYNC-like word in lane 0's    that no lane holds a candidate with the
+                data column 2: the search without a flush  skew behind it after a failed check.
+                holds it with the skew behind it, and
+                lane 0 overflows before the marks are
+                set. Modelled: 819 of 2,340 runs.
+W9    medium    No conflict, read pause swept: at a hold   None in release 1.4. Section 3.4 leaves     none
+                of 54 cycles the write side sees 32        out the return crossing of the read
+                words, because it learns of the first      pointer, about 3 words, so the margin at
+                reads 3 lane cycles late.                  its worst case is 0.4 words, not 1.9.
 ====  ========  =========================================  ==========================================  ==================

@@ -104,27 +104,27 @@ uncertainty then add up to the period. The wire that crosses the pin is
 counted to the side that drives it.
 
 The following table puts each share beside the largest time measured on
-that side over the four copies, on the routed levels of release 1.3 (commit
-8489963) in func mode at SS (times in ps).
+that side over the four copies, on the routed levels of release 1.4 (commit
+92b641a) in func mode at SS (times in ps).
 
 =========  =========  =====  ========  =====
 Direction  Side       Share  Measured  Copy
 =========  =========  =====  ========  =====
-out        partition  180    182.4     u_rp1
-out        top        478    489.4     u_rp0
-in         top        200    159.3     u_rp1
-in         partition  458    434.5     u_rp1
+out        partition  180    154.9     u_rp1
+out        top        478    502.8     u_rp0
+in         top        200    203.3     u_rp0
+in         partition  458    470.3     u_rp1
 =========  =========  =====  ========  =====
 
-The least slack on these paths is 40.8 ps for the outputs, in u_rp0, and
-64.4 ps for the inputs, in u_rp1. Two sides of the outputs run over their
-shares on their own path. The top's side of u_rp0's outputs takes 489.4 ps,
-11.4 ps over its 478 ps share, and the partition's side of it (128.0 ps)
-leaves 52.0 ps unused. The partition's side of u_rp1's outputs takes
-182.4 ps, 2.4 ps over its 180 ps share, and the top's side of that path
-(390.4 ps) leaves 87.6 ps unused. Both paths meet timing, so at these
-layouts each side relies on the other's unused share on one path. The
-inputs keep within their shares on both sides. The figures come from the flat timing check in the router's timer, run
+The least slack on these paths is 42.3 ps for the outputs, in u_rp0, and
+28.8 ps for the inputs, in u_rp2. Three sides run over their shares on
+their own path. The top's side of u_rp0's outputs takes 502.8 ps, 24.8 ps
+over its 478 ps share, and the partition's side of it (113.3 ps) leaves
+66.7 ps unused. On the inputs the top's side into u_rp0 takes 203.3 ps,
+3.3 ps over its share, with the partition's side at 420.0 ps, and the
+partition's side of u_rp1 takes 470.3 ps, 12.3 ps over its 458 ps share,
+with the top's side at 124.9 ps. Every path meets timing, so at these
+layouts each side relies on the other's unused share on one path. The figures come from the flat timing check in the router's timer, run
 as ``FLAT_BUDGETS=1 FLAT_MODES=func FLAT_CORNERS=SS make check-flat``, which
 prints them in a table after its usual one. Each side is read on that one
 path only; another path through the same group, with more slack, could

@@ -309,9 +309,13 @@ total                                                           55
 ==============================================================  ======
 
 In 55 cycles at most 55 / R = 29.1 words arrive behind the header, so the
-buffer holds at most 30.1 words and 1.9 words of the 32 stay unused. Words
-that were read before the header arrived are seen as free by the write side
-within 3 lane cycles, well before the hold ends.
+buffer holds 30.1 words when the first read after the alignment is made. The
+write side learns of that read, and of the ones after it, 3 lane cycles
+late, and up to 3 more words arrive meanwhile. At the worst case of every
+item the write side therefore counts 33.1 words, 1.1 words more than the
+buffer holds, and a word is dropped (Furka-COMB Design Review, row W9). The
+worst case needs the longest hold of a conflict and the longest read pause
+at once.
 
 The hold has three cases. Without a conflict the earliest lane waits for the
 latest lane's copy, at most 32.7 cycles (section 4.2). When another lane holds
@@ -444,8 +448,10 @@ loss on that lane, the stale rule a lane that passed the header, and the lone
 rule a second lane with the same false count. The out of order rule drops
 only the candidate in front of an older count. The lane with the false word
 probes past it and reaches its own copy of the header within the bound of
-section 3.4. The following are not covered: two such words with the same
-count, on two lanes or at the head of a probe; one such word in the first 80
+section 3.4. The following are not covered: one such word whose count
+equals the next header's, just in front of that header, on which the group
+aligns; two such words with the same count, on two lanes or at the head of
+a probe; one such word in the first 80
 cycles of a search on a lane that lost words at its write side; and one such
 word between a flushed header and the start of the search on the lane that
 flushed it, which hides that header's count, so that a header of the late

@@ -2,19 +2,19 @@ name,figure,value
 comb_rp,bench_backlog_gvalues,23.593
 comb_rp,bench_latency_cycles,19
 comb_rp,bench_link_gvalues,12.4999
-comb_rp,cell_area_um2,6437
+comb_rp,cell_area_um2,6610.51
 comb_rp,core_area_um2,8418.61
 comb_rp,die_area_um2,8605.72
 comb_rp,excepted_endpoints,504
 comb_rp,exceptions,13
-comb_rp,hold_slack_ns,0.011108
+comb_rp,hold_slack_ns,0.01302
 comb_rp,max_delays_ns,0.6
 comb_rp,period_ns,0.678168
-comb_rp,power_mw,15.1006
-comb_rp,setup_slack_ns,0.021563
-comb_rp,synth_cells,30777
-comb_rp,timed_endpoints,45012
-comb_rp,wire_length_um,171245
+comb_rp,power_mw,14.8844
+comb_rp,setup_slack_ns,0.018537
+comb_rp,synth_cells,32056
+comb_rp,timed_endpoints,45487
+comb_rp,wire_length_um,184196
 comb_rp_eco,bench_backlog_gvalues,23.593
 comb_rp_eco,bench_latency_cycles,19
 comb_rp_eco,bench_link_gvalues,12.4999
