@@ -1400,7 +1400,15 @@ deskew         start in mid-traffic, 16 words of skew, lane clocks offset by 100
                0, 5, 10 and 3 words, codeblocks of 40 columns), each followed by
                a data word carrying SYNC on one lane with a count 1 to 7 ahead
                of the next seq, after which the next three codeblocks are
-               combined without overflow (+test=sync_false)
+               combined without overflow (+test=sync_false), six rp_enable
+               toggles in partition 0 with lane 2 twelve words early and then
+               twelve words late, codeblocks of 10 to 14 columns, where the
+               flush pops a header that other lanes still hold
+               (+test=restart_flushed), and five toggles in partition 0 with
+               one lane 16 words ahead of the others, each followed by a data
+               word carrying SYNC on a late lane 24 or 14 words in front of the
+               next header (+test=sync_far). After each toggle every codeblock
+               that starts after the restart is combined without overflow
 contention     four partitions in lockstep, pairs one slot apart, four headers for
                one new key in one cycle, contributors far behind on every entry
 arith          weighting, descrambling and scaling corners, including −128 with

@@ -1732,14 +1732,15 @@ module comb_tb;
   localparam logic [3:0] PLANT_SEQ    = 4'd9;
   localparam int         PLANT_COLUMN = 30;
 
+  int         plant_column = PLANT_COLUMN;
   int         plant_lanes [$];
   logic [3:0] plant_counts [$];
   codeblock   planted [$];
 
   // make_key has already weighted the codeblock, so the weighted values are worked out again.
   function automatic void plant_sync(codeblock cb, int lane, logic [3:0] count);
-    cb.llr[16 * PLANT_COLUMN + 4 * lane + 3] = SYNC[11:4];
-    cb.llr[16 * PLANT_COLUMN + 4 * lane + 2] = {SYNC[3:0], count};
+    cb.llr[16 * plant_column + 4 * lane + 3] = SYNC[11:4];
+    cb.llr[16 * plant_column + 4 * lane + 2] = {SYNC[3:0], count};
     cb.computed = 0;
     cb.compute();
   endfunction
@@ -1841,7 +1842,7 @@ module comb_tb;
       while (reference.t_h0 == NEVER) @(negedge core_clk);
       repeat (step * point) @(posedge lane_clk[4 * part + 2]);
       what = $sformatf("%s, point %0d", by_enable ? "enable toggle" : $sformatf("reset of lane %0d", lane), point);
-      if (label != "") what = label;
+      if (label != "") what = points > 1 ? $sformatf("%s, point %0d", label, point) : label;
       if (by_enable) begin
         open_window(4'b0001 << part, 0, ENABLE_POST_NS);
         enable_partitions(4'b1111 & ~(4'b0001 << part));
@@ -2118,6 +2119,42 @@ module comb_tb;
   endtask
 
   // ==========================================================================
+  // Run: restart_flushed
+  // ==========================================================================
+  // Partition 0 takes codeblocks of 10 to 14 columns back to back, its local lane 2 twelve words ahead of the
+  // other three, and rp_enable bit 0 is cleared and set again at three points, five lane cycles apart, across
+  // one codeblock. The flush pops an H0 on lane 2 that the three late lanes still hold after the restart, and
+  // lane 2 shows its next header a few words later. Lane 2's record of the popped count must make the late
+  // lanes drop their copies, or the group never aligns before their buffers fill. The points are then repeated
+  // with lane 2 twelve words behind the others, so that lane 2 alone holds the header that the early lanes
+  // popped and must leave it for their later count. The skew stays within one codeblock, so that the flush
+  // takes only one of the headers that the late lanes hold. Every codeblock whose first word arrives after the
+  // restart must be combined, without overflow.
+  localparam int FLUSHED_SKEW    = 12;
+  localparam int FLUSHED_LENGTH  = 10;
+  localparam int FLUSHED_LONGEST = 14;
+  localparam int FLUSHED_POINTS  = 3;
+  localparam int FLUSHED_STEP    = 5;
+
+  task automatic run_restart_flushed();
+    int       skews [4];
+    real      ppm [4];
+    codeblock last;
+    skews = '{FLUSHED_SKEW, FLUSHED_SKEW, 0, FLUSHED_SKEW};
+    ppm = '{-40.0, 100.0, -100.0, 70.0};
+    feed_start(0, 4, skews, ppm, FLUSHED_LENGTH, FLUSHED_LONGEST);
+    restart_sweep(0, 2, 1, FLUSHED_POINTS, FLUSHED_STEP, 6, 0, "enable toggle, lane 2 early");
+
+    // lane 2 late from the first codeblock queued after the change
+    for (int k = 0; k < 4; k++) lane_skew[k] = k == 2 ? FLUSHED_SKEW : 0;
+    last = feed_sent[feed_sent.size() - 1];
+    while (last.t_end == NEVER) @(negedge core_clk);
+    core_cycles(40);
+    restart_sweep(0, 2, 1, FLUSHED_POINTS, FLUSHED_STEP, 6, 0, "enable toggle, lane 2 late");
+    feed_stop(0);
+  endtask
+
+  // ==========================================================================
   // Run: sync_false
   // ==========================================================================
   // Partition 2 takes codeblocks of 40 columns back to back, its local lanes 0, 5, 10 and 3 words late, and
@@ -2168,6 +2205,82 @@ module comb_tb;
     note($sformatf("sync_false: %0d of %0d cases failed", failed, 4 * PLANT_AHEAD));
     feed_stop(2);
     for (int count = 0; count < 16; count++) seq_length[count] = 0;
+  endtask
+
+  // ==========================================================================
+  // Run: sync_far
+  // ==========================================================================
+  // Partition 0 takes the codeblocks of sync_false, its local lane 0 sixteen words ahead of the other three,
+  // and rp_enable bit 0 is cleared and set again once in each codeblock with seq 9. Data column 16 of that
+  // codeblock carries SYNC on one of the late lanes, 24 words in front of the next header, with a count 2, 4
+  // or 6 ahead of the next seq. The planted lane holds the false word from shortly before lane 0 shows the
+  // header of seq 10 and probes behind it from then on. The stale rule drops the false word before the lane's
+  // own copy arrives, and the lane goes on from its probe head, which has already passed the words in front of
+  // that copy. A probe head left on the false word takes it again as the candidate, which the lone rule drops
+  // only once the other late lanes show the header, and the 24 words searched after that overflow the buffer
+  // of lane 0. Local lanes 1, 2 and 3 each carry one case.
+  //
+  // Then lane 1 is the early one, and the false word sits 14 words in front of the header on lane 2 and then
+  // on lane 3, so that it shows just after lane 1 holds the header of seq 10. Lane 1 probes behind its header
+  // until the other two late lanes show theirs, and the count of that header, not the word at its probe head,
+  // must pair it with them. From seq 10 on every codeblock must be combined, without overflow.
+  localparam int FAR_SKEW      = 16;
+  localparam int FAR_DISTANCE  = 24;
+  localparam int FAR_CASES     = 3;
+  localparam int NEAR_DISTANCE = 14;
+  localparam int NEAR_CASES    = 2;
+
+  // One restart of partition 0 for each planted codeblock, the planted lane from first_lane on and its count
+  // from first_ahead on, both rising with each case.
+  task automatic planted_restarts(int cases, int first_lane, int first_ahead, int distance, string suffix,
+                                  inout int failed);
+    codeblock   target;
+    logic [3:0] count;
+    string      what;
+    int         errors_before;
+    planted.delete();
+    for (int number = 0; number < cases; number++) begin
+      plant_lanes.push_back(first_lane + number);
+      plant_counts.push_back(4'(PLANT_SEQ + 1 + first_ahead + 2 * number));
+    end
+
+    for (int number = 0; number < cases; number++) begin
+      while (planted.size() <= number) @(negedge core_clk);
+      target = planted[number];
+      while (target.t_h0 == NEVER && feed_sent[first_unsent()] != target) @(negedge core_clk);
+      count = 4'(PLANT_SEQ + 1 + first_ahead + 2 * number);
+      what = $sformatf("SYNC with count %0d on lane %0d, %0d words in front of the next header%s", count,
+                       first_lane + number, distance, suffix);
+      if (target.t_h0 != NEVER) fail($sformatf("bench: %s, the codeblock arrived before its restart", what));
+      errors_before = errors;
+      restart_sweep(0, first_lane + number, 1, 1, 0, 9, 0, what);
+      if (errors > errors_before) failed++;
+    end
+  endtask
+
+  task automatic run_sync_far();
+    int       skews [4];
+    real      ppm [4];
+    codeblock last;
+    int       failed;
+    skews = '{0, FAR_SKEW, FAR_SKEW, FAR_SKEW};
+    ppm = '{100.0, -90.0, -80.0, -70.0};
+    for (int count = 0; count < 16; count++) seq_length[count] = count >= 8 && count <= 13 ? 0 : FILLER_LENGTH;
+    plant_column = FALSE_LENGTH - FAR_DISTANCE;
+    feed_start(0, 4, skews, ppm, FALSE_LENGTH);
+    failed = 0;
+    planted_restarts(FAR_CASES, 1, 2, FAR_DISTANCE, "", failed);
+
+    // lane 1 early from the first codeblock queued after the change
+    for (int k = 0; k < 4; k++) lane_skew[k] = k == 1 ? 0 : FAR_SKEW;
+    plant_column = FALSE_LENGTH - NEAR_DISTANCE;
+    last = feed_sent[feed_sent.size() - 1];
+    while (last.t_end == NEVER) @(negedge core_clk);
+    planted_restarts(NEAR_CASES, 2, 3, NEAR_DISTANCE, ", lane 1 early", failed);
+    note($sformatf("sync_far: %0d of %0d cases failed", failed, FAR_CASES + NEAR_CASES));
+    feed_stop(0);
+    for (int count = 0; count < 16; count++) seq_length[count] = 0;
+    plant_column = PLANT_COLUMN;
   endtask
 
   // ==========================================================================
@@ -3501,7 +3614,9 @@ module comb_tb;
         run_restart();
         run_restart_stale();
         run_restart_late();
+        run_restart_flushed();
         run_sync_false();
+        run_sync_far();
       end
       "contention":   run_contention();
       "arith":        run_arith();
@@ -3525,7 +3640,9 @@ module comb_tb;
       "core_request": run_core_request();
       "restart_lead": run_restart_lead();
       "restart_late": run_restart_late();
+      "restart_flushed": run_restart_flushed();
       "sync_false":   run_sync_false();
+      "sync_far":     run_sync_far();
       "sync_late":    run_sync_late();
       "reset_cfg":    run_reset_cfg();
       "axi":          run_axi();
