@@ -74,9 +74,10 @@ at 3 mW each. The figures below come from the runs named in the table.
 ================  =========  ==========  ===============================================
 Load              Power      Current     Run
 ================  =========  ==========  ===============================================
-block (comb_top)  201.05 mW  287.2 mA    top's sign-off run, commit 8489963, four
-                                         partitions and sixteen SRAMs counted
-each comb_rp      15.10 mW   21.6 mA     partition's sign-off run, commit 8489963
+block (comb_top)  199.65 mW  285.2 mA    top's power check, run alone after the
+                                         partition's sign-off run, commit 9df64f0,
+                                         four partitions and sixteen SRAMs counted
+each comb_rp      14.88 mW   21.3 mA     partition's sign-off run, commit 2d0e9ac
 sixteen SRAMs     48 mW      not given   counted, not measured
 ================  =========  ==========  ===============================================
 
@@ -90,10 +91,10 @@ the results are listed below.
 ========  =====  ===================================  =============================================
 Level     Share  Result                               Run
 ========  =====  ===================================  =============================================
-comb_top  2.0 %  VDD 1.88 % (13.2 mV), VSS 1.80 %     top's sign-off run, commit 8489963
-                 (12.6 mV)                            (estimate, SRAMs counted)
-comb_rp   1.0 %  VDD 0.73 % (5.1 mV), VSS 0.73 %      partition's sign-off run, commit 8489963
-                 (5.1 mV)
+comb_top  2.0 %  VDD 1.58 % (11.1 mV), VSS 1.66 %     top's IR check, run alone, commit 9df64f0
+                 (11.6 mV)                            (estimate, SRAMs counted)
+comb_rp   1.0 %  VDD 0.66 % (4.6 mV), VSS 0.62 %      partition's sign-off run, commit 2d0e9ac
+                 (4.4 mV)
 total     3 %    not measured as one figure           the two shares add
 ========  =====  ===================================  =============================================
 
@@ -143,7 +144,7 @@ stopped, and the bench does not run one.
 3.2 Insertion delay
 -------------------
 
-The clock report on the routed levels of release 1.3 (commit 8489963)
+The clock report on the routed levels of release 1.4 (commit 92b641a)
 (``make check-clocks CHECK_STAGE=final``) gives the insertion delays below.
 Each is the latest arrival at the leaves named, measured from the pin named,
 without derates. The limits are those of the Furka-COMB Specification,
@@ -153,14 +154,14 @@ section 10.
 From pin               To                   SS insertion    SS skew    FF insertion    FF skew    Limit
                                             (ps)            (ps)       (ps)            (ps)       (ps)
 =====================  ===================  ==============  =========  ==============  =========  ==========
-comb_top core_clk      top registers        469.0           114.3      314.6           70.1       650, skew
+comb_top core_clk      top registers        468.8           112.8      315.9           75.3       650, skew
                                                                                                   120
-comb_top core_clk      core_clk pins of     245.9 to 270.2             159.4 to 181.0             300
+comb_top core_clk      core_clk pins of     239.8 to 259.8             160.0 to 178.3             300
                        the partitions
-comb_rp core_clk       partition registers  172.7           17.1       116.5           18.5       250
-comb_top cfg_clk       top registers        432.9           2.2        259.0           2.3        none given
-comb_rp lane<n>_clk    partition registers  150.8 to 178.1  22.4 to    88.6 to 103.4   7.8 to     380, skew
-                                                            40.4                       21.6       60
+comb_rp core_clk       partition registers  167.6           12.0       112.3           13.4       250
+comb_top cfg_clk       top registers        414.4           3.4        248.4           3.6        none given
+comb_rp lane<n>_clk    partition registers  157.1 to 195.5  24.4 to    90.5 to 123.2   8.3 to     380, skew
+                                                            40.7                       22.3       60
 =====================  ===================  ==============  =========  ==============  =========  ==========
 
 Taken flat over both levels, the same report gives the top registers'
@@ -168,8 +169,8 @@ figures as the worst core_clk insertion and skew. The lane clocks reach the
 partitions' lane pins on wires beside their data, and that wire from the
 block's pin was not measured. The insertion of scan_clk from the block's
 scan_clk pin was not measured either. The partition's clock offset report of
-commit 8489963 shows that its output registers see core_clk 175.0 ps and
-scan_clk 225.0 ps after the respective pin at SS.
+the same layout shows that its output registers see core_clk 170.6 ps and
+scan_clk 247.5 ps after the respective pin at SS.
 
 4 Resets
 ========
@@ -296,7 +297,7 @@ selects scan_clk, the functional clocks are held low, and scan_en is a timed
 input that must reach all scan flops.
 
 The block has 37 chains, assigned to scan_in and scan_out as below. The
-lengths come from the scan shift check on the routed levels of commit 8489963
+lengths come from the scan shift check on the routed levels of commit 92b641a
 (``make check-scan``), in which all chains of both levels pass. Bits
 [8p+7:8p] pass straight to the partition's scan_in[7:0] and scan_out[7:0],
 and chains 0 to 31 therefore have the partition's lengths.
@@ -304,7 +305,7 @@ and chains 0 to 31 therefore have the partition's lengths.
 ===========  ============================  ===============================  ===============
 Bits         Chains                        Clock in func                    Length (flops)
 ===========  ============================  ===============================  ===============
-[8p+3:8p]    u_rp<p>, chains 0 to 3        core_clk                         1145 to 1146
+[8p+3:8p]    u_rp<p>, chains 0 to 3        core_clk                         1169 to 1170
 [8p+7:8p+4]  u_rp<p>, chains 4 to 7        lane(4p)_clk to lane(4p+3)_clk   1055
 [35:32]      comb_top                      core_clk                         3250
 [36]         comb_top                      cfg_clk                          341
@@ -346,9 +347,9 @@ cfg_clk and core_clk       synchronous 2:1, timed as ordinary paths. Settings re
                            domain through a register stage on core_clk.
 =========================  ====================================================================
 
-The Gray-bus check on the routed partition of commit 8489963
-(``make check-gray``) gives the slowest bit as 216.3 ps and the worst spread
-as 38.3 ps at SS, and 100.4 ps and 17.3 ps at FF. All buses pass, and the
+The Gray-bus check on the routed partition of commit 92b641a
+(``make check-gray``) gives the slowest bit as 217.3 ps and the worst spread
+as 31.6 ps at SS, and 100.9 ps and 13.7 ps at FF. All buses pass, and the
 figures of each bus are listed in the Furka-COMB Gray Buses document. In shift
 mode the reset synchronizers are bypassed and the tester holds the reset
 pins.
@@ -359,7 +360,7 @@ pins.
 10.1 Block timing
 -----------------
 
-The worst slacks of the layouts of release 1.3 (commit 8489963) are listed
+The worst slacks of the layouts of release 1.4 (commit 92b641a) are listed
 below. The figures of the top and the flat figures rest on the typical-only
 SRAM model and are estimates (section 12). An empty cell marks a figure that
 the run does not report.
@@ -367,23 +368,23 @@ the run does not report.
 =================================================  =====  ======  ==========  =========
 Run                                                Mode   Corner  Setup (ps)  Hold (ps)
 =================================================  =====  ======  ==========  =========
-flow final report, comb_top                        func   SS      +6.2        +31.9
-flow final report, comb_top                        func   FF      +103.0      +11.0
-flow final report, comb_top                        shift  SS      +2245.2     +31.9
-flow final report, comb_top                        shift  FF                  +11.0
-flow final report, comb_rp                         func   SS      +14.5
-flow final report, comb_rp                         func   FF                  +11.4
-partition's sign-off run, comb_rp                                 +21.6       +11.1
-top's sign-off run, comb_top                                      +6.8        +12.2
-flat timing of both levels (``make check-flat``)   func   SS      +7.6        +28.7
-flat timing of both levels                         func   TT      +72.5       +17.8
-flat timing of both levels                         func   FF      +103.0      +11.0
-flat timing of both levels                         shift  SS                  +28.4
-flat timing of both levels                         shift  TT                  +17.7
-flat timing of both levels                         shift  FF                  +4.5
+flow final report, comb_top                        func   SS      +7.4        +27.6
+flow final report, comb_top                        func   FF      +122.4      +13.9
+flow final report, comb_top                        shift  SS      +1800.2     +27.6
+flow final report, comb_top                        shift  FF                  +13.9
+flow final report, comb_rp                         func   SS      +15.8       +34.8
+flow final report, comb_rp                         func   FF                  +13.3
+partition's sign-off run, comb_rp                                 +18.5       +13.0
+top's sign-off run, comb_top                                      +10.5       +13.7
+flat timing of both levels (``make check-flat``)   func   SS      +7.4        +27.6
+flat timing of both levels                         func   TT      +89.4       +21.8
+flat timing of both levels                         func   FF      +122.4      +13.3
+flat timing of both levels                         shift  SS                  +27.6
+flat timing of both levels                         shift  TT                  +16.2
+flat timing of both levels                         shift  FF                  +5.5
 =================================================  =====  ======  ==========  =========
 
-The ports that the tester holds in shift keep at least 17.9 ps of hold slack
+The ports that the tester holds in shift keep at least 8.1 ps of hold slack
 at SS, TT and FF, at the top with the partition's shift views and flat
 across both levels (``make check-held``, with parasitics from OpenROAD's
 extraction of each level's DEF). The top's sign-off run times shift with the
@@ -432,8 +433,8 @@ inputs (section 8).
 build/handoff/comb_top and build/handoff/comb_rp and writes a SHA256SUMS file
 beside them. It rebuilds only what is out of date, through the targets
 gds-comb_rp, views-comb_rp, gds-comb_top and views-comb_top. The timing and
-clock figures of this document hold for the views of release 1.3, built
-from commit 8489963. The views are listed
+clock figures of this document hold for the views of release 1.4, built
+from commit 92b641a. The views are listed
 below, with the run that makes each. A view marked as an estimate rests on
 the typical-only SRAM model.
 
@@ -470,28 +471,28 @@ constraints without their port drivers, because the parent's drivers stand at
 the pins. The SPEF of the top
 covers the top alone, and the partition's SPEF completes it for flat timing.
 
-Release 1.3 changes every view of both levels, because both levels were
+Release 1.4 changes every view of both levels, because both levels were
 laid out again from the repaired RTL. The outlines (comb_top 285.552 x
 572.4 um, comb_rp 75.84 x 113.472 um), the pin names, the side of every pin,
 the layers and the SDC are unchanged. The pin positions along each side are
 placed again by the flow and are not those of earlier releases, so the chip
-must take the release 1.3 LEF and GDS. Against release 1.2, 673 of the
-top's 918 pins moved along their side (median 13.6 um, at most 241.3 um),
-and 430 of the partition's 475 pins (median 17.0 um, at most 95.2 um).
+must take the release 1.4 LEF and GDS. Against release 1.3, 730 of the
+top's 918 pins moved along their side (median 13.6 um, at most 173.4 um),
+and 466 of the partition's 475 pins (median 24.0 um, at most 94.2 um).
 The core reset of both levels follows core_rst_n by five core_clk cycles in
 func (section 4.1), as in release 1.2.
 
 12 Limits of the checks
 =======================
 
-The runs on the layouts of release 1.3 (commit 8489963) are named with their
+The runs on the layouts of release 1.4 (commit 92b641a) are named with their
 figures in sections 2, 3, 8, 9 and 10. Besides those, equivalence checking
 found each level's final netlist equivalent to its RTL, and the Vt-mix
-report gives 19.9 % SLVT cells in comb_top, 7.3 % in comb_rp and 12.0 % over
+report gives 7.7 % SLVT cells in comb_top, 9.8 % in comb_rp and 9.1 % over
 the block with its four partitions, against a limit of 25 %. The partition
-passed its whole sign-off run (27 checks), and so did the top (29 checks).
-No release run and
-no rebuild from a fresh clone was made for release 1.3.
+passed its whole sign-off run (27 checks), and the top's run is given in
+section 10.1. What else was run and what was not is listed in the run record
+Release 1.4.
 
 The following were not checked:
 
@@ -503,9 +504,11 @@ The following were not checked:
   No layout check covers their contents, and the chip must supply their
   layout.
 * In release 1.0 the top's shift scenes read the partition's func view and
-  so did not time the partition's registers in shift. Releases 1.1 to 1.3
-  read the shift views, and the flow of releases 1.2 and 1.3 repairs
+  so did not time the partition's registers in shift. Releases 1.1 to 1.4
+  read the shift views, and the flow of releases 1.2 to 1.4 repairs
   against them.
+* The deskew's search after a restart loses codeblocks in the cases of the
+  Furka-COMB Design Review, rows W1 to W9, which no bench case covers.
 * The figures that sections 3 and 8 give as not measured or not recorded
   were not taken. The clock report uses no derates.
 * The block has not been timed, powered or analysed for IR drop inside a

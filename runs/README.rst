@@ -371,6 +371,73 @@ flow's area report gives, SRAMs and partitions included at the top.
      - 0
      - 91,958
      - ``release_1_3``, section 5
+   * - release 1.4, partition, first form of the search rules
+     - b4ada62
+     - comb_rp
+     - GDS; floorplan check failed (start utilization 0.724)
+     - +19.1
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 6,813
+     - ``release_1_4``, section 3
+   * - release 1.4, partition
+     - d6bdcb4
+     - comb_rp
+     - sign-off (PASS, recording run)
+     - +18.5
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 6,611
+     - ``release_1_4``, sections 3 and 6
+   * - release 1.4, top, first layout
+     - d6bdcb4
+     - comb_top
+     - GDS; Vt-mix check failed (SLVT 25.9% of the top's cells)
+     - +6.4
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - n/a
+     - ``release_1_4``, section 4
+   * - release 1.4, top, repair on global routes without SLVT
+     - 92b641a
+     - comb_top
+     - sign-off (FAIL, recording run of 9df64f0: power, ir and levels not
+       run, the partition's report missing)
+     - +10.5
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 92,115
+     - ``release_1_4``, sections 4 and 6
+   * - release 1.4, top, power, ir and levels alone
+     - 92b641a
+     - comb_top
+     - power, ir and levels (PASS, ``--only``, commit 9df64f0)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_4``, section 6
+   * - release 1.4, partition, bench of 2d0e9ac
+     - 92b641a
+     - comb_rp
+     - sign-off (PASS, second recording run, commit 2d0e9ac)
+     - +18.5
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 6,611
+     - ``release_1_4``, sections 5 and 6
 
 The cell counts of the first synthesis at the slow corner are 30,719 for
 comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's

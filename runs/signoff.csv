@@ -34,19 +34,18 @@ comb_rp_eco,wire_length_um,170308
 comb_top,bench_backlog_gvalues,23.593
 comb_top,bench_latency_cycles,19
 comb_top,bench_link_gvalues,12.4999
-comb_top,cell_area_um2,12396.5
+comb_top,cell_area_um2,12553.5
 comb_top,core_area_um2,156112
 comb_top,die_area_um2,163450
 comb_top,excepted_endpoints,40
 comb_top,exceptions,9
-comb_top,hold_slack_ns,0.012192
+comb_top,hold_slack_ns,0.013677
 comb_top,max_delays_ns,0.6
 comb_top,period_ns,0.678168
-comb_top,power_mw,201.051
-comb_top,setup_slack_ns,0.006846
+comb_top,setup_slack_ns,0.010493
 comb_top,synth_cells,57595
 comb_top,timed_endpoints,76970
-comb_top,wire_length_um,1.63696e+06
+comb_top,wire_length_um,1.68204e+06
 comb_top_eco,bench_backlog_gvalues,23.593
 comb_top_eco,bench_latency_cycles,19
 comb_top_eco,bench_link_gvalues,12.4999
