@@ -490,9 +490,11 @@ figures in sections 2, 3, 8, 9 and 10. Besides those, equivalence checking
 found each level's final netlist equivalent to its RTL, and the Vt-mix
 report gives 7.7 % SLVT cells in comb_top, 9.8 % in comb_rp and 9.1 % over
 the block with its four partitions, against a limit of 25 %. The partition
-passed its whole sign-off run (27 checks), and the top's run is given in
-section 10.1. What else was run and what was not is listed in the run record
-Release 1.4.
+passed its whole sign-off run (27 checks). The top's whole run passed 26
+checks, and its power, IR-drop and levels checks, which could not run in it
+for want of the partition's report, passed when run alone afterwards
+(sections 2.2 and 2.3), so the top has no single passing whole run. What
+else was run and what was not is listed in the run record Release 1.4.
 
 The following were not checked:
 
