@@ -217,11 +217,17 @@ figures in the project's own checks (section 7).
   1.58% (11.1 mV) and VSS 1.66% (11.6 mV), within the 2.0% share (estimates,
   SRAMs counted). The levels check passes on the partition's report.
 * comb_top, a second whole recording run (commit 2d0e9ac, with the bench of
-  section 5), started after the partition's second recording run, had not
-  finished when this record was written and has no result.
+  section 5), started beside the run of power, ir and levels, was stopped by
+  the kernel for lack of memory after 17 minutes, during its gate-level
+  simulation, and has no result. A whole run takes 130 minutes, and it was
+  not started again.
 
-The top's survivors, drawn over all four partitions with the bench of commit
-9df64f0, all lie in the deskew search.
+The top's bench and mutant steps were run again on commit 2d0e9ac
+(``make function-comb_top``): bench 33 of 33 in 56 s of runs, coverage
+99.6% of lines and 99.5% of branches, mutants 96.7% and control 80%, with
+the same five survivors as the recording run. The survivors, drawn over all
+four partitions, all lie in the deskew search, and no bench case catches
+them yet.
 
 ========  ==========  ============================================================
 Mutant    Draw        Change in deskew.sv
@@ -261,8 +267,7 @@ floorplan and route checks                 pass at both levels
 
 The following were not run for release 1.4: a release run (``--release``)
 of either level, a rebuild or sign-off run from a fresh clone, ``make ci``
-as one command before landing, the top's bench and mutant steps with the
-bench of commit 2d0e9ac, ``make equiv-comb_*`` outside the recording
+as one command before landing, ``make equiv-comb_*`` outside the recording
 runs (whose equivalence checks pass at both levels), and the early checks.
 The tool row of release 1.1 in ``signoff/pending`` was not tried again,
 because the databases of releases 1.0 and 1.1 are not in this build.
