@@ -303,40 +303,39 @@ to read after the alignment. The times below add up to that span.
 Item                                                            Cycles
 ==============================================================  ======
 write of the header until the core side sees it                 3.5
-hold in search, until the latest lane shows its copy            41.5
+hold in search, until the latest lane shows its copy            35.7
 longest pause of the read side after the alignment              10
-total                                                           55
+total                                                           49.2
 ==============================================================  ======
 
-In 55 cycles at most 55 / R = 29.1 words arrive behind the header, so the
-buffer holds 30.1 words when the first read after the alignment is made. The
+In 49.2 cycles at most 49.2 / R = 26.1 words arrive behind the header, so the
+buffer holds 27.1 words when the first read after the alignment is made. The
 write side learns of that read, and of the ones after it, 3 lane cycles
 late, and up to 3 more words arrive meanwhile. At the worst case of every
-item the write side therefore counts 33.1 words, 1.1 words more than the
-buffer holds, and a word is dropped (Furka-COMB Design Review, row W9). The
-worst case needs the longest hold of a conflict and the longest read pause
-at once.
+item the write side therefore counts 30.1 words, which leaves a margin of
+1.9 words in the 32.
 
-The hold has three cases. Without a conflict the earliest lane waits for the
-latest lane's copy, at most 32.7 cycles (section 4.2). When another lane holds
-a word that carries SYNC (a stale header or a data word) in front of its copy,
-that lane probes from the cycle in which the earliest lane holds the header,
-or searches on once its own candidate is dropped. Either way its head moves
-one word per cycle through the words in front of its copy. Those words were
-written after its candidate, which it has held for at most 37 cycles (the
-stale rule), and before its copy, which is written at most 30.2 cycles after
-the earliest lane's. They number at most (37 + 3.5 + 30.2) / R = 37.5, so the
-head reaches the copy at most 38.5 cycles after the hold begins, with one
-cycle for the probe to start once the keep pointer has caught up. The lone
-or out of order rule takes one more cycle, and the earliest lane's head takes
-two to return to its kept header (the return and the reload of the head). After a
-restart the late lanes of a flushed header drop it in the cycle in which a
-later count is held, and then move through the rest of its codeblock in the
-same way, within the same bound.
+The hold has two cases. Without a conflict the earliest lane waits for the
+latest lane's copy, at most 32.7 cycles (section 4.2). The lanes that hold
+the header probe behind it until all four hold its count, and their heads
+then take two cycles to return to it (the return and the reload of the head),
+34.7 cycles in all.
 
-The lane with the stale or false candidate keeps at most the words written
-while it holds it, (3.5 + 37 + 1) / R + 1 = 23 words, and after the drop its
-keep pointer frees one word per cycle, faster than words arrive.
+When another lane holds a word that can be a candidate in front of its copy
+(a data word with SYNC, or a header whose copies other lanes have lost), that
+lane has probed behind the word since it held it. Its head has kept pace with
+its writes and shows its copy in the cycle after the copy becomes visible, at
+most 32.7 cycles after the earliest lane's. In the next cycle the out of order
+rule drops the word, because its count is older than the header's or the
+header's count is then held by two other lanes. After a restart the flushed
+rule drops a flushed header that the late lanes hold in the cycle in which
+the early lane holds the later count, and the late lanes go on from their
+probe heads. The return of the heads adds two cycles, 35.7 in all.
+
+The lane with the other word keeps at most the words written while it holds
+it. The stale rule drops it within 37 cycles, so that is at most
+(3.5 + 37 + 1) / R + 1 = 23 words, and after the drop its keep pointer frees
+one word per cycle, faster than words arrive.
 
 A search that starts at a header position finds the skew still in the
 buffers. After a failed SYNC or seq check every lane has dropped its H0, so
@@ -345,6 +344,19 @@ the codeblock at one word per core cycle, faster than words arrive, and
 holds the next header as after any other start. After a jump of the count
 the group aligns on the kept column in the next cycle, and a bad header that
 hdr_parse finds leaves its column read, so neither holds a header either.
+
+Holds that only the stale rule ends are not covered by this budget. They
+arise after a restart when the flushed rule cannot prove the loss of a
+flushed header (Furka-COMB Design Review, rows W1 and W2), after a failed
+check with a data word carrying SYNC in the early lanes' skew (row W8), and
+when a header's copy on a late lane is bad while the early lanes hold it with
+the skew behind it. In these the full rule drops the candidate once the core
+side sees 24 words from it on. Up to 2 words are then not yet visible to the
+core side, and about 4.6 more arrive before the write side sees the first
+word freed (one cycle to flag the count, two until the keep pointer moves and
+3 lane cycles of crossing, 8.7 cycles in all), so the write side counts at
+most 30.6 words and the buffer does not overflow. The dropped header's
+codeblock is lost.
 
 4 Partition pipeline
 ====================
@@ -378,38 +390,57 @@ and their seq values are equal, and no lane probes, the group is aligned.
 
 A data word or the lane 0 word of H1 can carry SYNC as well (section 2.1 puts
 no limit on soft values, and H1 lane 0 reads as SYNC for slot 0xB5 with
-cb_index 0xE0 to 0xEF), so a held header is only a candidate. The rules below
-drop a candidate, and its lane then searches on. A count c' is later than c
-when (c' − c) mod 16 is 1 to 7. The rules are evaluated every cycle.
+cb_index 0xE0 to 0xEF), so a held header is only a candidate. On lane 0, a
+word that directly follows a word with SYNC, or follows an H0 that the deskew
+read or dropped at a header position, is never a candidate, since it is the
+H1 of that header whenever the header is real. The rules below drop a
+candidate, and its lane then searches on. A count c' is later than c when
+(c' − c) mod 16 is 1 to 7. The rules are evaluated every cycle.
 
 =============  ============================================================  ==========================================
 Rule           The candidate with count c is dropped when                    Because
 =============  ============================================================  ==========================================
 flushed        the search started at most 80 cycles before, and a lane that  that lane's copy of c is gone
                holds a later count either lost words at its write side
-               since the group was last aligned, or popped a last SYNC
-               word with count c in the flush before the search
-out of order   its lane probes, and the head behind it is a SYNC word whose  the counts rise along a lane, so the
-               count is older than c and is held by another lane             candidate is no header
-stale          the marks are set, c is the noted count, and a lane that has    that lane passed its copy of c
-               not probed since the marks were set has passed its marked
-               words
-lone           no other lane holds c and two or more lanes hold another      a header has a copy on every lane
-               count that neither the flushed nor the stale rule drops
+               since the group was last aligned, or popped a word with
+               count c among the last six words that could be candidates
+               in the flush before the search
+out of order   its lane probes, and the head behind it is a SYNC word with   the counts rise along a lane and differ
+               count c while no other lane holds c, or with another count    between neighbouring headers, so the
+               that two other lanes hold, or with a count older than c that  candidate is no header or no copy that
+               another lane holds                                            the group can align on
+overtaken      a lane that does not hold c probes, and its probe head shows  that lane has shown two headers without
+               a SYNC word whose count is later than c, differs from that    a copy of c between them, so its copy
+               lane's candidate, and is either the next count after it or    of c is gone
+               held or shown by a third lane
+stale          the marks are set, c is the noted count, and a lane that has  that lane passed its copy of c
+               passed its marked words has not shown c since the marks were
+               set, neither held nor at its probe head
+full           the candidate has been held for two cycles or more, and the   no case of section 3.4 keeps that many,
+               core side saw 24 words or more in its lane's buffer from the  and the buffer would overflow
+               candidate on in the cycle before
+lone           no other lane holds c, two or more lanes hold another count   a header has a copy on every lane
+               that neither the flushed, overtaken nor stale rule drops, and
+               the lane could not probe in this cycle nor start to probe in
+               the cycle before
 =============  ============================================================  ==========================================
 
 A lane loses words at its write side while it is in reset, while its side of
 the buffer waits for the core side after a reset, and when its buffer is full.
 A core reset counts as such a loss on every lane.
 
-When two lanes hold different counts and no rule drops either candidate, both
-lanes probe. A probing lane keeps its candidate in its buffer and moves its
-head on, one word per cycle, to the next word with SYNC, where the head waits.
-If the candidate is then dropped, the word at the head becomes the lane's
-candidate, or the lane searches on from its head if that is no SYNC word. If
-the conflict ends with the candidate kept, the head returns to it. A lane
-starts to probe only with fewer than 24 unread words behind its head, so the
-write side cannot reach the kept word before it is protected.
+Every candidate that no rule drops is probed behind until all four lanes hold
+its count. A probing lane keeps its candidate in its buffer and moves its head
+on, one word per cycle, to the next word that can be a candidate, where the
+head waits. If the candidate is then dropped, the word at the head becomes the
+lane's candidate, or the lane searches on from its head if that is no
+candidate. Once all four lanes hold one count, the heads return to the
+candidates, which takes two cycles. A lane starts to probe only with fewer
+than 24 unread words behind its head, so the write side cannot reach the kept
+word before it is protected. The probe keeps a lane's head in pace with its
+writes while the lane waits, so a lane whose candidate is dropped goes on
+without a backlog, and the rules see the next header behind a candidate as
+soon as it is written.
 
 While a candidate has been held for 34 core cycles or more and no marks are
 set, each lane marks the words written to its buffer so far, and the count of
@@ -423,10 +454,10 @@ add at most 2.5 cycles of spread: one cycle of sampling, up to 0.9 cycles
 between the delays of two Gray buses (600 ps at most, section 10) and up to
 0.6 cycles between the insertions of two lane trees (380 ps at most). After
 34 cycles every copy still to come (within 32.7 cycles) is therefore among
-the marked words. A lane passes its marked words without holding the noted
-count only if its copy was discarded earlier, so the group can no longer
-align on that header. A probing lane is left out because its head moves past
-words while its candidate stays.
+the marked words. A probe head stops at the first word behind the candidate
+that can be a candidate, so a lane that passes its marked words without
+showing the noted count, held or at its probe head, has lost its copy, and
+the group can no longer align on that header.
 
 The flush before a search pops every word that the core side sees, so a
 header whose copies straddle the start of the search is gone from the early
@@ -435,27 +466,54 @@ cycles after the start and seen 3.5 cycles later. An early lane that lost it
 meets its next header, with a later count, while the late lanes still hold the
 flushed one, at the latest when that one turns stale, 34 + 37 = 71 cycles
 after the start, which is inside the 80 cycles of the rule. A lane that popped
-the header in the flush keeps its count as the last SYNC word it popped,
-unless a word carrying SYNC followed it before the start. A header with the
-same count is 16 codeblocks away, at least 96 word times (181 cycles, with
-the idle rule of section 3.3), so a lane whose later count is a real header
-cannot keep the count of an older header of the same count as its last
-popped one.
+the header in the flush keeps its count among the last six words it popped
+that could be candidates, since the 16 words of skew hold at most six headers
+of the shortest codeblock (three words), unless data words carrying SYNC
+followed it before the start. The six counts span at most six codeblocks,
+and a header with the same count is 16 codeblocks away, so a lane whose
+later count is a real header cannot keep the count of an older header of the
+same count among them.
+
+A header whose copy on one lane is bad (it lacks SYNC or carries another
+count) leaves that lane holding the next header, or the bad copy, while the
+other lanes hold the bad header's count. That lane's probe shows the next
+header, whose count is later than the other lanes' count and follows the
+lane's own candidate or shows at the other lanes' probe heads as well, and the
+overtaken rule drops their candidates. With a longer codeblock the probe head
+passes the marked words first, and the stale rule drops them. A bad copy that
+carries the next count is followed on its lane by the real copy of that
+count, and the out of order rule drops it. Where the other lanes hold the
+bad header with the skew still behind it, after a search that started inside
+the codeblock before it, the full rule drops it before their buffers
+overflow, and they go on from their probe heads.
 
 With one word carrying SYNC on one lane, no rule drops the header that the
 other lanes hold. The flushed rule needs a last popped count or a write-side
-loss on that lane, the stale rule a lane that passed the header, and the lone
-rule a second lane with the same false count. The out of order rule drops
-only the candidate in front of an older count. The lane with the false word
-probes past it and reaches its own copy of the header within the bound of
-section 3.4. The following are not covered: one such word whose count
-equals the next header's, just in front of that header, on which the group
-aligns; two such words with the same count, on two lanes or at the head of
-a probe; one such word in the first 80
-cycles of a search on a lane that lost words at its write side; and one such
-word between a flushed header and the start of the search on the lane that
-flushed it, which hides that header's count, so that a header of the late
-lanes can then drop the early lane's next one.
+loss on that lane, the stale rule a lane that passed the header, the overtaken
+rule a header behind the false word other than its own copy, and the lone rule
+a lane that cannot probe. The lane with the false word probes behind it and
+shows its own copy of the header, and the out of order rule drops the false
+word, within the bound of section 3.4. The following are not covered:
+
+* one such word whose count equals the next header's, within the 16 words of
+  skew in front of that header, on which the group aligns, or whose hold the
+  stale rule notes,
+* one such word with the count of the header in front of it, inside the
+  probe's reach, for which the out of order rule drops that header,
+* two such words, on two lanes with the same count, or on one lane before its
+  copy,
+* one such word in the first 80 cycles of a search on a lane that lost words
+  at its write side, and on lane 0 the H1 of slot 0xB5 with cb_index 0xE0 to
+  0xEF as the first word after such a loss,
+* one such word between a flushed header and the start of the search on the
+  lane that flushed it, which hides that header's count, so that a header of
+  the late lanes can then drop the early lane's next one,
+* one such word on lane 0 directly in front of its H0, which makes that H0 no
+  candidate, so that the codeblock is lost, and
+* an H0 whose lane 0 word lacks SYNC, met by a search rather than at a header
+  position, for slot 0xB5 with cb_index 0xE0 to 0xEF, where lane 0's H1 can
+  be held as the next header, the group aligns one word off once and
+  hdr_parse finds the header bad.
 
 Aligned, the deskew reads one column per cycle when all four lanes have a word
 and op_pack has room for every column in flight. It counts H0, H1, length data

@@ -132,28 +132,30 @@ module comb_rp
   logic [LANES-1:0]                 retain;
   logic [LANES-1:0]                 rewind;
   logic [LANES-1:0]                 probe_ready;
+  logic [LANES-1:0]                 crowded;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     lane_rx u_lane_rx (
-      .lane_clk   (lane_clk[l]),
-      .lane_rst   (lane_rst[l]),
-      .lane_valid (lane_valid[l]),
-      .lane_data  (lane_data[l]),
-      .scan_en    (scan_en),
-      .clk        (clk),
-      .rst        (rst),
-      .pop        (pop[l]),
-      .retain     (retain[l]),
-      .rewind     (rewind[l]),
-      .mark       (mark),
-      .mark_clear (mark_clear),
-      .head_valid (head_valid[l]),
-      .head_data  (head_word[l]),
-      .head_sync  (head_sync[l]),
-      .running    (running[l]),
-      .overflow   (overflow[l]),
-      .passed     (passed[l]),
-      .probe_ready (probe_ready[l])
+      .lane_clk    (lane_clk[l]),
+      .lane_rst    (lane_rst[l]),
+      .lane_valid  (lane_valid[l]),
+      .lane_data   (lane_data[l]),
+      .scan_en     (scan_en),
+      .clk         (clk),
+      .rst         (rst),
+      .pop         (pop[l]),
+      .retain      (retain[l]),
+      .rewind      (rewind[l]),
+      .mark        (mark),
+      .mark_clear  (mark_clear),
+      .head_valid  (head_valid[l]),
+      .head_data   (head_word[l]),
+      .head_sync   (head_sync[l]),
+      .running     (running[l]),
+      .overflow    (overflow[l]),
+      .passed      (passed[l]),
+      .probe_ready (probe_ready[l]),
+      .crowded     (crowded[l])
     );
 
     assign head_seq[l] = head_word[l][19:16];
@@ -203,6 +205,7 @@ module comb_rp
     .overflow       (overflow),
     .passed         (passed),
     .probe_ready    (probe_ready),
+    .crowded        (crowded),
     .pop            (pop),
     .retain         (retain),
     .rewind         (rewind),

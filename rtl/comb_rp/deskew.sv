@@ -19,6 +19,7 @@ module deskew
   input  logic [LANES-1:0]                  overflow,
   input  logic [LANES-1:0]                  passed,
   input  logic [LANES-1:0]                  probe_ready,
+  input  logic [LANES-1:0]                  crowded,
   output logic [LANES-1:0]                  pop,
   output logic [LANES-1:0]                  retain,
   output logic [LANES-1:0]                  rewind,
@@ -58,6 +59,10 @@ module deskew
   localparam int EARLY_CYCLES = 80;
   localparam int EARLY_BITS   = $clog2(EARLY_CYCLES + 1);
 
+  // The 16 words of skew hold at most six headers of the shortest codeblock
+  // (three words), so the flush can take six headers that late lanes keep.
+  localparam int RECORDS = 6;
+
 
   typedef enum logic [2:0] {
     FLUSH,
@@ -85,12 +90,25 @@ module deskew
   // --------------------------------------------------------------------------
   logic             all_valid;
   logic             all_sync;
+  logic [LANES-1:0] header_sync;
+  logic             all_header;
   logic             seq_equal;
   logic             credit_ok;
   logic             cut;
 
   assign all_valid = &head_valid;
   assign all_sync  = &head_sync;
+
+  // Lane 0's word behind a SYNC word is no header, since H1 lane 0 reads as
+  // SYNC for slot 0xB5 with cb_index 0xE0 to 0xEF.
+  logic after_sync;
+
+  always_comb begin
+    header_sync    = head_sync;
+    header_sync[0] = head_sync[0] & ~after_sync;
+  end
+
+  assign all_header = &header_sync;
   assign credit_ok = (credits != '0);
   assign cut       = ~cfg_enable | ~(&running) | (|overflow);
 
@@ -125,8 +143,8 @@ module deskew
   logic [EARLY_BITS-1:0]               search_cycles;
   logic                                early;
   logic [LANES-1:0]                    lossy;
-  logic [LANES-1:0][SEQ_BITS-1:0]      record_seq;
-  logic [LANES-1:0]                    record_valid;
+  logic [LANES-1:0][RECORDS-1:0][SEQ_BITS-1:0] record_seq;
+  logic [LANES-1:0][RECORDS-1:0]               record_valid;
 
   logic [LANES-1:0]               held;
   logic [LANES-1:0][SEQ_BITS-1:0] held_seq;
@@ -134,9 +152,9 @@ module deskew
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      held[i]       = primary[i] | (head_valid[i] & head_sync[i]);
+      held[i]       = primary[i] | (head_valid[i] & header_sync[i]);
       held_seq[i]   = primary[i] ? primary_seq[i] : head_seq[i];
-      second[i]     = probing[i] & head_valid[i] & head_sync[i];
+      second[i]     = probing[i] & head_valid[i] & header_sync[i];
     end
   end
 
@@ -145,13 +163,13 @@ module deskew
   // --------------------------------------------------------------------------
   // Once a held header is old enough, every lane's words so far are marked
   // and its count is noted. A lane that then passes its marked words without
-  // holding a header or probing has passed its copy, so headers of that
-  // count can no longer be aligned on.
+  // showing that count, held or at its probe head, has passed its copy, so
+  // headers of that count can no longer be aligned on.
   logic [LANES-1:0][AGE_BITS-1:0] age;
   logic [LANES-1:0]               held_long;
   logic                           marked;
   logic [SEQ_BITS-1:0]            aged_seq;
-  logic [LANES-1:0]               probed;
+  logic [LANES-1:0]               kept;
   logic                           stale;
 
   always_comb begin
@@ -160,26 +178,40 @@ module deskew
     end
   end
 
-  assign stale = marked & (|(passed & ~probed));
+  logic [LANES-1:0] showing;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      showing[i] = (held[i] & (held_seq[i] == aged_seq)) | (second[i] & (head_seq[i] == aged_seq));
+    end
+  end
+
+  assign stale = marked & (|(passed & ~(kept | showing)));
 
   // --------------------------------------------------------------------------
   // Search rules
   // --------------------------------------------------------------------------
   logic [LANES-1:0]       proven_older;
   logic [LANES-1:0]       out_of_order;
+  logic [LANES-1:0]       overtaken;
+  logic [LANES-1:0]       full;
   logic [LANES-1:0]       stale_drop;
   logic [LANES-1:0]       first_drop;
   logic [LANES-1:0]       lone;
   logic [LANES-1:0]       drop;
   logic [LANES-1:0]       survive;
   logic [LANES-1:0]       conflict;
+  logic                   complete;
+  logic [LANES-1:0]       guarded;
   logic [LANES-1:0]       probe_next;
+  logic [LANES-1:0]       stuck;
 
   // pairs of held counts
   logic [LANES-1:0][LANES-1:0] same;
   logic [LANES-1:0][LANES-1:0] ahead;
   logic [LANES-1:0]            paired;
   logic [LANES-1:0]            recorded_old;
+  logic [LANES-1:0]            shown_elsewhere;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -195,12 +227,26 @@ module deskew
       end
     end
 
+    // the count at a probe head, held or shown by another lane
+    for (int j = 0; j < LANES; j++) begin
+      shown_elsewhere[j] = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        if (k != j && ((held[k] && held_seq[k] == head_seq[j]) || (second[k] && head_seq[k] == head_seq[j]))) begin
+          shown_elsewhere[j] = 1'b1;
+        end
+      end
+    end
+
     for (int i = 0; i < LANES; i++) begin
       logic passed_over;
-      logic older_behind;
+      logic held_behind;
+      logic pair_behind;
+      logic later_shown;
       paired[i]    = 1'b0;
       passed_over  = 1'b0;
-      older_behind = 1'b0;
+      held_behind = 1'b0;
+      pair_behind  = 1'b0;
+      later_shown  = 1'b0;
       for (int k = 0; k < LANES; k++) begin
         if (k != i && held[k] && same[i][k]) begin
           paired[i] = 1'b1;
@@ -209,32 +255,55 @@ module deskew
 
       // a later header on a lane that lost this one to the flush
       for (int j = 0; j < LANES; j++) begin
-        recorded_old[j] = record_valid[j] & (record_seq[j] == held_seq[i]);
+        recorded_old[j] = 1'b0;
+        for (int r = 0; r < RECORDS; r++) begin
+          if (record_valid[j][r] && record_seq[j][r] == held_seq[i]) begin
+            recorded_old[j] = 1'b1;
+          end
+        end
         if (held[j] && ahead[j][i] && (lossy[j] || recorded_old[j])) begin
           passed_over = 1'b1;
         end
       end
 
-      // an older count that another lane holds lies behind this header
+      // a count that other lanes hold lies behind this header
       for (int j = 0; j < LANES; j++) begin
         if (j != i && held[j] && held_seq[j] == head_seq[i]) begin
-          older_behind = 1'b1;
+          pair_behind  = held_behind;
+          held_behind = 1'b1;
+        end
+      end
+
+      // another lane shows two headers later than this one, its own count
+      // and the next, or another that a third lane shows as well
+      for (int j = 0; j < LANES; j++) begin
+        if (j != i && second[j] && !same[i][j] && later(head_seq[j], held_seq[i]) && head_seq[j] != held_seq[j] &&
+            (head_seq[j] == held_seq[j] + 1'b1 || shown_elsewhere[j])) begin
+          later_shown = 1'b1;
         end
       end
 
       proven_older[i] = held[i] & early & passed_over;
-      out_of_order[i] = second[i] & older_behind & later(held_seq[i], head_seq[i]);
+      out_of_order[i] = second[i] & (((head_seq[i] == held_seq[i]) & ~paired[i]) | pair_behind |
+                                     (held_behind & later(held_seq[i], head_seq[i])));
+      overtaken[i]    = held[i] & later_shown;
       stale_drop[i]   = held[i] & stale & (held_seq[i] == aged_seq);
     end
 
-    first_drop = proven_older | out_of_order | stale_drop;
+    // the crowd flag counts from a candidate held since the cycle before
+    for (int i = 0; i < LANES; i++) begin
+      full[i] = held[i] & crowded[i] & (age[i] >= AGE_BITS'(2));
+    end
 
-    // a count that one lane alone holds gives way to one that two lanes hold
+    first_drop = proven_older | out_of_order | overtaken | stale_drop | full;
+
+    // A count that one lane alone holds gives way to one that two lanes hold
+    // only where that lane could not probe behind it in the cycle before.
     for (int i = 0; i < LANES; i++) begin
       lone[i] = 1'b0;
       for (int j = 0; j < LANES; j++) begin
-        if (held[j] && paired[j] && !same[i][j] && !proven_older[j] && !stale_drop[j]) begin
-          lone[i] = held[i] & ~paired[i];
+        if (held[j] && paired[j] && !same[i][j] && !proven_older[j] && !overtaken[j] && !stale_drop[j]) begin
+          lone[i] = held[i] & ~paired[i] & stuck[i] & ~probe_ready[i];
         end
       end
     end
@@ -251,7 +320,18 @@ module deskew
       end
     end
 
-    probe_next = conflict & (probing | probe_ready);
+    // Every kept header is probed behind until all four lanes hold its count,
+    // so that a lane whose header is dropped goes on from a head that has
+    // kept pace with its writes.
+    complete = &survive;
+    for (int i = 1; i < LANES; i++) begin
+      if (!same[i][0]) begin
+        complete = 1'b0;
+      end
+    end
+
+    guarded    = survive & {LANES{~complete}};
+    probe_next = guarded & (probing | probe_ready);
   end
 
   // --------------------------------------------------------------------------
@@ -295,20 +375,20 @@ module deskew
         // the header its head has reached. A header in conflict with another
         // count is kept while its lane probes behind it.
         SEARCH: begin
-          if (all_valid && all_sync && seq_equal && !(|probing)) begin
+          if (all_valid && all_header && seq_equal && !(|probing)) begin
             next_state = HEADER0;
           end else begin
             for (int i = 0; i < LANES; i++) begin
               if (drop[i]) begin
                 pop[i] = head_valid[i] & ~probing[i];
               end else if (probe_next[i]) begin
-                pop[i] = head_valid[i] & (~probing[i] | ~head_sync[i]);
+                pop[i] = head_valid[i] & (~probing[i] | ~header_sync[i]);
               end else if (!held[i]) begin
                 pop[i] = head_valid[i];
               end
             end
             retain = probe_next;
-            rewind = probing & survive & ~conflict;
+            rewind = probing & survive & ~guarded;
           end
         end
 
@@ -442,8 +522,10 @@ module deskew
       primary          <= '0;
       primary_seq      <= '0;
       probing          <= '0;
+      stuck            <= '0;
       age              <= '0;
     end else begin
+      stuck <= guarded & ~probe_next;
       for (int i = 0; i < LANES; i++) begin
         age[i] <= '0;
         if (drop[i]) begin
@@ -453,10 +535,8 @@ module deskew
         end else if (held[i]) begin
           primary[i]       <= 1'b1;
           primary_seq[i]   <= held_seq[i];
-          if (!primary[i]) begin
-            end
-          probing[i] <= probe_next[i];
-          age[i]     <= held_long[i] ? age[i] : age[i] + 1'b1;
+          probing[i]       <= probe_next[i];
+          age[i]           <= held_long[i] ? age[i] : age[i] + 1'b1;
         end else begin
           primary[i] <= 1'b0;
           probing[i] <= 1'b0;
@@ -481,21 +561,36 @@ module deskew
     if (rst || mark_clear) begin
       marked   <= 1'b0;
       aged_seq <= '0;
-      probed   <= '0;
+      kept     <= '0;
     end else if (mark) begin
       marked <= 1'b1;
-      probed <= '0;
+      kept   <= '0;
       for (int i = LANES - 1; i >= 0; i--) begin
         if (held_long[i]) begin
           aged_seq <= primary_seq[i];
         end
       end
     end else if (marked) begin
-      probed <= probed | probing;
+      kept <= kept | showing;
     end
   end
 
-  // lanes that lost words at their write side, and the last header that the
+  // Lane 0's head follows a SYNC word, or an H0 that the framing read or
+  // dropped. The last data column is followed by a header, and a rewind
+  // returns the head to a header.
+  always_ff @(posedge clk) begin
+    if (rst || !running[0] || overflow[0] || rewind[0]) begin
+      after_sync <= 1'b0;
+    end else if (h0_read || sync_error) begin
+      after_sync <= 1'b1;
+    end else if (data_read && data_last) begin
+      after_sync <= 1'b0;
+    end else if (pop[0] && head_valid[0]) begin
+      after_sync <= head_sync[0];
+    end
+  end
+
+  // lanes that lost words at their write side, and the last headers that the
   // flush popped on each lane
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -510,11 +605,11 @@ module deskew
           lossy[i] <= 1'b0;
         end
 
-        if (recording && pop[i] && head_valid[i] && head_sync[i]) begin
-          record_seq[i]   <= head_seq[i];
-          record_valid[i] <= 1'b1;
+        if (recording && pop[i] && head_valid[i] && header_sync[i]) begin
+          record_seq[i]   <= {record_seq[i][RECORDS-2:0], head_seq[i]};
+          record_valid[i] <= {record_valid[i][RECORDS-2:0], 1'b1};
         end else if (aligning) begin
-          record_valid[i] <= 1'b0;
+          record_valid[i] <= '0;
         end
       end
     end

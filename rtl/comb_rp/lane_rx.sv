@@ -25,11 +25,13 @@ module lane_rx
   output logic        running,
   output logic        overflow,
   output logic        passed,
-  output logic        probe_ready
+  output logic        probe_ready,
+  output logic        crowded
 );
 
   localparam int ADDRESS_BITS = POINTER_BITS - 1;
   localparam int PROBE_ROOM   = 24;
+  localparam int CROWD_WORDS  = 24;
 
   function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] value);
     return value ^ (value >> 1);
@@ -259,6 +261,22 @@ module lane_rx
 
   assign unread      = write_count_core - look_pointer;
   assign probe_ready = head_valid & (keep_pointer == look_pointer) & (unread < POINTER_BITS'(PROBE_ROOM));
+
+  // Words from the held header on, as far as the core side sees them: from
+  // the kept word while the head probes, else from the head word. The keep
+  // pointer lags the head after a pop, so it is not used then.
+  logic [POINTER_BITS-1:0] held_words;
+
+  assign held_words = retain_held ? POINTER_BITS'(write_count_core - keep_pointer)
+                                  : POINTER_BITS'(unread + POINTER_BITS'(head_valid));
+
+  always_ff @(posedge clk) begin
+    if (read_clear) begin
+      crowded <= 1'b0;
+    end else begin
+      crowded <= (held_words >= POINTER_BITS'(CROWD_WORDS));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Search mark
