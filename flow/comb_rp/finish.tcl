@@ -69,8 +69,8 @@ proc trace_chain {chain} {
             lappend flops [$inst getName]
             incr inversions
             set net [[$inst findITerm SI] getNet]
-        } elseif {[regexp {^(BUF|INV|HB)} $master kind]} {
-            if {$kind eq "INV"} { incr inversions }
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master kind]} {
+            if {[string match *INV $kind]} { incr inversions }
             set net [[$inst findITerm A] getNet]
         } else {
             error "scan trace: chain $chain passes [$inst getName] ($master)"
