@@ -2284,6 +2284,148 @@ module comb_tb;
   endtask
 
   // ==========================================================================
+  // Timed restarts
+  // ==========================================================================
+  int toggle_cycles [2];
+
+  // Core cycles from issuing a clear and set of rp_enable to the take of the second write, for a start with
+  // cfg_clk low and high. Both writes keep CTRL as it is.
+  task automatic time_toggle();
+    longint issue;
+    for (int phase = 0; phase < 2; phase++) begin
+      do @(negedge core_clk); while (cfg_clk !== 1'(phase));
+      issue = core_edges;
+      enable_partitions(ctrl_reg[3:0]);
+      enable_partitions(ctrl_reg[3:0]);
+      toggle_cycles[phase] = int'(axi_w_edge - issue);
+    end
+  endtask
+
+  // Clears rp_enable bit part and sets it again at once, the write that sets it taken point to point + 2 core
+  // cycles after pin_time. The register file takes writes on cfg_clk, every second core edge. taken gives the
+  // real distance in core cycles.
+  task automatic toggle_at(int part, real pin_time, int point, output real taken);
+    real target;
+    target = pin_time + real'(point) * core_period;
+    do @(negedge core_clk);
+    while (core_edge_t + real'(toggle_cycles[cfg_clk === 1'b1]) * core_period < target);
+    open_window(4'b0001 << part, 0, ENABLE_POST_NS);
+    enable_partitions(4'b1111 & ~(4'b0001 << part));
+    enable_partitions(4'b1111);
+    close_at_write(4'b0001 << part, LATE_CYCLES);
+    taken = (core_edge_t - real'(core_edges - axi_w_edge) * core_period - pin_time) / core_period;
+  endtask
+
+  // Queues idle columns and then a codeblock on an idle link, and gives the time at which its H0 word reaches
+  // the pin of the partition's local lane 0. That lane must have no skew.
+  task automatic send_timed(codeblock cb, int lead, output real pin_time);
+    int lane;
+    lane = 4 * cb.part;
+    @(negedge lane_clk[lane]);
+    pin_time = $realtime + lane_half[lane] * real'(2 * lead + 1);
+    send(cb, lead);
+    if (queue_place(lane, cb.uid) != lead) fail("bench: the link was not idle before a timed codeblock");
+  endtask
+
+  // ==========================================================================
+  // Run: sync_depth
+  // ==========================================================================
+  // Partition 3 has local lane 0 sixteen words ahead of the other three, its clock at +100 ppm and theirs at
+  // -100 ppm. A codeblock of 50 columns is cut by an rp_enable toggle once the late lanes have passed its H1.
+  // One late lane carries a data word with SYNC and a count three ahead of the next seq, 34 to 36 words in
+  // front of its copy of the next header. That lane holds the word for about 36 cycles, until the stale rule
+  // drops it, and lane 12 shows the header at about that time. The late lane then works through those words
+  // at one per cycle while lane 12 keeps its header, which is the longest hold of a conflict that the link can
+  // cause. The three codeblocks after the cut one must be combined without overflow. Nothing is read during
+  // the hold, so the op FIFO, the header request and the abort marker of the cut codeblock have drained when
+  // the group aligns, and the read side does not pause then.
+  localparam int DEPTH_CARRIER = 6;
+  localparam int DEPTH_SKEW    = 16;
+  localparam int DEPTH_LENGTH  = 50;
+  localparam int DEPTH_LEAD    = 4;
+  localparam int DEPTH_POINT   = 40;
+  localparam int DEPTH_AHEAD   = 3;
+  localparam int DEPTH_NEAREST = 34;
+
+  task automatic depth_case(int lane, int distance, inout int failed);
+    expectation target;
+    expectation e;
+    real        pin_time;
+    real        taken;
+    int         overflow;
+    int         realign;
+    int         hdr_bad;
+    int         aborts;
+    string      what;
+    int         errors_before;
+    wait_links_idle();
+    wait_outputs(0, 400);
+    core_cycles(20);
+    reg_write(12'h08C, 32'h0);
+    errors_before = errors;
+
+    target = make_key(DEPTH_CARRIER, DEPTH_LENGTH, 4'b1000);
+    plant_column = DEPTH_LENGTH - distance;
+    plant_sync(target.contrib[3], lane, 4'(link_seq[3] + 1 + DEPTH_AHEAD));
+    plant_column = PLANT_COLUMN;
+    send_timed(target.contrib[3], DEPTH_LEAD, pin_time);
+    e = make_key(DEPTH_CARRIER, 40, 4'b1000);
+    send(e.contrib[3]);
+    e = make_key(DEPTH_CARRIER, 20, 4'b1000);
+    send(e.contrib[3]);
+    e = make_key(DEPTH_CARRIER, 8, 4'b1000);
+    send(e.contrib[3]);
+    toggle_at(3, pin_time, DEPTH_POINT, taken);
+    what = $sformatf("SYNC on lane %0d, %0d words in front of the next header, restart %0.1f cycles after the pin",
+                     12 + lane, distance, taken);
+
+    wait_links_idle();
+    wait_outputs(0, 400);
+    read_events(3, overflow, realign, hdr_bad, aborts);
+    if (overflow != 0 || realign != 0 || hdr_bad != 0 || aborts > 1)
+      fail($sformatf("%s: RP_EVENTS_3 overflow %0d realign %0d hdr_bad %0d abort %0d; expected no event but one abort at most",
+                     what, overflow, realign, hdr_bad, aborts));
+    if (errors > errors_before) begin
+      failed++;
+      note($sformatf("%s: failed", what));
+    end
+    prune();
+  endtask
+
+  task automatic run_sync_depth();
+    real ppm [4];
+    int  failed;
+    int  cases;
+    ppm = '{100.0, -100.0, -100.0, -100.0};
+    for (int k = 0; k < 4; k++) begin
+      lane_skew[12 + k] = k == 0 ? 0 : DEPTH_SKEW;
+      set_lane_ppm(12 + k, ppm[k]);
+    end
+    enable_partitions(4'b1111);
+    set_carrier(DEPTH_CARRIER, 4'b1000, 4000, 8, 6);
+    time_toggle();
+    reg_write(12'h08C, 32'h0);
+
+    // aligned before the first case
+    for (int number = 0; number < 3; number++) begin
+      expectation e;
+      e = make_key(DEPTH_CARRIER, 8, 4'b1000);
+      send(e.contrib[3]);
+    end
+
+    failed = 0;
+    cases = 0;
+    for (int distance = DEPTH_NEAREST; distance < DEPTH_NEAREST + 3; distance++) begin
+      depth_case(1 + cases, distance, failed);
+      cases++;
+    end
+    note($sformatf("sync_depth: %0d of %0d cases failed", failed, cases));
+    wait_links_idle();
+    for (int k = 0; k < 4; k++) lane_skew[12 + k] = 0;
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
   // Run: arith
   // ==========================================================================
   logic [127:0] golden_link [0:1023];
@@ -2750,6 +2892,256 @@ module comb_tb;
       end
     end
     for (int lane = 0; lane < 4; lane++) lane_skew[lane] = 0;
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
+  // Closed keys
+  // ==========================================================================
+  // Clears every carrier's last-closed key by moving the frame timer round its whole count in four steps, each
+  // deadline lying behind one of them, and then starts the bench's keys afresh in slot. Only for an idle table.
+  task automatic clear_closed_keys(logic [7:0] slot);
+    for (int step = 0; step < 4; step++) begin
+      @(negedge core_clk);
+      ft_load(ft_now + 14'd4096);
+      core_cycles(20);
+    end
+    @(negedge core_clk);
+    ft_load({slot, 6'd0});
+    core_cycles(4);
+    for (int carrier = 0; carrier < 8; carrier++) key_used[carrier] = 0;
+  endtask
+
+  // codeblocks of one column on the link until the next one carries count
+  task automatic advance_seq(int part, int carrier, logic [3:0] count);
+    expectation e;
+    while (link_seq[part] != count) begin
+      e = make_key(carrier, 1, 4'b0001 << part);
+      send(e.contrib[part], 0, idle_after(1));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: sync_lone
+  // ==========================================================================
+  // Partition 1 is aligned, its local lanes 0, 5, 10 and 3 words late, and takes a codeblock of 40 columns
+  // after an idle link, followed by the codeblocks with seq 14, 15 and 0, of one length from 6 to 14 columns
+  // and with the idle words of section 3.3. rp_enable bit 1 is cleared and set again, the second write taken
+  // 12 to 19 core cycles after lane 4 puts the long codeblock's H0 on its pin, so that the flush takes that
+  // header from the early lanes only. The H0 of seq 14 lacks SYNC on one lane. The codeblocks with seq 15 and
+  // 0 must be combined, without overflow, while the other lanes still hold seq 14. Each local lane is the bad
+  // one at five lengths, and the restart point steps through the range from case to case.
+  //
+  // Then the H1 of a codeblock of 12 columns fails its check while the group is aligned, so the search starts
+  // in that codeblock. Its data column 6 carries SYNC on one lane, with a count 8 or 9 ahead of the next seq,
+  // which is the first SYNC word that lane meets. The next two codeblocks must be combined without overflow.
+  localparam int LONE_CARRIER = 5;
+  localparam int LONE_LONG    = 40;
+  localparam int LONE_LEAD    = 4;
+  localparam int LONE_FIRST   = 12;
+  localparam int LONE_POINTS  = 6;
+  localparam int CHECK_LENGTH = 12;
+  localparam int CHECK_COLUMN = 6;
+
+  int lone_lengths [5] = '{6, 8, 10, 12, 14};
+
+  task automatic lone_case(int bad_lane, int length, int point, inout int failed);
+    expectation e;
+    codeblock   bad;
+    logic [7:0] slot;
+    logic [7:0] index;
+    real        pin_time;
+    real        taken;
+    int         overflow;
+    int         realign;
+    int         hdr_bad;
+    int         aborts;
+    string      what;
+    int         errors_before;
+    advance_seq(1, LONE_CARRIER, 4'd13);
+    wait_links_idle();
+    wait_outputs(0, 400);
+    core_cycles(20);
+    reg_write(12'h084, 32'h0);
+    errors_before = errors;
+
+    e = make_key(LONE_CARRIER, LONE_LONG, 4'b0010);
+    next_key(LONE_CARRIER, slot, index);
+    bad = new_codeblock(1, LONE_CARRIER, slot, index, length, 31'($urandom()), 21'($urandom()), 1, 0);
+    bad.fault = FAULT_SYNC;
+    bad.fault_lane = bad_lane;
+    send_timed(e.contrib[1], LONE_LEAD, pin_time);
+    send(bad, 0, idle_after(length));
+    for (int number = 0; number < 2; number++) begin
+      e = make_key(LONE_CARRIER, length, 4'b0010);
+      send(e.contrib[1], 0, idle_after(length));
+    end
+    toggle_at(1, pin_time, point, taken);
+    what = $sformatf("H0 of seq 14 without SYNC on lane %0d, %0d columns, restart %0.1f cycles after the pin",
+                     4 + bad_lane, length, taken);
+
+    wait_links_idle();
+    wait_outputs(0, 400);
+    read_events(1, overflow, realign, hdr_bad, aborts);
+    if (overflow != 0 || realign != 0 || hdr_bad != 0 || aborts > 1)
+      fail($sformatf("%s: RP_EVENTS_1 overflow %0d realign %0d hdr_bad %0d abort %0d; expected no event but one abort at most",
+                     what, overflow, realign, hdr_bad, aborts));
+    if (errors > errors_before) begin
+      failed++;
+      note($sformatf("%s: failed", what));
+    end
+    prune();
+  endtask
+
+  task automatic check_case(int lane, int ahead, inout int failed);
+    expectation e;
+    codeblock   bad;
+    logic [7:0] slot;
+    logic [7:0] index;
+    string      what;
+    int         errors_before;
+    wait_links_idle();
+    wait_outputs(0, 400);
+    reg_write(12'h084, 32'h0);
+    errors_before = errors;
+    what = $sformatf("check failed, SYNC on lane %0d with a count %0d ahead of the next seq", 4 + lane, ahead);
+
+    e = make_key(LONE_CARRIER, 8, 4'b0010);
+    send(e.contrib[1]);
+    next_key(LONE_CARRIER, slot, index);
+    bad = new_codeblock(1, LONE_CARRIER, slot, index, CHECK_LENGTH, 31'($urandom()), 21'($urandom()), 1, 0);
+    bad.fault = FAULT_CHECK;
+    plant_column = CHECK_COLUMN;
+    plant_sync(bad, lane, 4'(link_seq[1] + 1 + ahead));
+    plant_column = PLANT_COLUMN;
+    send(bad);
+    for (int number = 0; number < 2; number++) begin
+      e = make_key(LONE_CARRIER, $urandom_range(14, 8), 4'b0010);
+      send(e.contrib[1]);
+    end
+
+    wait_links_idle();
+    wait_outputs(0, 400);
+    check_events(1, 0, 1, 1, 0, 0);
+    check_events_least(1, 0, 1, 1, 0);
+    if (errors > errors_before) begin
+      failed++;
+      note($sformatf("%s: failed", what));
+    end
+    prune();
+  endtask
+
+  task automatic run_sync_lone();
+    int  skews [4];
+    real ppm [4];
+    int  failed;
+    int  cases;
+    skews = '{0, 5, 10, 3};
+    ppm = '{100.0, -100.0, 40.0, -60.0};
+    for (int k = 0; k < 4; k++) begin
+      lane_skew[4 + k] = skews[k];
+      set_lane_ppm(4 + k, ppm[k]);
+    end
+    enable_partitions(4'b1111);
+    wait_links_idle();
+    clear_closed_keys(8'h20);
+    set_carrier(LONE_CARRIER, 4'b0010, 4000, 8, 6);
+    time_toggle();
+
+    failed = 0;
+    cases = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (lone_lengths[number]) begin
+        lone_case(lane, lone_lengths[number], LONE_FIRST + cases % LONE_POINTS, failed);
+        cases++;
+      end
+    end
+    note($sformatf("sync_lone: %0d of %0d cases failed", failed, cases));
+
+    failed = 0;
+    cases = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      check_case(lane, 8 + lane % 2, failed);
+      cases++;
+    end
+    note($sformatf("sync_lone after a failed check: %0d of %0d cases failed", failed, cases));
+    wait_links_idle();
+    wait_outputs(0, 400);
+    for (int lane = 4; lane < 8; lane++) lane_skew[lane] = 0;
+    check_quiet_status();
+  endtask
+
+  // ==========================================================================
+  // Run: sync_slot
+  // ==========================================================================
+  // Partition 2 alone sends carriers 1 to 4 in slot 0xB5, its local lanes 0, 5, 10 and 3 words late. Each
+  // carrier takes 16 codeblocks of 8 to 14 columns back to back, with cb_index 0xE0 to 0xEF and seq 15 on the
+  // first, so that lane 0 of every H1 carries SYNC and the next codeblock's seq. The H0 of the second
+  // codeblock lacks SYNC on one lane, and the deskew drops that column and searches from the H1 behind it.
+  // Only the bad codeblock may be lost, with one realign and one hdr_bad and without overflow. Each carrier has
+  // its own bad lane.
+  localparam logic [7:0] SYNC_SLOT = 8'hB5;
+  localparam int         SLOT_CASES = 4;
+
+  task automatic run_sync_slot();
+    int          skews [4];
+    real         ppm [4];
+    expectation  e;
+    codeblock    cb;
+    logic [7:0]  index;
+    int          length;
+    int          failed;
+    int          errors_before;
+    skews = '{0, 5, 10, 3};
+    ppm = '{-60.0, 100.0, -100.0, 40.0};
+    for (int k = 0; k < 4; k++) begin
+      lane_skew[8 + k] = skews[k];
+      set_lane_ppm(8 + k, ppm[k]);
+    end
+    enable_partitions(4'b1111);
+    wait_links_idle();
+    clear_closed_keys(SYNC_SLOT);
+    for (int carrier = 1; carrier < 8; carrier++) set_carrier(carrier, 4'b0100, 4000, 8, 6);
+
+    // aligned, and the next seq is 15
+    e = make_key(7, 8, 4'b0100);
+    send(e.contrib[2]);
+    advance_seq(2, 7, 4'd15);
+    wait_links_idle();
+    wait_outputs(0, 400);
+    reg_write(12'h088, 32'h0);
+
+    failed = 0;
+    for (int carrier = 1; carrier <= SLOT_CASES; carrier++) begin
+      errors_before = errors;
+      for (int number = 0; number < 16; number++) begin
+        index = 8'hE0 + 8'(number);
+        length = $urandom_range(14, 8);
+        cb = new_codeblock(2, carrier, SYNC_SLOT, index, length, 31'($urandom()), 21'(random_offset()),
+                           $urandom_range(4, 1), $urandom_range(3, 0));
+        if (number == 1) begin
+          cb.fault = FAULT_SYNC;
+          cb.fault_lane = carrier - 1;
+        end else begin
+          e = new_expectation(carrier, SYNC_SLOT, index, length);
+          e.contrib[2] = cb;
+          cb.compute();
+        end
+        send(cb);
+      end
+      wait_links_idle();
+      wait_outputs(0, 400);
+      check_events(2, 0, 1, 1, 0, 0);
+      check_events_least(2, 0, 1, 1, 0);
+      if (errors > errors_before) begin
+        failed++;
+        note($sformatf("carrier %0d, H0 of cb_index 0xE1 without SYNC on lane %0d: failed", carrier, 8 + carrier - 1));
+      end
+      reg_write(12'h088, 32'h0);
+      prune();
+    end
+    note($sformatf("sync_slot: %0d of %0d cases failed", failed, SLOT_CASES));
+    for (int lane = 8; lane < 12; lane++) lane_skew[lane] = 0;
     check_quiet_status();
   endtask
 
@@ -3617,6 +4009,7 @@ module comb_tb;
         run_restart_flushed();
         run_sync_false();
         run_sync_far();
+        run_sync_depth();
       end
       "contention":   run_contention();
       "arith":        run_arith();
@@ -3624,6 +4017,8 @@ module comb_tb;
         run_errors();
         run_late_join();
         run_sync_late();
+        run_sync_lone();
+        run_sync_slot();
       end
       "reset_lane": begin
         run_reset_lane();
@@ -3644,6 +4039,9 @@ module comb_tb;
       "sync_false":   run_sync_false();
       "sync_far":     run_sync_far();
       "sync_late":    run_sync_late();
+      "sync_depth":   run_sync_depth();
+      "sync_lone":    run_sync_lone();
+      "sync_slot":    run_sync_slot();
       "reset_cfg":    run_reset_cfg();
       "axi":          run_axi();
       "backpressure": run_backpressure();
