@@ -21,9 +21,14 @@ the requirements and the specification alone, with a cycle model of the
 written rule. Release 1.4 fixes V1. Rows W1 to W9 come from the same kind of
 review of the search rules of release 1.4, made on a draft of section 4.2
 whose flushed rule counted 20 words from the search start and kept the
-counts that the flush popped in the last 40 to 80 cycles. W1 to W9 are open.
-W3's case was not modelled again on the rule as built, which counts 80
-cycles. The specification describes the design as built. The runs named below are runs of the top-level
+counts that the flush popped in the last 40 to 80 cycles. Row W10 is a
+further fault of those rules, shown by a bench case. Release 1.5 fixes W6,
+W9 and W10 and changes the rules again (sections 3.4 and 4.2). Two drafts of
+the new rules were reviewed in the same way, and the rules as built take the
+fixes of their findings. The review of the rules as built, with the cycle
+model updated to them, gives the figures of rows W1 to W10 after the fix and
+rows X1 to X9. W7 and X1 to X9 are open, and W4 and W5 stay as the cases that
+section 4.2 lists as not covered. The specification describes the design as built. The runs named below are runs of the top-level
 testbench, and the message and pipeline models are the Murphi models in
 model/murphi.
 
@@ -135,62 +140,120 @@ V6    low       The latest count c was any value that      c is the seq of a hel
 V7    low       Whether marks are set again after they     Marks are set whenever a header has been    deskew
                 are removed while a header stays held      held 34 cycles or more and no marks are
                 was not said.                              set.
-W1    high      No SYNC-like word. Lane 0 16 words early,  None in release 1.4. A header that the      none
-                a codeblock of 1 column among ones of 40,  flush took on a lane must be dropped
-                restart 12 cycles after lane 0's H0 of     without waiting for a later count there,
-                it. Lane 0's flush takes that H0 and the   or a candidate's age must run from its
-                next one, the late lanes hold both in      arrival.
+W1    high      No SYNC-like word. Lane 0 16 words early,  Release 1.5: late lanes probe behind the    none (model: no
+                a codeblock of 1 column among ones of 40,  flushed header and go on from their         loss in 1,200 runs,
+                restart 12 cycles after lane 0's H0 of     probe heads, the flushed rule keeps the     and 1,456 with
+                it. Lane 0's flush takes that H0 and the   last six popped counts, and the full rule   longer codeblocks)
+                next one, the late lanes hold both in      drops a hold before it overflows.
                 turn, each until stale (35 cycles), and
                 overflow. The next codeblock is lost.
                 Modelled: 958 of 11,520 runs.
-W2    high      The same chain with skews 0, 0, 16 and 16  None in release 1.4. Section 3.4 does not   none
-                and a read pause of 10 cycles: the early   cover two chained stale holds and a
-                lanes hold for 43 cycles, against 41.5 in  codeblock walk.
+W2    high      The same chain with skews 0, 0, 16 and 16  Release 1.5, as W1.                         none (model: no
+                and a read pause of 10 cycles: the early                                               loss in 1,200)
+                lanes hold for 43 cycles, against 41.5 in
                 section 3.4, and overflow.
-W3    high      Lane 0 16 words early is reset,            Release 1.4 counts the flushed rule's       none
-                codeblocks of 8 columns. The write side    window in cycles (80) and keeps the lane's
-                drops words after the core side runs       write-side loss until alignment. The case
-                again, so the late lanes' header was       was not modelled again on that form.
-                judged by a word count that had started.
+W3    high      Lane 0 16 words early is reset,            Release 1.4 counts the flushed rule's       none (model: no
+                codeblocks of 8 columns. The write side    window in cycles (80) and keeps the lane's  loss in 720)
+                drops words after the core side runs       write-side loss until alignment; release
+                again, so the late lanes' header was       1.5 lets only a lane that cannot probe
+                judged by a word count that had started.   drop a lone count.
                 The lone rule drops lane 0's real
                 headers, and six codeblocks are lost.
                 Modelled on the earlier form of the
                 flushed rule (20 words), 20 of 31,104
                 runs.
-W4    medium    A lane reset, and a SYNC-like word with a  None. Section 4.2 lists it as not covered   none
-                later count one word in front of that      (80 cycles after a write-side loss).
+W4    medium    A lane reset, and a SYNC-like word with a  None. Section 4.2 lists it as not covered   none (model: 256
+                later count one word in front of that      (80 cycles after a write-side loss).        of 336 lose)
                 lane's own H0, reached inside the flushed
                 rule's window: the rule drops the other
                 lanes' copies. Modelled: 1,904 of 5,320
                 runs.
-W5    medium    A SYNC-like word whose count equals the    None in release 1.4, and not listed in      none
-                next header's, one word in front of that   section 4.2 as covered.
-                H0 on one lane: no counts differ, the
-                group aligns on it, H1 fails and the
-                codeblock is lost. Modelled: 2,379 of
-                3,840 runs.
-W6    high      Slot 0xB5, cb_index 0xE0 + (seq + 1) mod   None in release 1.4. Lane 0's word behind   none
-                16, and one lane's H0 lacks SYNC. The H0   an H0 column must never become a
-                column is dropped, lane 0's H1 reads as    candidate.
-                the next count, the group aligns one word
-                off, and this repeats for every codeblock
-                while cb_index stays in 0xE0 to 0xEF.
+W5    medium    A SYNC-like word whose count equals the    None. Section 4.2 lists it as not covered,  none (model: 199
+                next header's, in front of that H0 on one  within the 16 words of skew.                of 240 lose)
+                lane: no counts differ, the group aligns
+                on it, H1 fails and the codeblock is
+                lost. Modelled: 2,379 of 3,840 runs.
+W6    high      Slot 0xB5, cb_index 0xE0 + (seq + 1) mod   Release 1.5: on lane 0 a word directly      errors (sync_slot;
+                16, and one lane's H0 lacks SYNC. The H0   behind a SYNC word, or behind an H0 read    model: no loss in
+                column is dropped, lane 0's H1 reads as    or dropped at a header position, is never   504 runs, nor in
+                the next count, the group aligns one word  a candidate. Not covered: lane 0's H1 as    1,500 restarts;
+                off, and this repeats for every codeblock  the first word after a lane reset           50 of 1,500 lane 0
+                while cb_index stays in 0xE0 to 0xEF.      (section 4.2).                              resets lose)
                 Modelled: 1,032 of 8,160 restart runs.
-W7    medium    After an overflow the buffers are emptied  None in release 1.4. The RTL's pending      errors (exact
-                and the search starts before the write     flag waits until every buffer is seen       counts pass on the
-                side sees the emptied buffer. It drops     empty, and the model's end of the discard   RTL)
-                words again, evt_overflow pulses again     may differ from it. Not checked on the
-                and the group is discarded again.          RTL.
-                Modelled: 5,643 of 5,682 overfills give 2
+W7    medium    After an overflow the buffers are emptied  None. The RTL's pending flag waits until    errors (exact
+                and the search starts before the write     every buffer is seen empty, and the         counts pass on the
+                side sees the emptied buffer. It drops     model's end of the discard may differ from  RTL)
+                words again, evt_overflow pulses again     it. Not checked on the RTL. The model of
+                and the group is discarded again.          release 1.5 gives 4 to 9 pulses in 400 of
+                Modelled: 5,643 of 5,682 overfills give 2  400 overfills.
                 or 3 pulses.
-W8    medium    Skews 0, 16, 16 and 16, a failed SYNC      None in release 1.4. Section 3.4 assumes    none
-                check, and a SYNC-like word in lane 0's    that no lane holds a candidate with the
-                data column 2: the search without a flush  skew behind it after a failed check.
+W8    medium    Skews 0, 16, 16 and 16, a failed SYNC      Release 1.5: the full rule drops the held   none (model: no
+                check, and a SYNC-like word in lane 0's    word before the buffer overflows, and the   loss in 864)
+                data column 2: the search without a flush  lane goes on from its probe head.
                 holds it with the skew behind it, and
                 lane 0 overflows before the marks are
                 set. Modelled: 819 of 2,340 runs.
-W9    medium    No conflict, read pause swept: at a hold   None in release 1.4. Section 3.4 leaves     none
-                of 54 cycles the write side sees 32        out the return crossing of the read
-                words, because it learns of the first      pointer, about 3 words, so the margin at
-                reads 3 lane cycles late.                  its worst case is 0.4 words, not 1.9.
+W9    medium    No conflict, read pause swept: at a hold   Release 1.5: every kept candidate is        deskew (sync_depth
+                of 54 cycles the write side sees 32        probed behind, so a lane whose word is      reaches the longest
+                words, because it learns of the first      dropped has no backlog. Hold 35.7 cycles,   conflict hold
+                reads 3 lane cycles late.                  30.1 words with the read pause and the      without the read
+                                                           return crossing (section 3.4).              pause; model: no
+                                                                                                       overflow in 2,000
+                                                                                                       runs of both at
+                                                                                                       once, 30 words at
+                                                                                                       most)
+W10   high      Skews 0, 5, 10 and 3, a restart 12 to 19   Release 1.5: the lone rule acts only on a   errors (sync_lone:
+                cycles after a 40-column codeblock's       lane that cannot probe, the overtaken rule  13 of 20 fail on
+                H0 reaches the pins, and the next H0       drops a count that another lane has shown   release 1.4, 20 of
+                lacks SYNC on one lane. That lane holds    two later headers without, and the stale    20 pass; model: no
+                the next header alone while three lanes    rule counts probing lanes. Open for a bad   loss in 1,728 runs,
+                hold the bad one's count, and the lone     copy that carries the count of the next or  nor in 2,288 with
+                rule drops its real headers until the      previous codeblock (X1, X2, X4) and for     a failed check and
+                stale rule ends the hold: the two intact   the earliest lane's bad copy at a restart   a count 8 or 9
+                codeblocks after the bad one are lost in   (X3).                                       away)
+                14 of 20 cases.
+X1    high      A restart, and one lane's H0 carries the   None. A fix needs a way to tell which of    none (model: 123
+                next codeblock's count. The other lanes    two words with one count on a lane is the   of 1,600 in a
+                drop their copies for the overtaken rule,  header, which the counts alone do not       sweep of such
+                take the next count, and the group aligns  give.                                       copies, 6 of 760
+                on the bad copy, one codeblock off. The                                                with the bad lane
+                next codeblock is lost.                                                                late)
+X2    high      As X1, where the other lanes keep their    None.                                       none (model: 54 of
+                copies: the bad copy is held 34 cycles,                                                1,600, 8 of 760
+                the stale rule notes its count and drops                                               with the bad lane
+                the real next header on another lane.                                                  late, 2 of 3,000
+                                                                                                       without SYNC)
+X3    high      A restart, and the earliest lane's H0      None.                                       none (model: 7 of
+                lacks SYNC: that lane holds the next                                                   1,600 and 5 of
+                header with the skew behind it, the marks                                              3,000)
+                note that count, and the full rule drops
+                it. The next codeblock is lost.
+X4    high      The earliest lane's H0 carries the         None.                                       none (model: 2 of
+                previous codeblock's count. Its probe                                                  760)
+                shows that copy behind its real header
+                before another lane holds the count, and
+                the out of order rule drops the real one.
+X5    high      A SYNC-like word with the next header's    None. Section 4.2 lists such a word within  none (model: 7 of
+                count 17 to 31 words in front of that H0:  the skew only.                              4,000)
+                the stale rule notes it and drops every
+                copy of that count.
+X6    high      A restart, and a SYNC-like word on a late  None.                                       none (model: 8 of
+                lane in front of its copy of a header                                                  4,000, 1 of 924, 1
+                that the early lanes flushed. The probe                                                of 3,000; one run
+                head waits on that copy, no rule drops                                                 overflows after the
+                the word, the early lane holds its next                                                read pause)
+                header until the full rule drops it.
+X7    medium    A restart that flushes two headers from    None.                                       none (model: 7 of
+                lane 0, whose first word after the start                                               2,000)
+                is a SYNC-like word 8 counts away: the
+                full rule drops it and then lane 0's real
+                next H0, whose probe had waited.
+X8    medium    A SYNC-like word carrying the count of a   None.                                       none (model: 4 of
+                header that its lane popped in the flush,                                              3,000, 5 of 2,000,
+                where the late lanes hold that header:                                                 1 of 2,000)
+                the group aligns on it.
+X9    medium    A SYNC-like word just behind a lane's      None.                                       none (model: 1 of
+                real H0, carrying the count that another                                               4,000, 6 of 2,000)
+                lane holds as a flushed header: the out
+                of order rule drops the real H0.
 ====  ========  =========================================  ==========================================  ==================

@@ -420,9 +420,9 @@ full           the candidate has been held for two cycles or more, and the   no 
                core side saw 24 words or more in its lane's buffer from the  and the buffer would overflow
                candidate on in the cycle before
 lone           no other lane holds c, two or more lanes hold another count   a header has a copy on every lane
-               that neither the flushed, overtaken nor stale rule drops, and
-               the lane could not probe in this cycle nor start to probe in
-               the cycle before
+               that neither the flushed, overtaken nor stale rule drops,
+               and the lane could not probe in this cycle nor start to
+               probe in the cycle before
 =============  ============================================================  ==========================================
 
 A lane loses words at its write side while it is in reset, while its side of
@@ -485,7 +485,10 @@ carries the next count is followed on its lane by the real copy of that
 count, and the out of order rule drops it. Where the other lanes hold the
 bad header with the skew still behind it, after a search that started inside
 the codeblock before it, the full rule drops it before their buffers
-overflow, and they go on from their probe heads.
+overflow, and they go on from their probe heads. A bad copy that carries the
+count of the next or the previous codeblock, and the earliest lane's bad copy
+at a restart, can still lose the next codeblock (Furka-COMB Design Review,
+rows X1 to X4).
 
 With one word carrying SYNC on one lane, no rule drops the header that the
 other lanes hold. The flushed rule needs a last popped count or a write-side
@@ -493,7 +496,9 @@ loss on that lane, the stale rule a lane that passed the header, the overtaken
 rule a header behind the false word other than its own copy, and the lone rule
 a lane that cannot probe. The lane with the false word probes behind it and
 shows its own copy of the header, and the out of order rule drops the false
-word, within the bound of section 3.4. The following are not covered:
+word, within the bound of section 3.4. Rows X5 to X9 of the Furka-COMB Design
+Review list further single words that still lose a codeblock, mostly at a
+restart. The following are not covered:
 
 * one such word whose count equals the next header's, within the 16 words of
   skew in front of that header, on which the group aligns, or whose hold the
