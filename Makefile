@@ -397,9 +397,9 @@ check-flat:
 # ============================================================================
 # Verification and continuous integration
 # ============================================================================
-DOCUMENTS := README.rst $(wildcard doc/*.rst runs/*.rst tools/README.rst model/murphi/README.rst)
+DOCUMENTS := README.rst $(wildcard doc/*.rst runs/*.rst tools/README.rst model/murphi/README.rst model/deskew/README.rst)
 
-.PHONY: ci documents model model-test function-comb_top function-comb_rp flow-comb_rp flow-comb_top
+.PHONY: ci documents model deskew-model model-test function-comb_top function-comb_rp flow-comb_rp flow-comb_top
 
 # the README's test command
 ci:
@@ -417,6 +417,10 @@ model-test:
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi
+
+# cycle model of the deskew search behind the review table, outside CI
+deskew-model:
+	sh model/deskew/run.sh $(BUILD)/model/deskew
 
 # bench, coverage and mutants on the RTL, with the level's locked limits
 #
