@@ -26,8 +26,8 @@ further fault of those rules, shown by a bench case. Release 1.5 fixes W6,
 W9 and W10 and changes the rules again (sections 3.4 and 4.2). Two drafts of
 the new rules were reviewed in the same way, and the rules as built take the
 fixes of their findings. The review of the rules as built, with the cycle
-model updated to them, gives the figures of rows W1 to W10 after the fix and
-rows X1 to X9. W7 and X1 to X9 are open, and W4 and W5 stay as the cases that
+model updated to them (model/deskew, ``make deskew-model``), gives the
+figures of rows W1 to W10 after the fix and rows X1 to X9. W7 and X1 to X9 are open, and W4 and W5 stay as the cases that
 section 4.2 lists as not covered. The specification describes the design as built. The runs named below are runs of the top-level
 testbench, and the message and pipeline models are the Murphi models in
 model/murphi.

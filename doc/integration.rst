@@ -74,10 +74,9 @@ at 3 mW each. The figures below come from the runs named in the table.
 ================  =========  ==========  ===============================================
 Load              Power      Current     Run
 ================  =========  ==========  ===============================================
-block (comb_top)  199.65 mW  285.2 mA    top's power check, run alone after the
-                                         partition's sign-off run, commit 9df64f0,
-                                         four partitions and sixteen SRAMs counted
-each comb_rp      14.88 mW   21.3 mA     partition's sign-off run, commit 2d0e9ac
+block (comb_top)  202.21 mW  288.9 mA    top's sign-off run, commit 42474f5, four
+                                         partitions and sixteen SRAMs counted
+each comb_rp      15.59 mW   22.3 mA     partition's sign-off run, commit 30584e5
 sixteen SRAMs     48 mW      not given   counted, not measured
 ================  =========  ==========  ===============================================
 
@@ -91,9 +90,9 @@ the results are listed below.
 ========  =====  ===================================  =============================================
 Level     Share  Result                               Run
 ========  =====  ===================================  =============================================
-comb_top  2.0 %  VDD 1.58 % (11.1 mV), VSS 1.66 %     top's IR check, run alone, commit 9df64f0
-                 (11.6 mV)                            (estimate, SRAMs counted)
-comb_rp   1.0 %  VDD 0.66 % (4.6 mV), VSS 0.62 %      partition's sign-off run, commit 2d0e9ac
+comb_top  2.0 %  VDD 1.66 % (11.6 mV), VSS 1.74 %     top's sign-off run, commit 42474f5
+                 (12.1 mV)                            (estimate, SRAMs counted)
+comb_rp   1.0 %  VDD 0.71 % (5.0 mV), VSS 0.63 %      partition's sign-off run, commit 30584e5
                  (4.4 mV)
 total     3 %    not measured as one figure           the two shares add
 ========  =====  ===================================  =============================================
@@ -144,7 +143,7 @@ stopped, and the bench does not run one.
 3.2 Insertion delay
 -------------------
 
-The clock report on the routed levels of release 1.4 (commit 92b641a)
+The clock report on the routed levels of release 1.5 (commit 07a3f3c)
 (``make check-clocks CHECK_STAGE=final``) gives the insertion delays below.
 Each is the latest arrival at the leaves named, measured from the pin named,
 without derates. The limits are those of the Furka-COMB Specification,
@@ -154,14 +153,14 @@ section 10.
 From pin               To                   SS insertion    SS skew    FF insertion    FF skew    Limit
                                             (ps)            (ps)       (ps)            (ps)       (ps)
 =====================  ===================  ==============  =========  ==============  =========  ==========
-comb_top core_clk      top registers        468.8           112.8      315.9           75.3       650, skew
+comb_top core_clk      top registers        484.6           109.9      322.9           71.2       650, skew
                                                                                                   120
-comb_top core_clk      core_clk pins of     239.8 to 259.8             160.0 to 178.3             300
+comb_top core_clk      core_clk pins of     269.7 to 274.2             181.0 to 187.4             300
                        the partitions
-comb_rp core_clk       partition registers  167.6           12.0       112.3           13.4       250
-comb_top cfg_clk       top registers        414.4           3.4        248.4           3.6        none given
-comb_rp lane<n>_clk    partition registers  157.1 to 195.5  24.4 to    90.5 to 123.2   8.3 to     380, skew
-                                                            40.7                       22.3       60
+comb_rp core_clk       partition registers  168.4           14.5       113.1           13.0       250
+comb_top cfg_clk       top registers        432.0           3.0        257.4           2.7        none given
+comb_rp lane<n>_clk    partition registers  160.7 to 178.4  25.6 to    93.6 to 104.4   9.0 to     380, skew
+                                                            58.8                       30.1       60
 =====================  ===================  ==============  =========  ==============  =========  ==========
 
 Taken flat over both levels, the same report gives the top registers'
@@ -169,8 +168,8 @@ figures as the worst core_clk insertion and skew. The lane clocks reach the
 partitions' lane pins on wires beside their data, and that wire from the
 block's pin was not measured. The insertion of scan_clk from the block's
 scan_clk pin was not measured either. The partition's clock offset report of
-the same layout shows that its output registers see core_clk 170.6 ps and
-scan_clk 247.5 ps after the respective pin at SS.
+the same layout shows that its output registers see core_clk 171.2 ps and
+scan_clk 218.5 ps after the respective pin at SS.
 
 4 Resets
 ========
@@ -297,7 +296,7 @@ selects scan_clk, the functional clocks are held low, and scan_en is a timed
 input that must reach all scan flops.
 
 The block has 37 chains, assigned to scan_in and scan_out as below. The
-lengths come from the scan shift check on the routed levels of commit 92b641a
+lengths come from the scan shift check on the routed levels of commit 07a3f3c
 (``make check-scan``), in which all chains of both levels pass. Bits
 [8p+7:8p] pass straight to the partition's scan_in[7:0] and scan_out[7:0],
 and chains 0 to 31 therefore have the partition's lengths.
@@ -305,7 +304,7 @@ and chains 0 to 31 therefore have the partition's lengths.
 ===========  ============================  ===============================  ===============
 Bits         Chains                        Clock in func                    Length (flops)
 ===========  ============================  ===============================  ===============
-[8p+3:8p]    u_rp<p>, chains 0 to 3        core_clk                         1169 to 1170
+[8p+3:8p]    u_rp<p>, chains 0 to 3        core_clk                         1196 to 1197
 [8p+7:8p+4]  u_rp<p>, chains 4 to 7        lane(4p)_clk to lane(4p+3)_clk   1055
 [35:32]      comb_top                      core_clk                         3250
 [36]         comb_top                      cfg_clk                          341
@@ -347,9 +346,9 @@ cfg_clk and core_clk       synchronous 2:1, timed as ordinary paths. Settings re
                            domain through a register stage on core_clk.
 =========================  ====================================================================
 
-The Gray-bus check on the routed partition of commit 92b641a
-(``make check-gray``) gives the slowest bit as 217.3 ps and the worst spread
-as 31.6 ps at SS, and 100.9 ps and 13.7 ps at FF. All buses pass, and the
+The Gray-bus check on the routed partition of commit 07a3f3c
+(``make check-gray``) gives the slowest bit as 232.3 ps and the worst spread
+as 64.3 ps at SS, and 106.8 ps and 28.7 ps at FF. All buses pass, and the
 figures of each bus are listed in the Furka-COMB Gray Buses document. In shift
 mode the reset synchronizers are bypassed and the tester holds the reset
 pins.
@@ -360,7 +359,7 @@ pins.
 10.1 Block timing
 -----------------
 
-The worst slacks of the layouts of release 1.4 (commit 92b641a) are listed
+The worst slacks of the layouts of release 1.5 (commit 07a3f3c) are listed
 below. The figures of the top and the flat figures rest on the typical-only
 SRAM model and are estimates (section 12). An empty cell marks a figure that
 the run does not report.
@@ -368,23 +367,17 @@ the run does not report.
 =================================================  =====  ======  ==========  =========
 Run                                                Mode   Corner  Setup (ps)  Hold (ps)
 =================================================  =====  ======  ==========  =========
-flow final report, comb_top                        func   SS      +7.4        +27.6
-flow final report, comb_top                        func   FF      +122.4      +13.9
-flow final report, comb_top                        shift  SS      +1800.2     +27.6
-flow final report, comb_top                        shift  FF                  +13.9
-flow final report, comb_rp                         func   SS      +15.8       +34.8
-flow final report, comb_rp                         func   FF                  +13.3
-partition's sign-off run, comb_rp                                 +18.5       +13.0
-top's sign-off run, comb_top                                      +10.5       +13.7
-flat timing of both levels (``make check-flat``)   func   SS      +7.4        +27.6
-flat timing of both levels                         func   TT      +89.4       +21.8
-flat timing of both levels                         func   FF      +122.4      +13.3
-flat timing of both levels                         shift  SS                  +27.6
-flat timing of both levels                         shift  TT                  +16.2
-flat timing of both levels                         shift  FF                  +5.5
+partition's sign-off run, comb_rp, commit 30584e5                 +24.8       +11.8
+top's sign-off run, comb_top, commit 42474f5                      +16.6       +12.9
+flat timing of both levels (``make check-flat``)   func   SS      +15.9       +32.3
+flat timing of both levels                         func   TT      +89.0       +20.1
+flat timing of both levels                         func   FF      +112.6      +13.0
+flat timing of both levels                         shift  SS                  +32.3
+flat timing of both levels                         shift  TT                  +20.1
+flat timing of both levels                         shift  FF                  +12.7
 =================================================  =====  ======  ==========  =========
 
-The ports that the tester holds in shift keep at least 8.1 ps of hold slack
+The ports that the tester holds in shift keep at least 10.7 ps of hold slack
 at SS, TT and FF, at the top with the partition's shift views and flat
 across both levels (``make check-held``, with parasitics from OpenROAD's
 extraction of each level's DEF). The top's sign-off run times shift with the
@@ -433,8 +426,8 @@ inputs (section 8).
 build/handoff/comb_top and build/handoff/comb_rp and writes a SHA256SUMS file
 beside them. It rebuilds only what is out of date, through the targets
 gds-comb_rp, views-comb_rp, gds-comb_top and views-comb_top. The timing and
-clock figures of this document hold for the views of release 1.4, built
-from commit 92b641a. The views are listed
+clock figures of this document hold for the views of release 1.5, built
+from commit 07a3f3c. The views are listed
 below, with the run that makes each. A view marked as an estimate rests on
 the typical-only SRAM model.
 
@@ -471,30 +464,30 @@ constraints without their port drivers, because the parent's drivers stand at
 the pins. The SPEF of the top
 covers the top alone, and the partition's SPEF completes it for flat timing.
 
-Release 1.4 changes every view of both levels, because both levels were
-laid out again from the repaired RTL. The outlines (comb_top 285.552 x
+Release 1.5 changes every view of both levels, because both levels were
+laid out again from the changed RTL. The outlines (comb_top 285.552 x
 572.4 um, comb_rp 75.84 x 113.472 um), the pin names, the side of every pin,
 the layers and the SDC are unchanged. The pin positions along each side are
 placed again by the flow and are not those of earlier releases, so the chip
-must take the release 1.4 LEF and GDS. Against release 1.3, 730 of the
-top's 918 pins moved along their side (median 13.6 um, at most 173.4 um),
-and 466 of the partition's 475 pins (median 24.0 um, at most 94.2 um).
+must take the release 1.5 LEF and GDS. How far they moved against release
+1.4 was not measured (against release 1.3, release 1.4 had moved 730 of the
+top's 918 pins, by up to 173.4 um).
 The core reset of both levels follows core_rst_n by five core_clk cycles in
 func (section 4.1), as in release 1.2.
 
 12 Limits of the checks
 =======================
 
-The runs on the layouts of release 1.4 (commit 92b641a) are named with their
+The runs on the layouts of release 1.5 (commit 07a3f3c) are named with their
 figures in sections 2, 3, 8, 9 and 10. Besides those, equivalence checking
 found each level's final netlist equivalent to its RTL, and the Vt-mix
-report gives 7.7 % SLVT cells in comb_top, 9.8 % in comb_rp and 9.1 % over
-the block with its four partitions, against a limit of 25 %. The partition
-passed its whole sign-off run (27 checks). The top's whole run passed 26
-checks, and its power, IR-drop and levels checks, which could not run in it
-for want of the partition's report, passed when run alone afterwards
-(sections 2.2 and 2.3), so the top has no single passing whole run. What
-else was run and what was not is listed in the run record Release 1.4.
+report gives 13.1 % SLVT cells in comb_top, 9.2 % in comb_rp and 10.6 % over
+the block with its four partitions, against a limit of 25 %. The partition's
+whole sign-off run passed 26 checks and failed the mutant check (80 % of
+mutants caught, against 85 %), so the partition is not signed off. The
+top's whole run passed 28 checks and failed only the levels check, which
+needs a passing run of the partition.
+What else was run and what was not is listed in the run record Release 1.5.
 
 The following were not checked:
 
@@ -506,11 +499,13 @@ The following were not checked:
   No layout check covers their contents, and the chip must supply their
   layout.
 * In release 1.0 the top's shift scenes read the partition's func view and
-  so did not time the partition's registers in shift. Releases 1.1 to 1.4
-  read the shift views, and the flow of releases 1.2 to 1.4 repairs
+  so did not time the partition's registers in shift. Releases 1.1 to 1.5
+  read the shift views, and the flow of releases 1.2 to 1.5 repairs
   against them.
-* The deskew's search after a restart loses codeblocks in the cases of the
-  Furka-COMB Design Review, rows W1 to W9, which no bench case covers.
+* The deskew's search loses a codeblock in the single-fault cases of the
+  Furka-COMB Design Review, rows X1 to X9, and in the cases that the
+  Furka-COMB Specification, section 4.2, lists as not covered. No bench case
+  covers them.
 * The figures that sections 3 and 8 give as not measured or not recorded
   were not taken. The clock report uses no derates.
 * The block has not been timed, powered or analysed for IR drop inside a

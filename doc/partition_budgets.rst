@@ -104,27 +104,24 @@ uncertainty then add up to the period. The wire that crosses the pin is
 counted to the side that drives it.
 
 The following table puts each share beside the largest time measured on
-that side over the four copies, on the routed levels of release 1.4 (commit
-92b641a) in func mode at SS (times in ps).
+that side over the four copies, on the routed levels of release 1.5 (commit
+07a3f3c) in func mode at SS (times in ps).
 
 =========  =========  =====  ========  =====
 Direction  Side       Share  Measured  Copy
 =========  =========  =====  ========  =====
-out        partition  180    154.9     u_rp1
-out        top        478    502.8     u_rp0
-in         top        200    203.3     u_rp0
-in         partition  458    470.3     u_rp1
+out        partition  180    145.2     u_rp2
+out        top        478    471.2     u_rp3
+in         top        200    293.1     u_rp0
+in         partition  458    434.3     u_rp1
 =========  =========  =====  ========  =====
 
-The least slack on these paths is 42.3 ps for the outputs, in u_rp0, and
-28.8 ps for the inputs, in u_rp2. Three sides run over their shares on
-their own path. The top's side of u_rp0's outputs takes 502.8 ps, 24.8 ps
-over its 478 ps share, and the partition's side of it (113.3 ps) leaves
-66.7 ps unused. On the inputs the top's side into u_rp0 takes 203.3 ps,
-3.3 ps over its share, with the partition's side at 420.0 ps, and the
-partition's side of u_rp1 takes 470.3 ps, 12.3 ps over its 458 ps share,
-with the top's side at 124.9 ps. Every path meets timing, so at these
-layouts each side relies on the other's unused share on one path. The figures come from the flat timing check in the router's timer, run
+The least slack on these paths is 58.5 ps for the outputs, in u_rp3, and
+65.5 ps for the inputs, in u_rp0. One side runs over its share on its own
+path. The top's side into u_rp0 takes 293.1 ps, 93.1 ps over its 200 ps
+share, and the partition's side of that path (299.6 ps) leaves 158.4 ps of
+its share unused. Every path meets timing, so at these layouts the top's
+side into u_rp0 relies on the partition's unused share. The figures come from the flat timing check in the router's timer, run
 as ``FLAT_BUDGETS=1 FLAT_MODES=func FLAT_CORNERS=SS make check-flat``, which
 prints them in a table after its usual one. Each side is read on that one
 path only; another path through the same group, with more slack, could

@@ -1268,6 +1268,14 @@ lanes. The candidates, drop rules and probes of section 4.2 replace the rule
 of the latest count, with the depth of section 3.4. Both levels are laid out
 again from the sources (run record Release 1.4).
 
+Release 1.5 changes the partition's deskew search again, on two failing bench
+cases and a budget that exceeded the buffer: a header whose copy on one lane
+lacked SYNC lost the two codeblocks after it, lane 0's H1 in slot 0xB5 was
+aligned on as a header, and section 3.4 counted 33.1 words. The rules of
+section 4.2 and the budget of section 3.4 state the change, and lane_rx gives
+the deskew a flag for a full buffer. Both levels are laid out again from the
+sources (run record Release 1.5).
+
 10 Clocking
 ===========
 
@@ -1470,8 +1478,12 @@ deskew         start in mid-traffic, 16 words of skew, lane clocks offset by 100
                (+test=restart_flushed), and five toggles in partition 0 with
                one lane 16 words ahead of the others, each followed by a data
                word carrying SYNC on a late lane 24 or 14 words in front of the
-               next header (+test=sync_far). After each toggle every codeblock
-               that starts after the restart is combined without overflow
+               next header (+test=sync_far). From release 1.5 also three toggles
+               in partition 3 with lane 0 sixteen words early, each with a data
+               word carrying SYNC 34 to 36 words in front of a late lane's copy
+               of the next header, the longest conflict hold that the link can
+               give (+test=sync_depth). After each toggle every codeblock that
+               starts after the restart is combined without overflow
 contention     four partitions in lockstep, pairs one slot apart, four headers for
                one new key in one cycle, contributors far behind on every entry
 arith          weighting, descrambling and scaling corners, including −128 with
@@ -1486,7 +1498,15 @@ errors         bad headers, every drop reason, duplicates and late contributors 
                carrier's budget is lowered to 0 (+test=late_join alone). From
                release 1.3 also an H0 lacking SYNC on a lane 16 words late, each
                lane in turn, after which the next codeblock is combined without
-               overflow (+test=sync_late)
+               overflow (+test=sync_late). From release 1.5 also 20 rp_enable
+               toggles in partition 1 (skews 0, 5, 10 and 3 words) before
+               codeblocks with seq 14, 15 and 0 of 6 to 14 columns whose H0 of
+               seq 14 lacks SYNC on one lane, after which seq 15 and 0 are
+               combined without overflow, four failed checks followed by a data
+               word carrying SYNC 8 or 9 counts ahead (+test=sync_lone), and
+               partition 2 alone in slot 0xB5 with cb_index 0xE0 to 0xEF and the
+               second H0 lacking SYNC on one lane, each lane in turn, after which
+               only that codeblock is lost (+test=sync_slot)
 reset_lane     each lane reset alone in mid-traffic, with an access in the first cycle
                after it, and each lane reset cutting an accepted codeblock. From
                release 1.1 also an overflow in the first cycle after a lane reset

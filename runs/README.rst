@@ -438,6 +438,29 @@ flow's area report gives, SRAMs and partitions included at the top.
      - 0
      - 6,611
      - ``release_1_4``, sections 5 and 6
+   * - release 1.5, partition
+     - 07a3f3c
+     - comb_rp
+     - sign-off (FAIL, recording run of 30584e5: mutants 80%, bar 85%)
+     - +24.8
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 6,679
+     - ``release_1_5``, sections 4 to 6
+   * - release 1.5, top
+     - 07a3f3c
+     - comb_top
+     - sign-off (FAIL, recording run of 42474f5: levels, on the partition's
+       report)
+     - +16.6
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 92,059
+     - ``release_1_5``, sections 4 and 6
 
 The cell counts of the first synthesis at the slow corner are 30,719 for
 comb_rp (about half the planned 63,000 at W = 16) and 49,604 for comb_top's
