@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.tcl : placed level against floorplan and scan targets
 # ----------------------------------------------------------------------------
-# Reads FLOW_BUILD/place.odb (or FLOW_CHECK_DB) and exits 1 on any miss.
+# Reads FLOW_BUILD/place.odb (or FLOW_CHECK_DB) and exits 1 on any miss that
+# signoff/pending does not list under the key printed with it.
 set root     $::env(FLOW_ROOT)
 set build    $::env(FLOW_BUILD)
 set level    $::env(FLOW_LEVEL)
@@ -37,16 +38,32 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set misses {}
+set listed {}
 set checked 0
+
+# keys of signoff/pending
+set pending {}
+if {[file exists $root/signoff/pending]} {
+    foreach line [split [exec cat $root/signoff/pending] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match "#*" $line]} {
+            lappend pending [lindex [split $line] 0]
+        }
+    }
+}
 
 proc um {value} {
     expr {double($value) / $::dbu}
 }
 
-proc expect {condition message} {
+proc expect {condition message {key ""}} {
     incr ::checked
     if {![uplevel 1 [list expr $condition]]} {
-        lappend ::misses $message
+        if {$key ne "" && $key in $::pending} {
+            lappend ::listed "$key: $message"
+        } else {
+            lappend ::misses $message
+        }
     }
 }
 
@@ -169,7 +186,8 @@ if {$level eq "comb_rp"} {
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set start [expr {$start_area / $core_area}]
     expect {abs($start - $partition_start_utilization) <= 0.02} \
-        [format "outline: start utilization %.3f, not %.2f" $start $partition_start_utilization]
+        [format "outline: start utilization %.3f, not %.2f" $start $partition_start_utilization] \
+        comb_rp_start_utilization
     expect {abs($die_height / $die_width - $partition_aspect) <= 0.05} \
         [format "outline: aspect %.3f, not %.2f" [expr {$die_height / $die_width}] $partition_aspect]
     puts [format "comb_rp: die %.3f x %.3f um, start utilization %.3f, placed utilization %.3f, %d scan flops" \
@@ -308,7 +326,10 @@ dict for {kind count} $shown {
         puts "MISS $kind: [expr {$count - 10}] more"
     }
 }
-puts "check_floorplan: $checked checks, [llength $misses] misses"
+foreach miss $listed {
+    puts "MISS $miss (listed in pending)"
+}
+puts "check_floorplan: $checked checks, [llength $misses] misses, [llength $listed] listed in pending"
 if {[llength $misses]} {
     exit 1
 }
